@@ -117,8 +117,8 @@ Pairing and dwells
 
 The equalizer runs at two samples a symbol. We number the samples of a dwell from 0, starting at the sample that carries ``dwl_start``, and symbol n of the dwell is formed when samples 2n and 2n+1 are both present. The rules below fix which samples form symbols.
 
-* Samples accepted after ``rst_n`` is released and before the first sample with ``dwl_start`` are dropped, and each is counted in ``DROPPED``.
-* A sample with ``dwl_start`` ends the previous dwell and starts a new one on beam ``dwl_beam``. If the previous dwell has an odd number of samples, its last sample forms no symbol, is dropped and is counted in ``DROPPED``.
+* Samples accepted after ``rst_n`` is released and before the first sample with ``dwl_start`` are dropped, and each is counted in ``DROPPED`` when it reaches the engine, without waiting for another sample.
+* A sample with ``dwl_start`` ends the previous dwell and starts a new one on beam ``dwl_beam``. The boundary runs as soon as that sample reaches the engine. If the previous dwell has an odd number of samples, its last sample forms no symbol, is dropped and is counted in ``DROPPED`` once the marked sample behind it has been accepted. Until then it waits for a partner.
 * A dwell of one sample therefore forms no symbol. Its boundary still runs: the previous beam's taps are saved, and this beam's taps are restored and saved back unchanged.
 * A dwell with ``dwl_start`` on a beam it already is on is a new dwell (a boundary runs, taps are saved and restored).
 
@@ -162,7 +162,7 @@ Scales
      - 12, signed
      - 2^-9
    * - power p = y_r^2 + y_i^2
-     - 23, unsigned
+     - 24, unsigned
      - 2^-18
    * - CMA modulus R (register)
      - 16, unsigned
@@ -229,7 +229,7 @@ Angle. A CORDIC in vectoring mode gives the angle theta of y:
 2. For i from 0 to 11, with ``a_i = floor(65536 atan(2^-i) / (2 pi) + 1/2)``: if ``v >= 0``, then ``x, v, z = x + (v >> i), v - (x >> i), z + a_i``; otherwise ``x, v, z = x - (v >> i), v + (x >> i), z - a_i``, all from the old values.
 3. ``theta = z mod 65536``.
 
-The table ``a_i`` starts 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5.
+The table ``a_i`` is 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5. Here x stays within 0 to 19,078 and v within -8,192 to 8,192, and z may be kept modulo 65,536 throughout. A point on a decision boundary is decided by the CORDIC's residual error: y = (100, 0) gives theta = 65533, so QPSK with the reset phase offsets picks (181, -181).
 
 Point. With ``phi`` the phase offset and ``r`` the radius of the ring, and M its number of points:
 
@@ -246,7 +246,7 @@ Decision. The quarter-wave table is ``S[j] = floor(16384 sin(2 pi j / 1024) + 1/
 Tap update
 ~~~~~~~~~~
 
-The error of symbol n corrects the taps from symbol n+4 on, exactly. With s the step exponent of symbol n's mode (``STEP``) and X_n its regressor:
+The error of symbol n corrects the taps from symbol n+4 on, exactly. With s the step exponent of symbol n's mode (``STEP`` as it stands when symbol n is formed, as are ``MODE``, ``CMA_R``, the radii and the phases for its error) and X_n its regressor:
 
 * ``c_r = e_r * X_n[k]_r + e_i * X_n[k]_i``, ``c_i = e_i * X_n[k]_r - e_r * X_n[k]_i``, which is e times the conjugate of the sample
 * ``W_(n+4)[k] = sat_18(W_(n+3)[k] + rhu(c, s + 2))`` for each k and each part
