@@ -1,0 +1,115 @@
+Design review of Neemuch-BEQ
+============================
+
+The plan was reviewed against the requirements before design work began, and each finding below is a case that broke the plan as it then stood. Every fix is now part of *Plan of Neemuch-BEQ* and *Interface of Neemuch-BEQ*. Tests are named by their testbench runs, and layout results by the flow stage or script that checks them.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - With ``sym_ready`` registered at the boundary and the demapper always ready, the output flops could not advance on the edge that took a symbol, so each symbol was taken twice and a 4,000-symbol dwell delivered 8,000.
+     - ``sym_ready`` drives the load enable of a two-entry skid buffer directly, and ``sym_valid`` and the data come from flops.
+     - ``+test=toggle``, with every symbol counted once by the scoreboard
+   * - DR-2
+     - serious
+     - A 90 um tap-bank channel with 40 um halos left 10 um of rows for about 280 flops and 140 hold cells. Flops pushed to the channel ends sat 390 um from DOUT, beyond the pin's load limit, and a buffer landed on the read path.
+     - The channel is 130 um with 10 um halos on the pin sides of banks 0 and 1, and 40 um elsewhere. Write-data registers may stand outside it.
+     - placement run (each DOUT drives its capture flop unbuffered within about 60 um), floorplan check script
+   * - DR-3
+     - serious
+     - A window from the first symbol of dwell D to that of D+1 contains D's save and D+1's restore but not D's own restore. With D a revisit and D+1 a first visit, a restore of 3,000 cycles still measured 7.49 cycles a symbol and passed, while traffic of revisits only ran at 8.24.
+     - The workload visits beams A, B, A, B and measures the third dwell, so both boundaries in the window are real saves and restores. Both boundary lengths are printed.
+     - ``+test=workload``, ``FIGURE dwell_symbols`` and ``dwell_cycles`` against the goal
+   * - DR-4
+     - serious
+     - A dwell of 8,001 samples paired its last sample with the next dwell's marked sample, so the marker never reached the FIFO head. The next beam ran on the old beam's taps and was later saved under the old beam. A one-sample dwell repeated its boundary.
+     - The sequencer checks ``dwl_start`` on both head entries. A marker on the second drops the lone sample and counts it, and the boundary runs once before the marked sample opens the first slot.
+     - ``+test=short_dwells`` against the model
+   * - DR-5
+     - serious
+     - ``rst_n`` fell just after the core raised its acknowledge for a read. ``reg_ack`` still rose while the core was in reset, with cleared or mixed read data, and then fell before ``reg_req`` did.
+     - ``rst_n`` has its own synchronizer into ``cfg_clk`` that blocks a rising ``reg_ack``, ``reg_ack`` holds until ``reg_req`` falls, and read data is captured on the configuration side. An access not acknowledged when ``rst_n`` falls is carried out after the core leaves reset.
+     - ``+test=reset_sweep``, with ``rst_n`` asserted in each cycle of a read and a write
+   * - DR-6
+     - serious
+     - ``cfg_rst_n`` fell while the core was sampling a held write. The held fields cleared under it, so a write of 0x00F0 to 0x21 could land as 0x0030 at 0x01.
+     - The held access registers have no reset and load only when a new request starts. ``cfg_rst_n`` clears only the request level, the acknowledge synchronizer and ``reg_ack``, so a write whose request reached the core is performed whole and no other is performed.
+     - ``+test=cfg_reset``, register file compared with the model
+   * - DR-7
+     - serious
+     - ``rst_n`` in the middle of beam 5's dwell set the current beam to 0, so the rest of the dwell was saved as beam 0. At power-up with beam 0 first, a zero tap set was saved and restored, and CMA never left zero.
+     - A current-beam flag, cleared by ``rst_n``, blocks the save until the first ``dwl_start``. Samples before it are dropped and counted, and the tap register resets to the initial set.
+     - ``+test=core_reset``, including the power-up case with beam 0 first
+   * - DR-8
+     - serious
+     - Three macros in the south row need 1,698 to 1,778 um with halos against a core of about 1,722 um. A synthesis a few percent smaller left a floorplan that could not be placed.
+     - History bank 1 moves to the east edge above the tap-bank stack, facing bank 0 across the output logic. The south row is about 1,240 um.
+     - floorplan run at the frozen outline, floorplan check script
+   * - DR-9
+     - serious
+     - An early SRAM clock of 0.3 to 0.5 ns inside the 0.6 ns skew window left too little for about 3,600 register leaves across 1.7 mm at the slow corner. The read path did not need it.
+     - SRAM clock pins are balanced with the register leaves, and hold at the macro inputs is repaired with about 400 delay cells at the pins.
+     - clock report script at both corners
+   * - DR-10
+     - minor
+     - The setup of about -0.7 ns holds only for address and data. A_MEN and A_WEN need up to +0.97 ns and A_REN up to +0.65 ns.
+     - The enables come straight from flops, which leaves about 4.9 ns of slack.
+     - placement run, timing report
+   * - DR-11
+     - minor
+     - NTAPS of 13 to 15 gives no whole number of taps a cycle.
+     - NTAPS is 12 or 16, with NTAPS/4 taps a cycle, so the multiplier count follows NTAPS.
+     - synthesis at NTAPS 12 and 16
+   * - DR-12
+     - minor
+     - The ring was chosen by comparing the power with linear midpoints of the radii, so with radii of 256 and 512 almost every point chose the outer ring.
+     - The slicer compares 4p with (r_k + r_k+1)^2 exactly, with no rounding, recomputed when a radius is written. The outcome for radii out of order or zero is specified.
+     - ``+test=modes``, points on ring boundaries and radii out of order
+   * - DR-13
+     - minor
+     - The cell estimate was low. About 3,600 flops and 32 multipliers give 36,000 to 40,000 cells at NTAPS = 16, and the stated core was at 53.5% utilization.
+     - The core is derived from the revised range, and NTAPS is set at the first synthesis to come nearest 32,000 cells.
+     - first synthesis at both tap counts
+   * - DR-14
+     - minor
+     - Metal5 straps at a global pitch can miss a macro's VDD! pins, which cover only the lower 38.8 um of its height.
+     - Metal5 straps over each macro are placed by query on its supply pins.
+     - grid check and IR report of the sign-off run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-15
+     - serious
+     - The count saved for a beam depended on the gap between dwells. A counter in the error unit saved 59 or 60 while a count of applied corrections gave 56, so DD started at different symbols on the next visit.
+     - The count is of symbols started in the dwell, the last four included, and the sequencer increments it at each slot start. The CMA or DD choice travels with the symbol, and that count is saved (*Interface of Neemuch-BEQ*, section Mode).
+     - ``+test=short_dwells``, ``+test=modes`` and ``+test=random``, with dwells shorter than ``CMA_LEN`` and revisits, against the model
+   * - DR-16
+     - serious
+     - An asynchronous assertion of ``rst_n`` reached the data input of ``reg_ack`` through the configuration-side block and could make ``reg_ack`` metastable.
+     - ``rst_n`` enters ``cfg_clk`` through a plain two-flop synchronizer with no asynchronous clear from ``rst_n``, and its output blocks a rising ``reg_ack``. The core's read-data register has no reset. An access completed before ``rst_n`` fell may still be acknowledged within three ``cfg_clk`` cycles (*Interface of Neemuch-BEQ*, section Resets).
+     - crossing check of the sign-off run, ``+test=reset_sweep``
+   * - DR-17
+     - serious
+     - After a core reset with ``reg_req`` still held high, an access that had already been acknowledged was performed again.
+     - The bridge clears its request level on the edge that raises ``reg_ack``, starts another request only after ``reg_req`` has fallen and the returned acknowledge is low, and captures ``reg_rdata`` only on that edge.
+     - ``+test=reset_sweep``, with ``rst_n`` pulsed while ``reg_ack`` is high and ``reg_req`` held

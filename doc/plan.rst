@@ -1,0 +1,500 @@
+Plan of Neemuch-BEQ
+===================
+
+Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. The terminal chip carries one of them, between timing recovery and the APSK demapper. It is built as one flat hard macro on IHP SG13G2 and closed at 144 MHz at the slow corner (1.08 V, 125 C, 5% OCV), with hold met at the slow and fast corners.
+
+What is seen at the ports and registers, the bit-exact arithmetic and the behaviour of each reset are given in *Interface of Neemuch-BEQ*. This note describes the block as it is built, and derives its main sizes and margins. The top module is ``beq`` with the parameter ``NTAPS`` (12 or 16).
+
+Data flow
+---------
+
+Samples enter on the west edge, pass through a sample buffer into the equalizer engine, and leave as soft symbols through a history buffer on the east edge. The engine takes one symbol slot for each pair of samples. Every unit runs on ``clk`` except the configuration side of the bridge, which runs on ``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Unit
+     - Contents
+   * - ``u_smp``
+     - sample buffer
+     - input registers and a 512-entry FIFO of 27-bit beats (sample and dwell sideband) in two 256x32 macros, even addresses in one and odd in the other, with writes taking priority
+   * - ``u_seq``
+     - sequencer
+     - starts symbol slots, pairs samples, runs the dwell boundary and counts the symbols started for the current beam
+   * - ``u_dline``
+     - delay line
+     - NTAPS + 8 complex samples in flops, shifted by two a slot and cleared at each dwell start
+   * - ``u_fir``
+     - filter
+     - NTAPS real 12x10 multipliers (NTAPS/4 complex taps a cycle), product registers, the sum over four groups, rounding and saturation into the filter output register
+   * - ``u_err``
+     - error unit
+     - constant-modulus error and the decision-directed slicer with its pipelined CORDIC and sine table
+   * - ``u_lms``
+     - tap updater
+     - NTAPS real multipliers forming e conj(x), the step shift, rounding and the one-cycle tap accumulate
+   * - ``u_taps``
+     - tap register
+     - NTAPS complex taps of 18 + 18 bits in four clock-gated groups, reset to the initial set
+   * - ``u_bank``
+     - tap-bank controller
+     - save and restore of tap sets and counts in three 256x64 macros, and 64 saved flags
+   * - ``u_hist``
+     - history buffer
+     - a 512-entry FIFO of 31-bit soft symbols in two 256x32 macros, and the two-entry output skid buffer
+   * - ``u_regs``
+     - register file
+     - the registers of the interface specification, and the squared ring midpoints recomputed when a radius is written
+   * - ``u_bridge``
+     - register bridge
+     - the four-phase port on ``cfg_clk`` and its crossing into ``clk``
+
+The sequencer starts slot n when two samples are at the FIFO head, the history buffer has room for the new symbol and for every symbol already in flight, and the error loop allows it. It checks ``dwl_start`` on both head entries so that a dwell marker is never paired into a slot with the last sample of the old dwell. The pairing rules themselves are those of *Interface of Neemuch-BEQ*, section Pairing and dwells.
+
+Slot timing
+~~~~~~~~~~~
+
+A slot spends four cycles reading taps. The taps form four groups of NTAPS/4 complex taps, and the filter reads the top 12 bits of group g in cycle g of the slot. The multiplier count therefore follows NTAPS while the slot length stays at four cycles at either tap count.
+
+The updater applies the correction from symbol n in the slot of symbol n+4. It writes group g in cycle g-1 of that slot, one cycle ahead of the filter's read of the same group, so the filter always sees the freshly corrected group. The correction uses the regressor of symbol n, which the delay line holds at positions 8 to NTAPS+7 by then because it shifts by two samples in each of the four slots between. The read, add, saturate and write of a tap group is a single cycle, because the filter reads that group on the next cycle.
+
+The mode of a symbol (CMA or DD) is fixed when its slot starts, from the beam's count of symbols started, and its step exponent when its error is formed. Both travel with the symbol, and neither is read from the register file when the update is made.
+
+Adaptation delay
+~~~~~~~~~~~~~~~~
+
+An error from symbol n corrects exactly the taps used from symbol n+4 on. The path from the filter output register to the first corrected tap write (group 0 of slot n+4) is at most 14 cycles, for both error modes. The sequencer spaces slots on the assumption of this bound. A longer path would place the write after the read of symbol n+4 and change the result, so the error path must not gain pipeline stages.
+
+Throughput and catch-up
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The line rate follows from the clocks. Timing recovery delivers 36 Msps at two samples a symbol, which is 18 Msym/s. At 144 MHz that is 144 / 36 = 4 cycles a sample and 8 cycles a symbol.
+
+The error loop sets the fastest rate. Slot n+4 may start only when the error of symbol n reaches its first tap write in time, so four slot intervals must cover the filter latency L (from slot start to the filter output register), the 14-cycle error path and the cycle of the group 0 write:
+
+* 4 T_slot >= L + 14 + 1
+* at NTAPS = 16, with L of about nine cycles (four tap reads, then the product, sum and rounding registers), 4 T_slot >= 24, so T_slot is about six cycles
+
+At the line rate four slots span 32 cycles, which leaves about 8 cycles of slack in the loop. After a stall or a dwell boundary the engine runs at about six cycles a symbol and gains two cycles on the input with every symbol. A boundary of about 16 cycles leaves the engine two symbols behind, and it has caught up eight symbols later.
+
+Dwell boundary
+~~~~~~~~~~~~~~
+
+A current-beam flag, cleared by ``rst_n``, is set by the first ``dwl_start``, and nothing is saved while it is clear. The boundary runs once for each marker, in this order:
+
+1. Wait for the tap reads of the old dwell's last symbol (up to four cycles). Corrections still in flight from its last four errors are discarded.
+2. If the current-beam flag is set, save the old beam's three tap words and its count word, one address a cycle in all three macros at once (four cycles), and set the beam's saved flag.
+3. Restore the new beam's four words (four reads and one cycle of read latency), or load the initial set and a count of zero if its saved flag is clear.
+4. Clear the delay line and resume.
+
+A revisit therefore takes about 16 cycles, and a first visit is shorter because it skips the reads. The workload run prints the length of both boundaries in its measured window. Samples that arrive during a boundary wait in the sample buffer, and the engine then catches up as above.
+
+Tap bank
+~~~~~~~~
+
+Beam b owns addresses 4b to 4b+3 in each of the three macros, which fills the 256 words exactly for 64 beams. A word is 192 bits wide, 64 bits in each macro, and macro m holds bits 64m to 64m+63 of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Content
+   * - 4b
+     - tap vector bits 0 to 191
+   * - 4b + 1
+     - tap vector bits 192 to 383
+   * - 4b + 2
+     - tap vector bits 384 to 575
+   * - 4b + 3
+     - count of symbols started (bits 15:0), other bits zero
+
+Tap k occupies bits 36k to 36k+17 (real part) and 36k+18 to 36k+35 (imaginary part) of the tap vector. At NTAPS = 12 the vector is 432 bits and the top 144 bits of the third word are unused. Because the macros are not initialized, 64 saved flags in flops record which beams have been saved since ``rst_n``.
+
+Memories
+--------
+
+Every macro sits behind a wrapper (``beq_sram_256x32`` or ``beq_sram_256x64``) that ties the BIST pins off, ties A_DLY high and blocks A_MEN while ``test_mode`` is high. Every DOUT pin feeds a capture flop placed beside the macro with no logic between, and the enables come straight from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Contents
+   * - ``u_smp``, two
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - sample buffer, 512 x 27 bits
+   * - ``u_bank``, three
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - tap sets and counts of 64 beams, 256 x 192 bits
+   * - ``u_hist``, two
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 416.64 x 118.78
+     - soft-symbol history, 512 x 31 bits
+
+The seven macros take 4 x 49,488.5 + 3 x 93,180.5 = 477,496 um2 (0.4775 mm2).
+
+The two FIFOs set how long the demapper can stop. With a sample every four cycles, the history buffer fills in 512 x 8 = 4,096 cycles, and the sample buffer then fills in another 512 x 4 = 2,048 cycles before ``smp_ready`` falls. A stall of up to 6,144 cycles (42.7 us) is therefore absorbed without back-pressure on timing recovery.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Drives
+   * - ``clk``
+     - 144 MHz (6.944 ns)
+     - 25 MHz (40 ns)
+     - the whole data path, the register file and the core side of the bridge
+   * - ``cfg_clk``
+     - 36 MHz (27.778 ns), asynchronous to ``clk``
+     - 25 MHz (40 ns)
+     - the configuration side of the bridge
+
+``test_mode`` and ``scan_en`` are low in function mode and high in shift mode. Each mode's constraints set them as constants.
+
+Crossings
+~~~~~~~~~
+
+The bridge holds every crossing between the two clocks. The host's access is copied into held registers (no reset) that load only when a new request starts, and a request level is raised with them. The core performs the access once on the rising edge of the synchronized level, loads its read-data register (no reset) and raises an acknowledge level. On the configuration side ``reg_rdata`` is captured only on the edge that raises ``reg_ack``, and that edge also clears the request level. A new request starts only after ``reg_req`` has fallen and the returned acknowledge is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Structure
+   * - request level
+     - ``cfg_clk`` to ``clk``
+     - two-flop synchronizer ``u_req_sync``
+   * - held ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - ``cfg_clk`` to ``clk``
+     - stable while the request level is high, used after ``u_req_sync``
+   * - acknowledge level
+     - ``clk`` to ``cfg_clk``
+     - two-flop synchronizer ``u_ack_sync``
+   * - core read data
+     - ``clk`` to ``cfg_clk``
+     - stable while the acknowledge level is high, captured after ``u_ack_sync``
+   * - ``rst_n``
+     - port to ``cfg_clk``
+     - plain two-flop synchronizer ``u_core_rst_sync`` with no asynchronous clear from ``rst_n``
+
+Each crossing is constrained with ``set_max_delay -ignore_clock_latency`` of one core period (6.944 ns) and ``set_false_path -hold``. One core period is enough because the receiving side uses the data at least one full core period after the qualifying level is first sampled, and the configuration side waits two ``cfg_clk`` periods.
+
+Resets
+~~~~~~
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain (``u_rst_sync`` on ``clk`` and ``u_cfg_rst_sync`` on ``cfg_clk``). Both reset ports are bounded by ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold`` into their synchronizers.
+
+``rst_n`` also reaches the ``cfg_clk`` domain through ``u_core_rst_sync``, whose output blocks a rising ``reg_ack`` while the core is in reset. Its data input is the raw ``rst_n`` and only ``cfg_rst_n`` clears it, so no asynchronous path from ``rst_n`` reaches the data input of ``reg_ack``. What each reset clears, and its minimum length, are given in *Interface of Neemuch-BEQ*, section Resets.
+
+Clock gating
+~~~~~~~~~~~~
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``beq_clock_gate``, with the test enable on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gated flops
+     - Enabled when
+   * - each tap group in ``u_taps``
+     - the updater writes the group or a restore loads it
+   * - ``u_dline``
+     - the line shifts or is cleared
+   * - idle data path
+     - a slot or a boundary is in progress
+   * - ``u_regs``
+     - a register is written
+   * - prefetch and capture registers of ``u_smp`` and ``u_hist``
+     - they load a word
+
+Scan
+~~~~
+
+The block has full scan in nine chains. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``cfg_clk`` flops of the bridge (about 50). Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement. A chain never crosses a clock domain and never ends on the first stage of a synchronizer. In shift mode the reset synchronizers are bypassed by ``test_mode`` and the SRAMs are disabled. With about 3,600 ``clk`` flops the core chains are about 450 flops long, so one load takes about 18 us at 25 MHz.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle with a 3:2 aspect ratio, wide east-west. Its area comes from a starting utilization of 52% (standard cells with scan flops, and macros, over the core) at the first full synthesis, and it is fixed at RTL freeze.
+
+We estimate the cell area at NTAPS = 16 from about 3,600 scan flops at about 64 um2 each (0.23 mm2) and 32,000 to 36,000 other cells at 10 to 12 um2 (0.32 to 0.43 mm2). This gives 0.55 to 0.66 mm2.
+
+* core area = (0.4775 + cells) / 0.52, which is 1.98 to 2.19 mm2
+* width = sqrt(1.5 x area), height = width / 1.5
+* core of 1,722 x 1,148 um at 0.55 mm2 of cells, and 1,811 x 1,208 um at 0.66 mm2, each rounded up to the row and site grid
+
+The macros take 22 to 24% of the core.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The macro pins all lie on one long edge (the south edge in R0), so R0 places them facing south and MX facing north.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_smp``, first bank
+     - north-west corner
+     - R0
+     - south
+   * - ``u_smp``, second bank
+     - south-west corner
+     - MX
+     - north
+   * - ``u_hist``, bank 0
+     - north-east corner
+     - R0
+     - south
+   * - ``u_hist``, bank 1
+     - east edge, just above the halo of the tap-bank stack
+     - MX
+     - north
+   * - ``u_bank``, bank 0
+     - south edge, centre
+     - MX
+     - north
+   * - ``u_bank``, bank 1
+     - above bank 0
+     - R0
+     - south
+   * - ``u_bank``, bank 2
+     - top of the stack
+     - MX
+     - north
+
+The sample banks face each other across the input logic, and the history banks across the output logic. Tap banks 0 and 1 face a common channel of 130 um, and bank 2 faces north to the tap register.
+
+The south row holds only the south-west sample bank and the stack, 416.64 + 40 + 784.48 = 1,241 um with the halo between them, against a core width of at least 1,722 um. With one 40 um halo between banks 1 and 2 and one above bank 2, the stack is 3 x 118.78 + 130 + 40 + 40 = 566 um high. History bank 1 then spans about 566 to 685 um, and 264 to 324 um of the east edge is left between its halo and that of bank 0 for the output logic and the symbol pins.
+
+Tap-bank channel
+~~~~~~~~~~~~~~~~
+
+The channel between tap banks 0 and 1 is 130 um wide with 10 um halos on the two pin sides, which leaves 110 um (29 rows) of 784 um. It holds the DOUT capture flops of both banks and the hold delay cells at their inputs, about 280 flops and 150 delay cells, or about 20,000 um2 of the 86,000 um2 of rows (23%). The write-data registers may stand outside it. Every DOUT pin drives its capture flop with no buffer, with the flop within about 60 um of the pin. Every other macro edge has a halo of 40 um.
+
+Logic and pins
+~~~~~~~~~~~~~~
+
+The tap register sits in the centre above the stack, with the filter multipliers on its west side (towards the delay line) and the updater on its east side. The error unit sits north of the filter output. The north centre holds the clock and reset pins, the dwell sideband towards the west, the register port and register file towards the east, and the test pins.
+
+The sample pins (22) sit in the middle of the west edge between the sample banks, and the symbol pins (33) on the east edge between the history banks. The other 72 pins are on the north edge, and their layers and order are given in *Integration of Neemuch-BEQ*, section Pins. They need far less than the 800 um between the corner macros. Narrow channels that carry only routing, such as the gap between the south-west sample bank and the stack, get soft blockages to keep the placer from stranding cells there.
+
+Power grid
+----------
+
+The block routes and carries its grid on Metal1 to Metal5 and TopMetal1, and leaves TopMetal2 to the chip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch for each net (um)
+     - Role
+   * - Metal1
+     - east-west
+     - 0.44
+     - 7.56
+     - cell rails
+   * - Metal5
+     - east-west
+     - 2.2
+     - 50.4, and on each macro's supply pins
+     - ties the TopMetal1 straps together and feeds the macros
+   * - TopMetal1
+     - north-south
+     - 4
+     - 75.6
+     - block supply pins
+
+The cell rails reach the TopMetal1 straps through via stacks where they cross. Over each macro the Metal5 straps are placed by query on the macro's Metal4 supply pins (VDD!, VDDARRAY! and VSS!). The VDD! pins span only the lower 38.8 um of the macro (the upper in MX), so a strap at a global pitch could miss them. The sources are the points where the chip's TopMetal2 straps cross the TopMetal1 straps.
+
+Static drop
+~~~~~~~~~~~
+
+The limit is 2.5% a rail, which is 30 mV at the typical corner (1.2 V) where the drop is judged. Our power estimate is about 25 mW, and we size the grid for 30 mW (25 mA a rail). The SRAMs make about 4 mW of it (108 M accesses a second at about 38 pJ), the clock tree and flops about 11 mW and the data path about 10 mW. These are estimates until the workload run gives the activity.
+
+Over a core of about 2.0 mm2 the average current density is 12.5 mA/mm2, and we take twice that (J = 25 mA/mm2) for the datapath around the tap register. With the kit's sheet resistances (0.135 ohm/sq on Metal1, 0.021 ohm/sq on TopMetal1) and 20 ohm a cut for Via1 to Via4, the drop of each part is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Drop (mV)
+   * - Metal1 rail between two straps 75.6 um apart, J x 3.78 x 75.6^2 x 0.135 / (8 x 0.44)
+     - 0.02
+   * - via stack from rail to strap, about 11 ohm carrying 7.1 uA
+     - 0.08
+   * - TopMetal1 strap between sources P apart, J x 75.6 x P^2 x 0.021 / (8 x 4)
+     - 1.24e-6 x P^2 (0.20 at P = 400 um)
+
+The TopMetal1 term would reach the 30 mV limit only near P = 5 mm, far beyond the block. The block is therefore far inside its limit at any chip pitch up to its own height. *Integration of Neemuch-BEQ*, section Supply, assumes a TopMetal2 pitch of 400 um for each net, and the sign-off IR run places its sources at those crossings. These figures are estimates that rest on the SRAM datasheet's power and on the macros' abstract views.
+
+Clock tree
+----------
+
+The root is the ``clk`` pin on the north edge. The insertion delay is at most 2.7 ns to every flop and SRAM clock pin at the slow corner, and the skew (largest minus smallest latency over all of them) is within 0.6 ns at both corners. The SRAM clock pins are balanced with the register leaves and get no early clock, because the read path closes without one and an offset would use up the skew window.
+
+The farthest sinks are the tap-bank pins in the channel and the corner capture flops, about 1.8 mm of routed distance from the root. At about 0.2 ns a buffered 200 um segment at the slow corner, that is nine stages and about 1.8 ns, plus the clock gate and the leaf stage, which leaves some margin under 2.7 ns (an estimate). Hold at the macro inputs is repaired with delay cells placed at the pins. Each of the 3 x (8 + 64 + 3) + 4 x (8 + 32 + 3) = 397 address, data and enable inputs needs one, so about 400 in all.
+
+The ``cfg_clk`` tree drives only the configuration side of the bridge, and its latencies are reported with those of ``clk``.
+
+Timing budgets
+--------------
+
+The core period is 6.944 ns with 0.21 ns of setup uncertainty and 0.05 ns of hold uncertainty, and every path carries a 5% derate early and late on cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the block
+   * - SRAM DOUT to capture flop
+     - 5.4 ns clock to DOUT at the slow corner, 5.67 ns with the derate
+     - 6.944 - 0.21 - 5.67 = 1.06 ns for the wire and the flop's setup, about 0.8 ns of slack
+   * - flop to SRAM A_MEN, A_WEN, A_REN
+     - setup up to 0.97 ns
+     - about 4.9 ns
+   * - flop to SRAM address and data
+     - hold up to 1.4 ns
+     - repaired by delay cells at the pins
+   * - ``smp_*`` inputs
+     - 2.8 ns outside
+     - 3.93 ns to the boundary register
+   * - ``dwl_*`` inputs
+     - 3.8 ns outside
+     - 2.93 ns to the boundary register
+   * - ``sym_*`` outputs, ``smp_ready``
+     - 3.1 ns and 2.8 ns outside
+     - 3.63 ns and 3.93 ns from the output flop
+   * - ``sym_ready``
+     - 3.1 ns outside
+     - 3.63 ns to the load enables of the skid buffer
+   * - ``reg_*`` on ``cfg_clk``
+     - 13.9 ns outside
+     - 13.67 ns
+   * - ``scan_*`` in shift mode
+     - 10 ns outside
+     - 29.8 ns
+   * - crossings and reset inputs
+     - one core period
+     - 6.944 ns
+   * - tap accumulate
+     - one cycle
+     - read, add, saturate and write of a group
+   * - error path
+     - 14 cycles
+     - filter output register to the first tap write
+
+Port budgets count from the mean clock arrival at the block's registers, with minimum delays of 0 ns, ``sg13g2_buf_2`` drivers and 20 fF loads. The SRAM's fast view is characterized at -55 C against -40 C for the cells, so hold at the macro pins at the fast corner rests on a neighbouring corner.
+
+Sizing
+------
+
+NTAPS is the parameter that moves the size most. It is 12 or 16 in this engine, and it is set at the first full synthesis to the value whose cell count comes nearest 32,000. Both values keep one symbol per eight cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - By construction
+     - NTAPS = 12
+     - NTAPS = 16
+   * - real multipliers (filter and updater)
+     - 24
+     - 32
+   * - tap register bits
+     - 432
+     - 576
+   * - delay line samples
+     - 20
+     - 24
+
+Our estimate at NTAPS = 16 is 36,000 to 40,000 cells, and NTAPS = 12 should save about 5,000 (eight multipliers and 224 flops). The measured figures are entered below from the first full synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measured at first synthesis
+     - NTAPS = 12
+     - NTAPS = 16
+   * - cells
+     -
+     -
+   * - flops
+     -
+     -
+   * - cell area (mm2)
+     -
+     -
+   * - core at 52% (um)
+     -
+     -
+
+Verification
+------------
+
+The reference model computes the function of *Interface of Neemuch-BEQ*, section Output function, bit for bit, and writes the test cases under tests/cases/. The self-checking testbench is written from the specification, not from the RTL. It compares every soft symbol and the ``DROPPED`` count with the model and checks every handshake.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Drives
+   * - ``+test=workload``
+     - beams 5 and 12 visited once, then dwells A, B, A, B of 8,000 samples with a sample every four cycles and the demapper always ready. It measures the third dwell and prints ``FIGURE dwell_symbols``, ``FIGURE dwell_cycles`` and both boundary lengths, and gives the activity for power.
+   * - ``+test=modes``
+     - the four constellations through the switch from CMA to DD, points on ring boundaries, and radii out of order
+   * - ``+test=stall``
+     - the demapper stalled until the history buffer fills and ``smp_ready`` falls
+   * - ``+test=toggle``
+     - ``sym_ready`` random and toggling every cycle, with random sample gaps
+   * - ``+test=short_dwells``
+     - dwells of 1, 3 and 8,001 samples, two markers in a row, a beam twice in a row, samples before the first marker, beams 0 and 63
+   * - ``+test=steps``
+     - the extreme step sizes, tap and symbol saturation, and the extremes of the CMA modulus
+   * - ``+test=regs``
+     - every register address, read-only registers and a write to ``DROPPED`` meeting a drop
+   * - ``+test=core_reset``
+     - ``rst_n`` in mid-dwell followed by revisits of both beams, and a power-up with beam 0 first
+   * - ``+test=cfg_reset``
+     - ``cfg_rst_n`` in each cycle of a write transfer, with the register file compared with the model
+   * - ``+test=reset_sweep``
+     - each reset at its minimum length, alone and together, from a random start state, in each cycle of a register transfer and with ``reg_ack`` high and ``reg_req`` held, then an access in the first cycle after release
+   * - ``+test=random``
+     - random gaps, dwell lengths of 1 to 600 samples, random beams and configuration between phases
+
+The workload run is the throughput measurement. Both of its boundaries are revisits, so a design that keeps up measures exactly 32,000 cycles for the 4,000 symbols of the dwell, and one cycle lost at a boundary already fails the goal of at most 8.0 cycles a symbol.
+
+Sign-off measures coverage and runs mutants against the testbench. Our own scripts cover what sign-off does not measure:
+
+* scan flush, a shift simulation of the scanned netlist through every chain
+* four-state reset check, a short four-state simulation in which no control output is unknown after reset
+* clock report, insertion delay minimum and maximum and skew over every flop and SRAM clock pin at the slow and fast corners, failing above 2.7 ns or 0.6 ns
+* utilization, the starting utilization of the placed design against 52%
+* floorplan check, which holds the placed design and the flow settings to the halos, pin sides, macro orientations, scan chains and routing layers
+
+The block is flat, so no timing across a hierarchy is needed.
+
+Status
+~~~~~~
+
+Nothing in this note has been measured yet. The cell area, the core size, the power and static drop, the insertion delay and the filter latency are estimates, and the runs recorded under runs/ replace them.
