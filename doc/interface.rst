@@ -1,7 +1,7 @@
 Interface of Neemuch-BEQ
 ========================
 
-Neemuch-BEQ takes T/2 complex samples from timing recovery, equalizes them with a 16-tap complex FIR that adapts blindly (constant modulus, then decision directed), and hands 12-bit soft symbols to the APSK demapper. Each beam of a beam-hopping frame keeps its own tap set, which is saved at the end of its dwell and restored at its next visit. This note gives what is seen at the ports and registers, fully enough to verify the block from. The arithmetic in section `Output function`_ is bit-exact: the reference model (model/beq_model.py) computes it and the RTL must give the same soft symbols for the same accepted samples and register settings, whatever the timing of the handshakes.
+Neemuch-BEQ takes T/2 complex samples from timing recovery, equalizes them with a complex FIR of NTAPS taps (12 as built, 16 accepted) that adapts blindly (constant modulus, then decision directed), and hands 12-bit soft symbols to the APSK demapper. Each beam of a beam-hopping frame keeps its own tap set, which is saved at the end of its dwell and restored at its next visit. This note gives what is seen at the ports and registers, fully enough to verify the block from. The arithmetic in section `Output function`_ is bit-exact: the reference model (model/beq_model.py) computes it and the RTL must give the same soft symbols for the same accepted samples and register settings, whatever the timing of the handshakes.
 
 Ports
 -----
@@ -130,7 +130,7 @@ Soft symbols leave in order, one for each symbol formed. ``sym_dwell`` is high o
 Throughput
 ~~~~~~~~~~
 
-With a sample offered every four cycles and ``sym_ready`` always high, one soft symbol leaves every eight cycles on average, through dwells of any length and their boundaries. A boundary (save of the old beam, restore of the new one) takes about 16 cycles, and the engine then catches up at about six cycles a symbol. The time from the first soft symbol of a dwell of 2N samples to the first soft symbol of the next dwell is therefore exactly 8N cycles whenever both boundaries are of the same kind.
+With a sample offered every four cycles and ``sym_ready`` always high, one soft symbol leaves every eight cycles on average, through dwells of any length and their boundaries. A boundary (save of the old beam, restore of the new one) holds the engine for a few cycles, so the last symbol of a dwell and the first of the next leave 11 cycles apart instead of 8, and the engine then catches up at up to one symbol every four cycles. The time from the first soft symbol of a dwell of 2N samples to the first soft symbol of the next dwell is therefore exactly 8N cycles whenever both boundaries are of the same kind.
 
 Output function
 ---------------
@@ -324,7 +324,7 @@ The port is a four-phase handshake on ``cfg_clk``:
 3. The host lowers ``reg_req``. ``reg_ack`` stays high until the first ``cfg_clk`` edge that sees ``reg_req`` low, and then falls.
 4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
-A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes about 12 ``cfg_clk`` cycles from request to acknowledge. Each access is performed exactly once.
+A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes five or six ``cfg_clk`` cycles from request to acknowledge. Each access is performed exactly once.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
