@@ -332,7 +332,8 @@ def case_core_reset(rng):
 
 
 def case_random(rng):
-    beams = [0, 63, 2, 17, 30, 44, 51, 60]
+    # Beams 2 and 34, and 17 and 49, share tap-bank addresses but for bit 7
+    beams = [0, 63, 2, 34, 17, 49, 30, 44, 51, 60]
     links = {}
     phases = []
     mode = 0
