@@ -1,0 +1,2 @@
+# CHECKS THAT END THE STAGE
+check_run $::env(LAYOUT_CHECKS)
