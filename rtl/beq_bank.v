@@ -107,7 +107,8 @@ module beq_bank #(
   end
 
   // WRITE DATA
-  wire [575:0] padded = {{(576-NTAPS*36){1'b0}}, taps};
+  // Four words wide, so the count cycle (word 3) reads zeros and not past the end
+  wire [767:0] padded = {{(768-NTAPS*36){1'b0}}, taps};
   wire [191:0] write_word = padded[word_q * 192 +: 192];
   wire [63:0]  din0 = (word_q == 2'd3) ? {48'd0, count} : write_word[63:0];
 

@@ -1,0 +1,64 @@
+# Every check stops its stage with an error, so that make fails on it.
+proc check_constraints {report} {
+    check_setup -verbose > $report
+    set channel [open $report]
+    set text [string trim [read $channel]]
+    close $channel
+    if {$text ne ""} {
+        puts $text
+        error "timing constraints are incomplete, see $report"
+    }
+}
+
+# Macros lie inside the core, on the manufacturing grid, fixed, and apart from each other.
+proc check_macro_placement {} {
+    set block [ord::get_db_block]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set core [$block getCoreArea]
+    set faults {}
+    set macros [all_macros]
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            lappend faults "$name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            if {$other eq $inst || [string compare [$other getName] $name] < 0} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                lappend faults "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join $faults \n]
+        error "illegal macro placement"
+    }
+}
+
+# Every supply pin of every instance is on a supply net of its own kind.
+proc check_supply_pins {} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        puts [join [lrange $faults 0 19] \n]
+        error "[llength $faults] supply pins are not connected"
+    }
+}

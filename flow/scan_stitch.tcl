@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] setup.tcl]
+read_constraints
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+# The clock port behind a flop, through clock gates, buffers and inverters.
+proc clock_root {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {[set driver [driver_of $net]] ne "NULL"} {
+        set inst [$driver getInst]
+        set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        if {$input eq "NULL"} { error "cannot trace the clock of [$flop getName] through [$inst getName]" }
+        set net [$input getNet]
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports] != 1} { error "the clock of [$flop getName] starts at no port" }
+    [lindex $ports 0] getName
+}
+
+proc location {inst} {
+    lassign [$inst getLocation] x y
+    list [to_microns $x] [to_microns $y]
+}
+
+# A synchronizer's first stage may go metastable, so it must not drive a scan output.
+proc first_stage {inst} { string match *sync*stage1_q* [$inst getName] }
+
+# SCAN FLOPS BY CLOCK
+set scan_masters [dict values $scan_map]
+set domains [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters} {
+        dict lappend domains [clock_root $inst] $inst
+    }
+}
+
+# ORDER BY PLACE
+# Each clock's flops are cut into vertical stripes of equal count, one a chain. A chain runs
+# down the west half of its stripe and back up the east half, so that both of its ends lie
+# near the scan pins on the north edge.
+proc by_x {a b} { expr {[lindex [location $a] 0] < [lindex [location $b] 0] ? -1 : 1} }
+
+proc snake {flops downward} {
+    set band 30.0
+    set rows [dict create]
+    foreach flop $flops {
+        dict lappend rows [expr {int([lindex [location $flop] 1] / $band)}] $flop
+    }
+    set order {}
+    set east 1
+    foreach row [lsort -integer [expr {$downward ? "-decreasing" : "-increasing"}] [dict keys $rows]] {
+        set cells [lsort -command by_x [dict get $rows $row]]
+        lappend order {*}[expr {$east ? $cells : [lreverse $cells]}]
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
+set chains [dict create]
+dict for {clock indexes} $scan_chains {
+    if {![dict exists $domains $clock]} { error "no scan flops on $clock" }
+    set flops [lsort -command by_x [dict get $domains $clock]]
+    set count [llength $indexes]
+    set total [llength $flops]
+    for {set k 0} {$k < $count} {incr k} {
+        set stripe [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+        set half [expr {[llength $stripe] / 2}]
+        set chain [concat [snake [lrange $stripe 0 [expr {$half - 1}]] 1] [snake [lrange $stripe $half end] 0]]
+        if {[first_stage [lindex $chain end]]} {
+            set chain [concat [lindex $chain end] [lrange $chain 0 end-1]]
+        }
+        dict set chains [lindex $indexes $k] $chain
+    }
+    dict unset domains $clock
+}
+if {[dict size $domains]} { error "scan flops on clocks without chains: [dict keys $domains]" }
+
+# STITCHING
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    $bterm getNet
+}
+
+dict for {index chain} $chains {
+    set previous [port_net scan_in\[$index\]]
+    foreach flop $chain {
+        [$flop findITerm SCD] connect $previous
+        set previous [[$flop findITerm Q] getNet]
+    }
+
+    # The RTL ties the scan output low, through a port buffer. The buffer stays, and the
+    # chain's last flop drives it in place of the tie.
+    set port [port_net scan_out\[$index\]]
+    set driver [driver_of $port]
+    if {$driver eq "NULL" || [set input [[$driver getInst] findITerm A]] eq "NULL"} {
+        error "scan_out\[$index\] has no port buffer"
+    }
+    set tie [$input getNet]
+    $input connect $previous
+    if {[llength [$tie getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$tie getITerms] 0] getInst]
+        odb::dbNet_destroy $tie
+    }
+    puts "SCAN chain $index: [llength $chain] flops"
+}
+
+save_stage

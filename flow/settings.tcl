@@ -1,0 +1,51 @@
+# FLOORPLAN
+# Core outline, 3:2 wide east-west. make size gave it for 52% utilization (standard cells
+# with scan flops, and macros, over the core) at the first full synthesis, NTAPS = 12.
+set core_width 1626.72
+set core_height 1084.86
+set core_margin_x 10.08                ;# a whole number of sites
+set core_margin_y 11.34                ;# a whole number of rows
+set site_name CoreSite
+
+# MACROS
+set macro_halo 40.0
+set pin_side_halo 10.0                ;# tap banks 0 and 1, facing the capture channel
+set bank_channel 130.0                ;# between tap banks 0 and 1, halos included
+set routing_channel_limit 60.0        ;# narrower gaps between halos get a soft blockage
+set macro_master_pattern RM_IHPSG13_1P_*
+
+# PINS
+set pin_layer_horizontal Metal3       ;# east and west edges
+set pin_layer_vertical Metal2         ;# north edge
+set pin_spacing 2.4                   ;# north edge, between bus bits
+
+# POWER GRID
+set rail_width 0.44
+set strap_layer Metal5
+set strap_width 2.2
+set strap_pitch 52.92                 ;# fourteen rows
+set supply_pin_layer TopMetal1
+set supply_strap_width 4.0
+set supply_strap_pitch 75.6
+set macro_strap_width 2.2
+
+# ROUTING
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+
+# PLACEMENT
+set place_density 0.62
+
+# SCAN
+set scan_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_chains {clk {0 1 2 3 4 5 6 7} cfg_clk {8}}
+set scan_enable_port scan_en
+
+# CHECKS
+set utilization_band {0.50 0.62}      ;# placed cells and macros over the core
+set centre_pin_reach 30.0             ;# clk and rst_n from the middle of the north edge

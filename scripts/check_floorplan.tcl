@@ -1,0 +1,251 @@
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+if {[info exists ::env(FLOW_OVERRIDE)] && $::env(FLOW_OVERRIDE) ne ""} {
+    source $::env(FLOW_OVERRIDE)
+}
+source $flow_dir/query.tcl
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+
+set results {}
+set failures 0
+proc result {ok text} {
+    global results failures
+    lappend results "[expr {$ok ? "PASS" : "FAIL"}] $text"
+    if {!$ok} { incr failures }
+}
+proc near {a b {tolerance 0.01}} { expr {abs($a - $b) <= $tolerance} }
+proc box_of {rect} {
+    lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { to_microns $value }
+}
+
+# OUTLINE AND UTILIZATION
+lassign [box_of [$block getCoreArea]] core_left core_bottom core_right core_top
+set width [expr {$core_right - $core_left}]
+set height [expr {$core_top - $core_bottom}]
+result [expr {[near $width $core_width] && [near $height $core_height]}] \
+    "core is [format %.2f $width] x [format %.2f $height] um, settings [format %.2f $core_width] x [format %.2f $core_height]"
+result [expr {abs($width / $height - 1.5) < 0.01}] "core aspect ratio [format %.3f [expr {$width / $height}]], 3:2 wanted"
+
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set used [expr {$used + [to_microns [$master getWidth]] * [to_microns [$master getHeight]]}]
+}
+set utilization [expr {$used / ($width * $height)}]
+lassign $utilization_band low high
+result [expr {$utilization >= $low && $utilization <= $high}] \
+    "utilization [format %.1f [expr {100 * $utilization}]]%, band [expr {100 * $low}] to [expr {100 * $high}]%"
+
+# MACROS
+# Corner, orientation and the edge that the pins face, for each bank.
+set sample_banks [macros_under u_smp 2]
+set tap_banks [macros_under u_bank 3]
+set history_banks [macros_under u_hist 2]
+set expected [list \
+    [lindex $sample_banks 0] R0 south west north \
+    [lindex $sample_banks 1] MX north west south \
+    [lindex $tap_banks 0] MX north - south \
+    [lindex $tap_banks 1] R0 south - - \
+    [lindex $tap_banks 2] MX north - - \
+    [lindex $history_banks 0] R0 south east north \
+    [lindex $history_banks 1] MX north east -]
+foreach {inst orient facing side level} $expected {
+    set name [$inst getName]
+    lassign [macro_box $inst] x0 y0 x1 y1
+    result [expr {[$inst getOrient] eq $orient}] "$name orientation [$inst getOrient], $orient wanted"
+    result [expr {[pin_edge $inst] eq $facing}] "$name pins face [pin_edge $inst], $facing wanted"
+    if {$side eq "west"} { result [near $x0 $core_left 0.5] "$name stands on the west edge" }
+    if {$side eq "east"} { result [near $x1 $core_right 0.5] "$name stands on the east edge" }
+    if {$level eq "north"} { result [expr {$core_top - $y1 < [to_microns [[find_site $site_name] getHeight]]}] "$name stands on the north edge" }
+    if {$level eq "south"} { result [near $y0 $core_bottom 0.5] "$name stands on the south edge" }
+}
+lassign [macro_box [lindex $tap_banks 0]] - - - bank0_top
+lassign [macro_box [lindex $tap_banks 1]] bank1_left bank1_bottom bank1_right bank1_top
+lassign [macro_box [lindex $tap_banks 2]] - bank2_bottom
+set channel [expr {$bank1_bottom - $bank0_top}]
+result [expr {$channel >= $bank_channel && $channel < $bank_channel + 4}] "tap-bank capture channel [format %.2f $channel] um, $bank_channel wanted"
+result [expr {$bank2_bottom - $bank1_top >= 2 * $macro_halo}] "tap banks 1 and 2 are [format %.2f [expr {$bank2_bottom - $bank1_top}]] um apart"
+lassign [macro_box [lindex $history_banks 1]] - history1_bottom
+result [expr {$history1_bottom - [lindex [macro_box [lindex $tap_banks 2]] 3] >= $macro_halo}] "history bank 1 stands above the halo of the tap-bank stack"
+
+# KEEP-OUTS
+# No cell overlaps a macro's halo: 40 um on every edge, 10 um on the pin edges of tap banks 0 and 1.
+set halo_boxes {}
+foreach inst [all_macros] {
+    set halo [dict create west $macro_halo south $macro_halo east $macro_halo north $macro_halo]
+    if {$inst in [lrange $tap_banks 0 1]} { dict set halo [pin_edge $inst] $pin_side_halo }
+    lassign [macro_box $inst] x0 y0 x1 y1
+    lappend halo_boxes [$inst getName] [list [expr {$x0 - [dict get $halo west]}] [expr {$y0 - [dict get $halo south]}] \
+                                              [expr {$x1 + [dict get $halo east]}] [expr {$y1 + [dict get $halo north]}]]
+}
+foreach {name box} $halo_boxes {
+    lassign $box hx0 hy0 hx1 hy1
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+        if {$x0 < $hx1 - 0.001 && $hx0 < $x1 - 0.001 && $y0 < $hy1 - 0.001 && $hy0 < $y1 - 0.001} {
+            lappend intruders [$inst getName]
+        }
+    }
+    result [expr {[llength $intruders] == 0}] "halo of $name is free of cells[expr {[llength $intruders] ? ", [llength $intruders] inside, first [lindex $intruders 0]" : ""}]"
+}
+
+# PINS
+proc pin_place {name} {
+    global core_left core_right core_bottom core_top block
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    lassign [box_of $box] x0 y0 x1 y1
+    lassign [box_of [$block getDieArea]] dx0 dy0 dx1 dy1
+    set edge [expr {$x0 <= $dx0 + 0.01 ? "west" : $x1 >= $dx1 - 0.01 ? "east" : $y1 >= $dy1 - 0.01 ? "north" : $y0 <= $dy0 + 0.01 ? "south" : "inside"}]
+    list $edge [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+}
+lassign [macro_box [lindex $sample_banks 1]] - - - west_low
+lassign [macro_box [lindex $sample_banks 0]] - west_high
+lassign [macro_box [lindex $history_banks 1]] - - - east_low
+lassign [macro_box [lindex $history_banks 0]] - east_high
+lassign [box_of [$block getDieArea]] - - die_right
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    lassign [pin_place $name] edge x y
+    if {[string match smp_* $name]} {
+        set ok [expr {$edge eq "west" && $y > $west_low && $y < $west_high}]
+    } elseif {[string match sym_* $name]} {
+        set ok [expr {$edge eq "east" && $y > $east_low && $y < $east_high}]
+    } elseif {$name in {clk rst_n}} {
+        set ok [expr {$edge eq "north" && abs($x - $die_right / 2) <= $centre_pin_reach}]
+    } else {
+        set ok [expr {$edge eq "north"}]
+    }
+    if {!$ok} { lappend misplaced "$name ($edge)" }
+}
+result [expr {[llength $misplaced] == 0}] "ports on their edges[expr {[llength $misplaced] ? ": [join $misplaced {, }]" : ""}]"
+
+# SCAN CHAINS
+# Scan data may pass buffers and delay cells that repair put in, never an inverter.
+proc repeater {inst} {
+    set pins [lmap iterm [$inst getITerms] { expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm} }]
+    expr {[llength $pins] == 2 && ![string match *inv* [[$inst getMaster] getName]]}
+}
+proc downstream {net} {
+    set loads {}
+    set nets [list $net]
+    set seen [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SCD"} {
+                lappend loads $inst
+            } elseif {[repeater $inst]} {
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ni $seen} {
+                        lappend nets [$other getNet]
+                        lappend seen [$other getNet]
+                    }
+                }
+            }
+        }
+    }
+    list $loads $seen
+}
+proc clock_port {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set input [expr {[$cell findITerm CLK] ne "NULL" ? [$cell findITerm CLK] : [$cell findITerm A]}]
+        set net [$input getNet]
+    }
+    lindex [lmap bterm [$net getBTerms] { $bterm getName }] 0
+}
+
+set scan_masters [dict values $scan_map]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $scan_masters} { lappend scan_flops [$inst getName] }
+}
+set chained {}
+dict for {clock indexes} $scan_chains {
+    foreach index $indexes {
+        set net [[$block findBTerm scan_in\[$index\]] getNet]
+        set out_net [[$block findBTerm scan_out\[$index\]] getNet]
+        set length 0
+        set last ""
+        set foreign {}
+        while {1} {
+            lassign [downstream $net] next reached
+            if {[llength $next] == 0} break
+            if {[llength $next] > 1} { result 0 "scan chain $index forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"; break }
+            set last [lindex $next 0]
+            if {[dict exists $chained [$last getName]]} { result 0 "scan chain $index loops at [$last getName]"; break }
+            dict set chained [$last getName] $index
+            if {[clock_port $last] ne $clock} { lappend foreign [$last getName] }
+            incr length
+            set net [[$last findITerm Q] getNet]
+        }
+        set ends [expr {$last ne "" && $out_net in $reached}]
+        result [expr {$length > 0 && $ends}] "scan chain $index runs from scan_in\[$index\] to scan_out\[$index\] through $length flops"
+        result [expr {[llength $foreign] == 0}] "scan chain $index stays on $clock[expr {[llength $foreign] ? ", [llength $foreign] flops on another clock" : ""}]"
+        result [expr {$last ne "" && ![string match *sync*stage1_q* [$last getName]]}] "scan chain $index does not end on a synchronizer's first stage"
+    }
+}
+set unchained [lmap name $scan_flops { expr {[dict exists $chained $name] ? [continue] : $name} }]
+result [expr {[llength $unchained] == 0}] "every scan flop is on a chain ([llength $scan_flops] flops, [llength $unchained] left out)"
+
+set plain {}
+foreach inst [$block getInsts] {
+    if {[dict exists $scan_map [[$inst getMaster] getName]]} { lappend plain [$inst getName] }
+}
+result [expr {[llength $plain] == 0}] "no flop is left without scan ([llength $plain])"
+
+# ROUTING LAYERS
+set tech [ord::get_db_tech]
+set routing [lmap layer [$tech getLayers] { expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]} }]
+set allowed [lrange $routing [lsearch $routing Metal1] [lsearch $routing TopMetal1]]
+result [expr {$min_routing_layer in $allowed && $max_routing_layer in $allowed}] "signal routing $min_routing_layer to $max_routing_layer lies within Metal1 to TopMetal1"
+set top_shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire getTechLayer] ne "NULL" && [[$wire getTechLayer] getName] eq "TopMetal2"} { incr top_shapes }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[$shape isVia] == 0 && [[$shape getTechLayer] getName] eq "TopMetal2"} { incr top_shapes }
+        }
+    }
+}
+result [expr {$top_shapes == 0}] "nothing is drawn on TopMetal2 ($top_shapes shapes)"
+set supply_layers {}
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] { dict set supply_layers [[$box getTechLayer] getName] 1 }
+    }
+}
+result [expr {[dict keys $supply_layers] eq $supply_pin_layer}] "supply pins on [join [dict keys $supply_layers] {, }], $supply_pin_layer wanted"
+
+# REPORT
+set channel [open $::env(CHECK_REPORT) w]
+puts $channel [join $results \n]
+puts $channel "[expr {$failures ? "FAILED, $failures of [llength $results]" : "PASSED, all [llength $results]"}] floorplan and scan checks"
+close $channel
+exit [expr {$failures ? 1 : 0}]

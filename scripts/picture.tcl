@@ -1,0 +1,10 @@
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
+    read_lef $kit/sg13g2_sram/lef/$master.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Signal wires are left out, so that macros, cells, straps and pins stay legible.
+save_image -width 900 -display_option {Nets/Signal false} $::env(PICTURE_PNG)
