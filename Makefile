@@ -18,6 +18,7 @@ FLOW_DIR := build/flow$(VARIANT)
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
+include checks.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
@@ -118,7 +119,6 @@ picture: $(FLOW_DIR)/07_detail_place.odb
 
 # CONTINUOUS INTEGRATION
 ci-flow: place check-floorplan check-floorplan-bad
-ci: ci-flow equivalence
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the

@@ -1,0 +1,45 @@
+# SIGN-OFF AND OWN CHECKS
+# Each sign-off run gets its own output folder, because a run empties its folder first.
+SIGNOFF_CONFIG := signoff/beq.toml
+SIGNOFF_OUT := build/signoff
+PLACED_DEF := $(FLOW_DIR)/07_detail_place.def
+STITCHED_NETLIST := $(FLOW_DIR)/07_detail_place.v
+SCAN_CHAINS := $(FLOW_DIR)/reports/scan_chains.txt
+
+.PHONY: ci signoff-function signoff-early model-test check-fourstate check-fourstate-netlist \
+	check-fourstate-bad check-scan-flush check-scan-flush-bad
+
+# Bench, coverage and mutants on the RTL, and the lock
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed layout
+signoff-early: $(FLOW_DIR)/07_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+model-test:
+	python3 model/test_model.py
+
+check-fourstate:
+	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py
+
+check-fourstate-netlist: $(FLOW_DIR)/07_detail_place.odb
+	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py $(STITCHED_NETLIST)
+
+# The check must reject an RTL copy in which one control flop loses its reset
+check-fourstate-bad:
+	@if SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py --bad; then \
+		echo "four-state check passed a design with an unreset control flop"; exit 1; \
+	else echo "four-state check rejected the bad input, as it must"; fi
+
+check-scan-flush: $(FLOW_DIR)/07_detail_place.odb
+	SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(STITCHED_NETLIST) --chains $(SCAN_CHAINS)
+
+# The check must reject a chain file whose length for chain 3 is one too long
+check-scan-flush-bad: $(FLOW_DIR)/07_detail_place.odb
+	@if SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(STITCHED_NETLIST) --chains $(SCAN_CHAINS) --bad 3; then \
+		echo "scan flush check passed a wrong chain length"; exit 1; \
+	else echo "scan flush check rejected the bad input, as it must"; fi
+
+ci: model-test signoff-function ci-flow equivalence signoff-early check-fourstate check-fourstate-bad \
+	check-scan-flush check-scan-flush-bad
