@@ -48,7 +48,7 @@ First review
    * - DR-7
      - serious
      - ``rst_n`` in the middle of beam 5's dwell set the current beam to 0, so the rest of the dwell was saved as beam 0. At power-up with beam 0 first, a zero tap set was saved and restored, and CMA never left zero.
-     - A current-beam flag, cleared by ``rst_n``, blocks the save until the first ``dwl_start``. Samples before it are dropped and counted, and the tap register resets to the initial set.
+     - A current-beam flag, cleared by ``rst_n``, blocks the save until the first ``dwl_start``. Samples before it are dropped and counted, and every beam is unvisited after the reset, so its first dwell runs from the initial set. The tap register itself has no reset, because no slot or save can read it before the first boundary loads it.
      - ``+test=core_reset``, including the power-up case with beam 0 first
    * - DR-8
      - serious

@@ -36,7 +36,7 @@ Samples enter on the west edge, pass through a sample buffer into the equalizer 
      - NTAPS real multipliers forming e conj(x), the step shift, rounding and the one-cycle tap accumulate
    * - ``u_taps``
      - tap register
-     - NTAPS complex taps of 18 + 18 bits in four clock-gated groups, reset to the initial set
+     - NTAPS complex taps of 18 + 18 bits in four clock-gated groups, loaded with the initial set or a restored set at every dwell boundary
    * - ``u_bank``
      - tap-bank controller
      - save and restore of tap sets and counts in three 256x64 macros, and 64 saved flags
@@ -76,7 +76,7 @@ The error loop sets the fastest rate. Slot n+4 may start only when the error of 
 * 4 T_slot >= L + 14 + 1
 * at NTAPS = 16, with L of about nine cycles (four tap reads, then the product, sum and rounding registers), 4 T_slot >= 24, so T_slot is about six cycles
 
-At the line rate four slots span 32 cycles, which leaves about 8 cycles of slack in the loop. After a stall or a dwell boundary the engine runs at about six cycles a symbol and gains two cycles on the input with every symbol. A boundary of about 16 cycles leaves the engine two symbols behind, and it has caught up eight symbols later.
+At the line rate four slots span 32 cycles, which leaves about 8 cycles of slack in the loop. The error unit as built is shorter than its budget. It registers e eight cycles after y, the update products follow a cycle later, and group 0 of slot n+4 is written eleven cycles after y. That fits inside four slots even at the sequencer's fastest spacing of four cycles (the four tap-read cycles), so the sequencer needs no error-loop throttle. After a stall or a dwell boundary the engine runs at one symbol every four cycles and gains four cycles on the input with every symbol, so it has caught up within a few symbols of any boundary.
 
 Dwell boundary
 ~~~~~~~~~~~~~~
@@ -88,7 +88,7 @@ A current-beam flag, cleared by ``rst_n``, is set by the first ``dwl_start``, an
 3. Restore the new beam's four words (four reads and one cycle of read latency), or load the initial set and a count of zero if its saved flag is clear.
 4. Clear the delay line and resume.
 
-A revisit therefore takes about 16 cycles, and a first visit is shorter because it skips the reads. The workload run prints the length of both boundaries in its measured window. Samples that arrive during a boundary wait in the sample buffer, and the engine then catches up as above.
+As built, the first slot of the new dwell is decided 7 cycles after the boundary is, and the last restored word is loaded 12 cycles after it. At the output the last symbol of a dwell and the first of the next leave 11 cycles apart, against 8 in steady state. The workload run prints both boundary gaps of its measured window (``boundary_in_cycles`` and ``boundary_out_cycles``, 11 each). Samples that arrive during a boundary wait in the sample buffer, and the engine then catches up as above.
 
 Tap bank
 ~~~~~~~~
@@ -428,7 +428,7 @@ NTAPS is the parameter that moves the size most. It is 12 or 16 in this engine, 
      - 20
      - 24
 
-Our estimate at NTAPS = 16 is 36,000 to 40,000 cells, and NTAPS = 12 should save about 5,000 (eight multipliers and 224 flops). The measured figures are entered below from the first full synthesis.
+Our estimate at NTAPS = 16 was 36,000 to 40,000 cells, and NTAPS = 12 should save about 5,000 (eight multipliers and 224 flops). The first full synthesis (RTL of commit 458995b, slow-corner library, registers kept under their RTL names) gave the figures below. NTAPS = 12 lies 900 cells under 32,000 and NTAPS = 16 lies 4,767 over it, so the block is built at NTAPS = 12. The cell area is before scan, and the core follows from 52% of standard cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -437,17 +437,17 @@ Our estimate at NTAPS = 16 is 36,000 to 40,000 cells, and NTAPS = 12 should save
      - NTAPS = 12
      - NTAPS = 16
    * - cells
-     -
-     -
+     - 31,100
+     - 36,767
    * - flops
-     -
-     -
+     - 2,731
+     - 3,029
    * - cell area (mm2)
-     -
-     -
+     - 0.400
+     - 0.466
    * - core at 52% (um)
-     -
-     -
+     - 1,626.72 x 1,084.86
+     - 1,688.16 x 1,126.44
 
 Verification
 ------------
