@@ -102,14 +102,14 @@ Second review
      - serious
      - The count saved for a beam depended on the gap between dwells. A counter in the error unit saved 59 or 60 while a count of applied corrections gave 56, so DD started at different symbols on the next visit.
      - The count is of symbols started in the dwell, the last four included, and the sequencer increments it at each slot start. The CMA or DD choice travels with the symbol, and that count is saved (*Interface of Neemuch-BEQ*, section Mode).
-     - ``+test=short_dwells``, ``+test=modes`` and ``+test=random``, with dwells shorter than ``CMA_LEN`` and revisits, against the model
+     - ``+test=short_dwells`` (its last two phases run a 60-symbol dwell under a ``CMA_LEN`` of 100 and its revisits back to back, then with random gaps and a toggling demapper), ``+test=modes`` and ``+test=random``, all against the model
    * - DR-16
      - serious
      - An asynchronous assertion of ``rst_n`` reached the data input of ``reg_ack`` through the configuration-side block and could make ``reg_ack`` metastable.
      - ``rst_n`` enters ``cfg_clk`` through a plain two-flop synchronizer with no asynchronous clear from ``rst_n``, and its output blocks a rising ``reg_ack``. The core's read-data register has no reset. An access completed before ``rst_n`` fell may still be acknowledged within three ``cfg_clk`` cycles (*Interface of Neemuch-BEQ*, section Resets).
-     - crossing check of the sign-off run, ``+test=reset_sweep``
+     - crossing check of the sign-off run (not yet run on a final netlist), ``+test=core_reset`` (``rst_n`` in each ``cfg_clk`` cycle of a read and of a write)
    * - DR-17
      - serious
      - After a core reset with ``reg_req`` still held high, an access that had already been acknowledged was performed again.
      - The bridge clears its request level on the edge that raises ``reg_ack``, starts another request only after ``reg_req`` has fallen and the returned acknowledge is low, and captures ``reg_rdata`` only on that edge.
-     - ``+test=reset_sweep``, with ``rst_n`` pulsed while ``reg_ack`` is high and ``reg_req`` held
+     - ``+test=core_reset``, with ``rst_n`` pulsed while ``reg_ack`` is high and ``reg_req`` held, for a write and a read. A bridge that keeps its request level until ``reg_req`` falls fails it (the write of 0x1234 is repeated after the reset).

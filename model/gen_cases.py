@@ -194,7 +194,17 @@ def case_short_dwells(rng):
     carry.dwell(0, link.samples(0, 1))
     carry.dwell(63, link.samples(63, 1))
     carry.dwell(0, link.samples(0, 60))
-    return [single, rapid, split, carry]
+
+    # A dwell shorter than CMA_LEN, then a revisit: the saved count must not depend on the gap
+    # between dwells, so the same traffic runs back to back and with random gaps and stalls.
+    counted = []
+    for control, gap in ((RESET, GAP_NONE), (RESET | TOGGLE, GAP_RANDOM)):
+        phase = Phase(control, gap, rng)
+        phase.configure(0, 0x10, 100)
+        for beam, length in [(5, 120), (9, 2), (5, 200), (9, 120), (5, 40)]:
+            phase.dwell(beam, link.samples(beam, length))
+        counted.append(phase)
+    return [single, rapid, split, carry] + counted
 
 
 def case_modes(rng):

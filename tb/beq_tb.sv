@@ -1088,6 +1088,36 @@ module beq_tb;
       $display("rst_n over a register read: %0d acknowledged before the reset, %0d carried out after it", acked_before, carried_after);
   endtask
 
+  // rst_n while the host still holds an acknowledged request
+  task automatic held_request_core_reset(input bit write);
+    logic [15:0] data;
+    int          waited;
+    reg_raise(write, ADDR_CMA_LEN, 16'h1234);
+    waited = 0;
+    while (reg_ack !== 1'b1) begin
+      @(negedge cfg_clk);
+      if (++waited > REG_TIMEOUT)
+        fail_now("no reg_ack for the held request");
+    end
+    data = reg_rdata;
+    pulse_core_reset();
+    repeat (40) @(negedge cfg_clk) begin
+      if (reg_ack !== 1'b1)
+        report_error("reg_ack fell while reg_req was still held over rst_n");
+      if (!write && reg_rdata !== data)
+        report_error("reg_rdata changed while reg_ack was high over rst_n");
+    end
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+      if (++waited > REG_TIMEOUT)
+        fail_now("reg_ack stayed high after reg_req fell");
+    end
+    expect_register(ADDR_CMA_LEN, 16'h0400, write ? "acknowledged write held over rst_n was repeated"
+                                                  : "acknowledged read held over rst_n");
+  endtask
+
   task automatic test_core_reset();
     logic [15:0] data;
     int          outcome;
@@ -1122,6 +1152,8 @@ module beq_tb;
     sweep_core_reset(1'b1);
     sweep_core_reset(1'b0);
     check_registers(1'b1, "after the rst_n sweeps");
+    held_request_core_reset(1'b1);
+    held_request_core_reset(1'b0);
   endtask
 
   // CONFIGURATION RESET TEST
