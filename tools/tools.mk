@@ -30,9 +30,20 @@ CHECKS_04_grid := $(CHECKS_GRID)
 CHECKS_05_global_place := $(CHECKS_SPREAD)
 CHECKS_06_scan_stitch := $(CHECKS_SPREAD)
 CHECKS_07_detail_place := $(CHECKS_PLACED)
-# $(1): stage script, $(2): log, $(3): checks
+CHECKS_08_clock_tree := $(CHECKS_PLACED)
+CHECKS_09_global_route := $(CHECKS_PLACED)
+CHECKS_10_detail_route := $(CHECKS_PLACED) routed
+CHECKS_11_eco := $(CHECKS_PLACED) routed
+# The router names the LEF rules that it does not hold (DRT-9890): density, which the DRC
+# decks judge after fill, current density, and the preferred via enclosures.
+ALLOW_10_detail_route := DRT-9890
+ALLOW_11_eco := DRT-9890
+# The timing model leaves out the exceptions between inner registers (LPN-0006), which are
+# the bridge crossings and have no arc at the block's pins.
+ALLOW_VIEWS := LPN-0006
+# $(1): stage script, $(2): log, $(3): checks, $(4): messages that do not stop the stage
 define run_layout
-FLOW_HOOK=$(LAYOUT_HOOK) LAYOUT_CHECKS="$(3)" $(LAYPNR) -exit -no_splash -threads $(THREADS) --no-guess $(if $(LAYOUT_ALLOW),--allow $(LAYOUT_ALLOW)) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+FLOW_HOOK=$(LAYOUT_HOOK) LAYOUT_CHECKS="$(3)" $(LAYPNR) -exit -no_splash -threads $(THREADS) --no-guess $(if $(strip $(LAYOUT_ALLOW) $(4)),--allow $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW) $(4)))) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # EQUIVALENCE
