@@ -21,7 +21,7 @@ include tools/tools.mk
 include checks.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
+.PHONY: all synth floorplan place clock route gds views signoff utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
 all: place
 
 # STAGE HASHES
@@ -46,8 +46,9 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # LAYOUT STAGES
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/query.tcl flow/checks.tcl $(SDC_FUNC) $(SDC_FLOW) tools/tools.mk tools/layout_hook.tcl
-STAGES := 01_floorplan 02_scan_swap 03_pins 04_grid 05_global_place 06_scan_stitch 07_detail_place
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/query.tcl flow/checks.tcl flow/repair.tcl $(SDC_FUNC) $(SDC_FLOW) tools/tools.mk tools/layout_hook.tcl
+STAGES := 01_floorplan 02_scan_swap 03_pins 04_grid 05_global_place 06_scan_stitch 07_detail_place \
+	08_clock_tree 09_global_route 10_detail_route 11_eco
 SCRIPT_01_floorplan := flow/floorplan.tcl
 SCRIPT_02_scan_swap := flow/scan_swap.tcl
 SCRIPT_03_pins := flow/pins.tcl
@@ -62,9 +63,17 @@ INPUT_04_grid := $(FLOW_DIR)/03_pins.odb
 INPUT_05_global_place := $(FLOW_DIR)/04_grid.odb
 INPUT_06_scan_stitch := $(FLOW_DIR)/05_global_place.odb
 INPUT_07_detail_place := $(FLOW_DIR)/06_scan_stitch.odb
+SCRIPT_08_clock_tree := flow/clock_tree.tcl
+SCRIPT_09_global_route := flow/global_route.tcl
+SCRIPT_10_detail_route := flow/detail_route.tcl
+SCRIPT_11_eco := flow/eco.tcl
+INPUT_08_clock_tree := $(FLOW_DIR)/07_detail_place.odb
+INPUT_09_global_route := $(FLOW_DIR)/08_clock_tree.odb
+INPUT_10_detail_route := $(FLOW_DIR)/09_global_route.odb
+INPUT_11_eco := $(FLOW_DIR)/10_detail_route.odb
 
 # Stages whose layout is read by other tools also write DEF.
-DEF_STAGES := 01_floorplan 04_grid 07_detail_place
+DEF_STAGES := 01_floorplan 04_grid 07_detail_place 08_clock_tree
 FLOW_ENV = FLOW_NETLIST=$(NETLIST) FLOW_TOP=$(TOP) FLOW_SDC=$(SDC_FLOW) FLOW_REPORTS=$(FLOW_DIR)/reports FLOW_OVERRIDE=$(FLOW_OVERRIDE)
 
 define layout_stage
@@ -75,12 +84,115 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	@echo "$(LAYOUT_TOOL): $(1)"
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	@$(FLOW_ENV) FLOW_IN=$(INPUT_$(1)) FLOW_OUT=$$@ FLOW_DEF=$(if $(filter $(1),$(DEF_STAGES)),$(FLOW_DIR)/$(1).def) \
-		$$(call run_layout,$(SCRIPT_$(1)),$(FLOW_DIR)/logs/$(1).log,$(CHECKS_$(1)))
+		$$(call run_layout,$(SCRIPT_$(1)),$(FLOW_DIR)/logs/$(1).log,$(CHECKS_$(1)),$(ALLOW_$(1)))
 endef
 $(foreach stage,$(STAGES),$(eval $(call layout_stage,$(stage))))
 
 floorplan: $(FLOW_DIR)/04_grid.odb
 place: $(FLOW_DIR)/07_detail_place.odb
+clock: $(FLOW_DIR)/08_clock_tree.odb
+route: $(FLOW_DIR)/final.def
+gds: $(FLOW_DIR)/final.gds
+
+# FINAL LAYOUT
+# The routed database after the ECO stage, written as the database, DEF and netlist that
+# sign-off reads, then merged with the kit's cell and SRAM layouts.
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/11_eco.odb FORCE
+	@$(call stamp,$@,$(FLOW_DIR)/11_eco.odb flow/final.tcl $(FLOW_COMMON),$(FLOW_OVERRIDE))
+
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha
+	@echo "$(LAYOUT_TOOL): final"
+	@$(FLOW_ENV) FLOW_IN=$(FLOW_DIR)/11_eco.odb FLOW_OUT=$(FLOW_DIR)/final.odb FLOW_DEF=$@ \
+		$(call run_layout,flow/final.tcl,$(FLOW_DIR)/logs/final.log,$(CHECKS_11_eco),$(ALLOW_11_eco))
+
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/lef/$(macro).lef)
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach macro,RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+	@echo "GDS merge: $@"
+	@klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd top_name=$(TOP) -rd map_file=$(LAYER_MAP) \
+		-rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" > $(FLOW_DIR)/logs/merge_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/merge_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
+
+# HAND-OFF VIEWS
+# Liberty, SPEF, the abstract and the resolved constraints come from the routed database,
+# one corner a session, with constraints that have no driving cells.
+VIEW_DIR := build/views
+VIEW_WORK := $(VIEW_DIR)/work
+VIEW_ENV = $(FLOW_ENV) FLOW_IN=$(FLOW_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(TOP)
+
+views: $(FLOW_DIR)/final.gds
+	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_WORK)
+	@for mode in func shift; do grep -v "^ *set_driving_cell" constraints/$$mode.sdc > $(VIEW_WORK)/$$mode.sdc; done
+	@$(VIEW_ENV) FLOW_SDC=$(VIEW_WORK)/func.sdc FLOW_CORNERS=slow VIEW_KIND=timing \
+		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/slow.log,$(CHECKS_PLACED),$(ALLOW_VIEWS))
+	@$(VIEW_ENV) FLOW_SDC=$(VIEW_WORK)/func.sdc FLOW_CORNERS=fast VIEW_KIND=timing \
+		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/fast.log,$(CHECKS_PLACED),$(ALLOW_VIEWS))
+	@$(foreach mode,func shift,$(VIEW_ENV) FLOW_SDC=constraints/$(mode).sdc FLOW_CORNERS=slow VIEW_KIND=sdc VIEW_NAME=$(TOP)_$(mode) \
+		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/sdc_$(mode).log,$(CHECKS_PLACED)) &&) true
+	@cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
+	@cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(TOP).v
+	@$(foreach corner,slow fast,$(call clock_report,$(corner),$(VIEW_DIR)/$(TOP)_$(corner).spef) &&) true
+	@cat $(VIEW_WORK)/clock_slow.txt $(VIEW_WORK)/clock_fast.txt > $(VIEW_DIR)/clock_report.txt
+	@ls $(VIEW_DIR)
+
+# CLOCK REPORT
+# Insertion delay and skew over every flop and SRAM clock pin, one corner a session.
+# $(1): corner, $(2): SPEF of the routed layout
+define clock_report
+CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(VIEW_WORK)/clock_$(1).txt \
+	openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(VIEW_WORK)/clock_$(1).log 2>&1 || { tail -5 $(VIEW_WORK)/clock_$(1).log; exit 1; }
+endef
+
+# OWN REPORTS ON THE FINAL LAYOUT
+REPORT_DIR := build/reports
+UTIL_ENV = UTIL_DEF=$(FLOW_DIR)/final.def
+
+utilization: $(FLOW_DIR)/final.def
+	@mkdir -p $(REPORT_DIR)
+	@$(UTIL_ENV) UTIL_REPORT=$(REPORT_DIR)/utilization.txt FLOW_OVERRIDE=$(FLOW_OVERRIDE) openroad -exit -no_splash scripts/utilization.tcl \
+		> $(REPORT_DIR)/utilization.log 2>&1 || { cat $(REPORT_DIR)/utilization.txt; exit 1; }
+	@cat $(REPORT_DIR)/utilization.txt
+
+# The report must reject a layout outside its band: here the settings ask for 60 to 62%.
+utilization-bad: $(FLOW_DIR)/final.def
+	@mkdir -p $(REPORT_DIR)
+	@echo "set utilization_band {0.60 0.62}" > $(REPORT_DIR)/bad_band.tcl
+	@if $(UTIL_ENV) UTIL_REPORT=$(REPORT_DIR)/utilization_bad.txt FLOW_OVERRIDE=$(REPORT_DIR)/bad_band.tcl \
+		openroad -exit -no_splash scripts/utilization.tcl > $(REPORT_DIR)/utilization_bad.log 2>&1; then \
+		echo "utilization report passed a layout outside its band"; exit 1; \
+	else tail -1 $(REPORT_DIR)/utilization_bad.txt; echo "utilization report rejected the bad band, as it must"; fi
+
+# On the routed layout it reads the parasitics of the last whole sign-off run.
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/$(TOP)/parasitics
+clock-report: $(FLOW_DIR)/final.def
+	@mkdir -p $(VIEW_WORK)
+	@$(call clock_report,slow,$(SIGNOFF_SPEF)/slow_1p08V_125C.spef) && $(call clock_report,fast,$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef)
+	@mkdir -p $(REPORT_DIR) && cat $(VIEW_WORK)/clock_slow.txt $(VIEW_WORK)/clock_fast.txt | tee $(REPORT_DIR)/clock_report.txt
+
+# The report must reject the placed layout, whose clocks have no tree yet.
+clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
+	@mkdir -p $(REPORT_DIR)
+	@if CLOCK_CORNER=slow CLOCK_DEF=$(FLOW_DIR)/07_detail_place.def CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(REPORT_DIR)/clock_bad.txt \
+		openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(REPORT_DIR)/clock_bad.log 2>&1; then \
+		echo "clock report passed a layout without a clock tree"; exit 1; \
+	else grep FAIL $(REPORT_DIR)/clock_bad.txt; echo "clock report rejected the layout without a tree, as it must"; fi
+
+# SIGN-OFF
+# The whole sign-off run on the routed layout, then the own checks on the final netlist. Every
+# step runs, and the target fails if any of them failed.
+FINAL_NETLIST := $(FLOW_DIR)/final.v
+
+signoff: $(FLOW_DIR)/final.gds views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory clock-report utilization || status=1; \
+	SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) || status=1; \
+	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py $(FINAL_NETLIST) || status=1; \
+	exit $$status
 
 # TIMING BY MODE
 # The placed design against each sign-off mode, with ideal clocks and placement parasitics.

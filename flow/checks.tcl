@@ -62,3 +62,23 @@ proc check_supply_pins {} {
         error "[llength $faults] supply pins are not connected"
     }
 }
+
+# Worst setup and hold slack, and their sums of negative slack, at each loaded corner.
+proc report_corner_slacks {report} {
+    set channel [open $report w]
+    foreach corner $::timing_corners {
+        set line $corner
+        foreach {check delay} {setup max hold min} {
+            set worst 1e9
+            set total 0.0
+            foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 100000 -endpoint_count 1] {
+                set slack [get_property $path slack]
+                set worst [expr {min($worst, $slack)}]
+                if {$slack < 0} { set total [expr {$total + $slack}] }
+            }
+            append line [format " %s %.3f tns %.3f" $check $worst $total]
+        }
+        puts $channel $line
+    }
+    close $channel
+}

@@ -31,6 +31,27 @@ proc location {inst} {
 # A synchronizer's first stage may go metastable, so it must not drive a scan output.
 proc first_stage {inst} { string match *sync*stage1_q* [$inst getName] }
 
+# A flop whose RESET_B is tied high holds data that no reset clears, and a scan output
+# behind it stays unknown after reset in functional mode. Every chain ends on one whose
+# RESET_B comes, through buffers and inverters, from a port or from logic, not a tie cell.
+proc has_reset {flop} {
+    set pin [$flop findITerm RESET_B]
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} { return 0 }
+    while {![llength [$net getBTerms]]} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_tie* $master]} { return 0 }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 1 }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+    }
+    return 1
+}
+
+proc valid_end {flop} { expr {[has_reset $flop] && ![first_stage $flop]} }
+
 # SCAN FLOPS BY CLOCK
 set scan_masters [dict values $scan_map]
 set domains [dict create]
@@ -72,9 +93,16 @@ dict for {clock indexes} $scan_chains {
         set stripe [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
         set half [expr {[llength $stripe] / 2}]
         set chain [concat [snake [lrange $stripe 0 [expr {$half - 1}]] 1] [snake [lrange $stripe $half end] 0]]
-        if {[first_stage [lindex $chain end]]} {
-            set chain [concat [lindex $chain end] [lrange $chain 0 end-1]]
+        # The end flop nearest the tail of the chain moves to the tail.
+        set last -1
+        for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+            if {[valid_end [lindex $chain $position]]} {
+                set last $position
+                break
+            }
         }
+        if {$last < 0} { error "scan chain [lindex $indexes $k] has no flop with a reset to end on" }
+        set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
         dict set chains [lindex $indexes $k] $chain
     }
     dict unset domains $clock
@@ -110,5 +138,13 @@ dict for {index chain} $chains {
     }
     puts "SCAN chain $index: [llength $chain] flops"
 }
+
+# CHAIN REPORT
+set report [open $::env(FLOW_REPORTS)/scan_chains.txt w]
+dict for {index chain} $chains {
+    set clock [clock_root [lindex $chain 0]]
+    puts $report "chain $index $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+}
+close $report
 
 save_stage

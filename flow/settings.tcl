@@ -32,9 +32,32 @@ set macro_strap_width 2.2
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4-TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10                 ;# percent below the ratio limits
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8              ;# the kit's fanout limit
+set clock_cluster_diameter 60.0
+set clock_buffer_distance 160.0
+set clock_max_skew 0.3                ;# half of the 0.6 ns window, the rest for routing
+set macro_clock_buffer sg13g2_buf_2
+set macro_clock_step 0.08             ;# about one such buffer at the slow corner
+set macro_clock_stages 4
+
+# TIMING REPAIR
+set setup_margin 0.05
+set hold_margin 0.05
+set macro_hold_margin 0.1             ;# SRAM inputs
+set macro_hold_cell sg13g2_dlygate4sd1_1
+set eco_setup_margin 0.02
+set eco_hold_margin 0.03
 
 # SCAN
 set scan_map {

@@ -5,6 +5,7 @@ if {[info exists ::env(FLOW_OVERRIDE)] && $::env(FLOW_OVERRIDE) ne ""} {
 }
 source $flow_dir/query.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/repair.tcl
 if {[info exists ::env(FLOW_HOOK)] && $::env(FLOW_HOOK) ne ""} {
     source $::env(FLOW_HOOK)
 }
@@ -14,9 +15,25 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set macro_masters {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 
 # LIBRARIES
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $macro_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+# Stages up to placement time the slow corner alone. A stage script that repairs hold sets
+# timing_corners to both corners before it sources this file, and FLOW_CORNERS picks one
+# corner for the views. The SRAM's fast view is characterized at -55 C.
+if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    set timing_corners $::env(FLOW_CORNERS)
+} elseif {![info exists timing_corners]} {
+    set timing_corners slow
+}
+set cell_corners {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set macro_corners {slow slow_1p08V_125C fast fast_1p32V_m55C}
+if {[llength $timing_corners] > 1} {
+    define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$scene $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corners $corner].lib
+    foreach master $macro_masters {
+        read_liberty {*}$scene $kit/sg13g2_sram/lib/${master}_[dict get $macro_corners $corner].lib
+    }
 }
 
 # DESIGN
@@ -34,7 +51,7 @@ if {$::env(FLOW_IN) eq $::env(FLOW_NETLIST)} {
     read_db $::env(FLOW_IN)
 }
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1}
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfbbp_1 sg13g2_decap_*}
 
 # CONSTRAINTS
 # A stage that replaces registers reads the constraints only afterwards, because they name registers.

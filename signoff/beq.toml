@@ -75,6 +75,26 @@ name = "*"
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# POWER
+# The sustained workload gives the activity, over the measured dwell. The supply enters where
+# the chip's TopMetal2 straps cross the block's TopMetal1 straps: one strap of each net every
+# 400 um, the VSS strap 20 um north of its VDD strap, and the outer pair 142.43 um inside the
+# north and south core edges (Integration of Neemuch-BEQ, section Supply).
+[power]
+workload = "test=workload"
+from_ns = "dwell_start_ns"
+to_ns = "dwell_end_ns"
+sources.VDD = [
+    ["TopMetal1", 66.78, 153.77], ["TopMetal1", 142.38, 153.77], ["TopMetal1", 217.98, 153.77], ["TopMetal1", 293.58, 153.77], ["TopMetal1", 369.18, 153.77], ["TopMetal1", 444.78, 153.77], ["TopMetal1", 520.38, 153.77], ["TopMetal1", 595.98, 153.77], ["TopMetal1", 671.58, 153.77], ["TopMetal1", 747.18, 153.77], ["TopMetal1", 822.78, 153.77], ["TopMetal1", 898.38, 153.77], ["TopMetal1", 973.98, 153.77], ["TopMetal1", 1049.58, 153.77], ["TopMetal1", 1125.18, 153.77], ["TopMetal1", 1200.78, 153.77], ["TopMetal1", 1276.38, 153.77], ["TopMetal1", 1351.98, 153.77], ["TopMetal1", 1427.58, 153.77], ["TopMetal1", 1503.18, 153.77], ["TopMetal1", 1578.78, 153.77],
+    ["TopMetal1", 66.78, 553.77], ["TopMetal1", 142.38, 553.77], ["TopMetal1", 217.98, 553.77], ["TopMetal1", 293.58, 553.77], ["TopMetal1", 369.18, 553.77], ["TopMetal1", 444.78, 553.77], ["TopMetal1", 520.38, 553.77], ["TopMetal1", 595.98, 553.77], ["TopMetal1", 671.58, 553.77], ["TopMetal1", 747.18, 553.77], ["TopMetal1", 822.78, 553.77], ["TopMetal1", 898.38, 553.77], ["TopMetal1", 973.98, 553.77], ["TopMetal1", 1049.58, 553.77], ["TopMetal1", 1125.18, 553.77], ["TopMetal1", 1200.78, 553.77], ["TopMetal1", 1276.38, 553.77], ["TopMetal1", 1351.98, 553.77], ["TopMetal1", 1427.58, 553.77], ["TopMetal1", 1503.18, 553.77], ["TopMetal1", 1578.78, 553.77],
+    ["TopMetal1", 66.78, 953.77], ["TopMetal1", 142.38, 953.77], ["TopMetal1", 217.98, 953.77], ["TopMetal1", 293.58, 953.77], ["TopMetal1", 369.18, 953.77], ["TopMetal1", 444.78, 953.77], ["TopMetal1", 520.38, 953.77], ["TopMetal1", 595.98, 953.77], ["TopMetal1", 671.58, 953.77], ["TopMetal1", 747.18, 953.77], ["TopMetal1", 822.78, 953.77], ["TopMetal1", 898.38, 953.77], ["TopMetal1", 973.98, 953.77], ["TopMetal1", 1049.58, 953.77], ["TopMetal1", 1125.18, 953.77], ["TopMetal1", 1200.78, 953.77], ["TopMetal1", 1276.38, 953.77], ["TopMetal1", 1351.98, 953.77], ["TopMetal1", 1427.58, 953.77], ["TopMetal1", 1503.18, 953.77], ["TopMetal1", 1578.78, 953.77],
+]
+sources.VSS = [
+    ["TopMetal1", 28.98, 173.77], ["TopMetal1", 104.58, 173.77], ["TopMetal1", 180.18, 173.77], ["TopMetal1", 255.78, 173.77], ["TopMetal1", 331.38, 173.77], ["TopMetal1", 406.98, 173.77], ["TopMetal1", 482.58, 173.77], ["TopMetal1", 558.18, 173.77], ["TopMetal1", 633.78, 173.77], ["TopMetal1", 709.38, 173.77], ["TopMetal1", 784.98, 173.77], ["TopMetal1", 860.58, 173.77], ["TopMetal1", 936.18, 173.77], ["TopMetal1", 1011.78, 173.77], ["TopMetal1", 1087.38, 173.77], ["TopMetal1", 1162.98, 173.77], ["TopMetal1", 1238.58, 173.77], ["TopMetal1", 1314.18, 173.77], ["TopMetal1", 1389.78, 173.77], ["TopMetal1", 1465.38, 173.77], ["TopMetal1", 1540.98, 173.77], ["TopMetal1", 1616.58, 173.77],
+    ["TopMetal1", 28.98, 573.77], ["TopMetal1", 104.58, 573.77], ["TopMetal1", 180.18, 573.77], ["TopMetal1", 255.78, 573.77], ["TopMetal1", 331.38, 573.77], ["TopMetal1", 406.98, 573.77], ["TopMetal1", 482.58, 573.77], ["TopMetal1", 558.18, 573.77], ["TopMetal1", 633.78, 573.77], ["TopMetal1", 709.38, 573.77], ["TopMetal1", 784.98, 573.77], ["TopMetal1", 860.58, 573.77], ["TopMetal1", 936.18, 573.77], ["TopMetal1", 1011.78, 573.77], ["TopMetal1", 1087.38, 573.77], ["TopMetal1", 1162.98, 573.77], ["TopMetal1", 1238.58, 573.77], ["TopMetal1", 1314.18, 573.77], ["TopMetal1", 1389.78, 573.77], ["TopMetal1", 1465.38, 573.77], ["TopMetal1", 1540.98, 573.77], ["TopMetal1", 1616.58, 573.77],
+    ["TopMetal1", 28.98, 973.77], ["TopMetal1", 104.58, 973.77], ["TopMetal1", 180.18, 973.77], ["TopMetal1", 255.78, 973.77], ["TopMetal1", 331.38, 973.77], ["TopMetal1", 406.98, 973.77], ["TopMetal1", 482.58, 973.77], ["TopMetal1", 558.18, 973.77], ["TopMetal1", 633.78, 973.77], ["TopMetal1", 709.38, 973.77], ["TopMetal1", 784.98, 973.77], ["TopMetal1", 860.58, 973.77], ["TopMetal1", 936.18, 973.77], ["TopMetal1", 1011.78, 973.77], ["TopMetal1", 1087.38, 973.77], ["TopMetal1", 1162.98, 973.77], ["TopMetal1", 1238.58, 973.77], ["TopMetal1", 1314.18, 973.77], ["TopMetal1", 1389.78, 973.77], ["TopMetal1", 1465.38, 973.77], ["TopMetal1", 1540.98, 973.77], ["TopMetal1", 1616.58, 973.77],
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -103,17 +123,19 @@ scheme = "qualified"
 from = ["u_bridge.core_rdata_q"]
 reason = "core read data, written before the acknowledge level rises and captured on the configuration side on the synchronized acknowledge"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "asynchronous resets, each released through a two-flop synchronizer in its own domain"
-
+# The core reset's level into the bridge is data to a synchronizer, so it is taken before the
+# reset entry claims every path from rst_n.
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 to = ["u_bridge.u_core_rst_sync.stage1_q"]
 reason = "core reset level into the configuration clock, where it blocks a rising acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer in its own domain"
 
 [[crossing]]
 scheme = "other"
