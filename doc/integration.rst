@@ -38,7 +38,43 @@ Clocks
 
 ``clk`` enters at the centre of the north edge. The insertion delay from that pin is at most 2.7 ns to every flop and SRAM clock pin at the slow corner, and the skew over all of them is within 0.6 ns at both corners. Timing recovery and the demapper should be balanced against this insertion delay.
 
-With the views the block hands over a clock report that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay at the slow and fast corners. ``cfg_clk`` is asynchronous to ``clk`` and drives only the configuration side of the register bridge. No other clock enters the block, and no clock leaves it.
+With the views the block hands over a clock report that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay at the slow and fast corners. ``make signoff`` writes it from the sign-off's extracted parasitics. The routed block of commit 117af4c (run 04) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks (of them SRAM)
+     - Minimum (ns)
+     - Maximum (ns)
+     - Skew (ns)
+   * - ``clk``
+     - slow
+     - 2,691 (7)
+     - 1.762
+     - 2.426
+     - 0.436
+   * - ``clk``
+     - fast
+     - 2,691 (7)
+     - 0.721
+     - 1.064
+     - 0.242
+   * - ``cfg_clk``
+     - slow
+     - 47
+     - 0.455
+     - 0.525
+     - 0.006
+   * - ``cfg_clk``
+     - fast
+     - 47
+     - 0.188
+     - 0.223
+     - 0.006
+
+The views' own SPEF files (slow and fast) come from the router's extraction with the kit's single rule set, so they carry the same wires. The report above uses the sign-off's extraction, with maximum RC at the slow corner and minimum at the fast one, and is the one to balance against. ``cfg_clk`` is asynchronous to ``clk`` and drives only the configuration side of the register bridge. No other clock enters the block, and no clock leaves it.
 
 Port budgets
 ------------

@@ -239,6 +239,24 @@ We estimate the cell area at NTAPS = 16 from about 3,600 scan flops at about 64 
 
 The macros take 22 to 24% of the core.
 
+The RTL is frozen as of commit d5a70dd (the last RTL change), and the outline with it. The first full synthesis at NTAPS = 12 gave 0.400 mm2 of cells before scan, and with scan flops and macros the 52% starting utilization fixes the outline below. After the freeze an RTL change needs a reason from a report, a review or a failing test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at RTL freeze
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core
+     - 1,626.72
+     - 1,084.86
+     - 1,764,763.46
+   * - die
+     - 1,646.88
+     - 1,107.54
+     - 1,823,985.48
+
 Macro placement
 ~~~~~~~~~~~~~~~
 

@@ -33,3 +33,30 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - not routed
      - not routed
      - 946,640 um2 of cells and macros, 54% of the core
+   * - `03 <03_first_route.rst>`_ first routed layout and whole sign-off
+     - uncommitted flow, before the SRAM clock and hold fixes of 117af4c
+     - GDS, whole sign-off
+     - +0.142
+     - 0.00
+     - +0.051 (fast)
+     - 0
+     - 0
+     - 36,711 cells, 55.2%
+   * - `04 <04_sram_clock_and_hold.rst>`_ SRAM clocks balanced, hold ECO at SRAM inputs
+     - 117af4c
+     - GDS, whole sign-off
+     - +0.203
+     - 0.00
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 36,332 cells, 55.1%
+   * - `05 <05_signoff_pass.rst>`_ whole sign-off, recorded
+     - 117af4c
+     - SIGNOFF PASS
+     - +0.203
+     - 0.00
+     - +0.078 (fast)
+     - 0
+     - 0
+     - 36,332 cells, 55.1%
