@@ -24,10 +24,10 @@ The project's own scripts then passed on the final layout and netlist: the clock
    * - power on the workload (mW)
      - 25.49
    * - static IR drop, VDD and VSS
-     - 0.075% and 0.046%
+     - 0.074% and 0.046%
    * - router and DRC markers
      - 0 and 0
    * - cycles a symbol, measured dwell
      - 32,000 / 4,000 = 8.0
 
-What the run left out, by its own notes: density rules (no fill shapes beyond fill cells), the inside of the SRAM macros (the kit's black boxes), glitch power, the shift mode's crossings, and 256 of 9,705 RTL compare points that rest on 20,000 random cycles instead of a proof. Two mutants survive the bench (``u_bank.init_load`` with ``~restore_q`` stuck at 1, and ``u_smp.in_valid_q`` without its reset). Both change nothing that reaches a port while the clocks run during reset, as the specification requires, so no test can catch them.
+What the run left out, by its own notes: density rules (no fill shapes beyond fill cells), the inside of the SRAM macros (the kit's black boxes), glitch power, the shift mode's crossings, and 256 of 9,705 RTL compare points that rest on 20,000 random cycles instead of a proof. Two mutants survive the bench, and we found no input that shows either at a port. With ``~restore_q`` stuck at 1, ``u_bank.init_load`` also fires during a restore, but the words it loads wrongly are overwritten by the restored words in the next two cycles. Without its reset, ``u_smp.in_valid_q`` is cleared by the first clock edge of the reset, because ``smp_ready`` is low then, and the specification requires the clocks to run during a reset.

@@ -2,41 +2,43 @@
 
 Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. It takes T/2 complex samples from timing recovery, filters them with a complex FIR of NTAPS taps (12 as built), adapts the taps blindly by constant modulus and then decision-directed LMS with a QPSK, 8PSK, 16APSK or 32APSK slicer, and hands 12-bit soft symbols to the APSK demapper at one symbol every eight cycles. Each of 64 beams keeps its own tap set, which is saved to SRAM at the end of its dwell and restored at its next visit. The block is a flat hard macro on IHP SG13G2 with seven SRAM macros, closed at 144 MHz at the slow corner.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The design is **not signed off**. The full RTL, the testbench and the flow through detailed placement are in place and pass. Clock tree, routing and the first whole sign-off run are the open work.
+The design is **signed off**: the whole sign-off run on the routed layout of commit 117af4c gave SIGNOFF PASS (runs 05, figures in `runs/signoff.csv`), and the project's own scripts pass on it. The RTL is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2).
 
 ## Targets and results
 
+Figures are from the recorded whole sign-off run (run 05, commit 117af4c) unless the row says otherwise.
+
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner | 6.944 ns, setup uncertainty 0.21 ns | WNS +0.16 ns, TNS 0 (placed, ideal clocks) | d5a70dd, runs 02 |
-| Hold, slow and fast corners | 50 ps uncertainty | not measured (no clock tree yet) | |
-| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | not measured | |
-| Clock skew | within 0.6 ns | not measured | |
-| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | constrained; early sign-off passes sdc, constrained, exceptions | 3be1e29, early sign-off |
-| Starting utilization | 52% | 53.6% placed (standard cells with scan flops and macros over the core) | d5a70dd, runs 02 |
-| Outline | 3:2, wide east-west | core 1,626.72 x 1,084.86 um (1.499) | d5a70dd, runs 02 |
-| Static IR drop | within 2.5% per rail | not measured | |
-| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0) | 3be1e29, bench run test=workload |
-| Cells | about 32,000 planned | 31,100 at synthesis | 458995b, runs 01 |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 50bcdb2, sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 50bcdb2, sign-off mutants |
+| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.203 ns, TNS 0 | 117af4c, run 05 |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.281 ns slow, +0.078 ns fast | 117af4c, run 05 |
+| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.762 to 2.426 ns slow, 0.721 to 1.064 ns fast | 117af4c, run 05, clock report |
+| Clock skew | within 0.6 ns | 0.436 ns slow, 0.242 ns fast | 117af4c, run 05, clock report |
+| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.14 ns of the mean clock arrival | 117af4c, run 05 |
+| Starting utilization | 52% | 53.6% placed, 55.14% final (standard cells with scan flops and macros over the core) | d5a70dd, run 02; 117af4c, run 05 |
+| Outline | 3:2, wide east-west | core 1,626.72 x 1,084.86 um (1.499) | d5a70dd, run 02 |
+| Static IR drop | within 2.5% per rail | 0.074% VDD, 0.046% VSS, with the chip's TopMetal2 straps assumed at 400 um | 117af4c, run 05 |
+| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0) | 117af4c, run 05, bench run test=workload |
+| Cells | about 32,000 planned | 31,027 at synthesis, 36,332 placed with tree and repair | 117af4c, run 05 |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 117af4c, run 05 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 117af4c, run 05 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 117af4c, run 05 |
+
+Power on the sustained workload is 25.49 mW at the typical corner.
 
 ## Status
 
-Closed:
+Closed: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization).
 
-- the interface specification, reference model and generated test cases, with the model's own self-test;
-- full RTL at NTAPS 12, bit-exact against the model on every case at NTAPS 12 and 16;
-- the self-checking testbench (11 runs, about 40 s in all), with coverage and mutants;
-- constraints for the functional and scan-shift modes, and the flow through scan stitching and detailed placement on the designed floorplan;
-- the equivalence check of the placed netlist against the RTL, the floorplan check, the four-state reset check and the scan flush check.
+Known limits, each written down where it is measured:
 
-Open (see `signoff/pending`):
-
-- clock tree, timing repair at both corners, routing, GDS and the whole sign-off run;
-- the hand-off views (GDS, LEF, Liberty at both corners, netlist, SPEF, SDC) and the clock insertion report.
+- The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so fast-corner hold at the macro pins rests on a neighbouring corner.
+- The views' own SPEF files carry the router's extraction with the kit's single rule set, so the slow and fast SPEF hold the same wires. The clock report to balance against is the one from the sign-off's extraction (doc/integration.rst, section Clocks).
+- The sign-off run does not check density rules, and 256 of 9,705 RTL compare points rest on random cycles instead of a proof.
+- Two mutants survive the bench, and no input that shows either at a port is known (runs 05).
+- The IR figure rests on the assumed TopMetal2 strap pitch of the integration notes.
 
 ## Using it
 
@@ -46,7 +48,7 @@ The test command, which CI runs, is:
 
 It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL; synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad case); the equivalence check of the placed netlist; the early sign-off on the placed DEF; and the four-state and scan flush checks with their bad inputs.
 
-Other targets: `make synth`, `make place`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views` (GDS, LEF, Liberty at the slow and fast corners, netlist, SPEF, SDC and the clock report in `build/views/`), `make signoff` (the whole sign-off and the own scripts on the final layout), `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
 
 ## Tools
 
