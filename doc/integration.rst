@@ -29,7 +29,7 @@ The dwell sideband enters on the north edge because the hop sequencer that drive
 Supply
 ------
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), 4 um wide and 75.6 um apart for each net, running north-south over the full core height. The chip runs its TopMetal2 straps east-west over the block and connects them with TopVia2 at every crossing of the same net. The block draws at most about 25 mA on each net at the typical corner (an estimate until the sign-off power report replaces it).
+The block's supply pins are its TopMetal1 straps (VDD and VSS), 4 um wide and 75.6 um apart for each net, running north-south over the full core height. The chip runs its TopMetal2 straps east-west over the block and connects them with TopVia2 at every crossing of the same net. The sign-off run measures 25.49 mW on the sustained workload at the typical corner, about 21 mA on each net.
 
 The static drop inside the block is held to 2.5% of the supply on each rail, counted from those crossings. We assume TopMetal2 straps at a pitch of 400 um for each net, with the outermost strap of each net within 200 um of the north and south core edges. At that pitch no point of a TopMetal1 strap is more than 200 um from a crossing, and the estimated drop inside the block is below 1 mV. The strap term grows with the square of the pitch and would reach the limit only near 5 mm (derived in *Plan of Neemuch-BEQ*, section Power grid). We chose 400 um because it is sparser than a chip grid is likely to be, so the block's check also covers a chip that leaves gaps in its grid for its own wiring. Any denser pitch lowers the drop. The chip's own drop down to the crossings adds to the block's and must be kept within the chip's share.
 
@@ -141,12 +141,12 @@ The block has full scan in nine chains. In shift mode ``test_mode`` and ``scan_e
      - Contents
    * - 0 to 7 (``scan_in[7:0]``, ``scan_out[7:0]``)
      - ``clk``
-     - every ``clk`` flop, about 450 a chain
+     - every ``clk`` flop, 335 or 336 a chain
    * - 8 (``scan_in[8]``, ``scan_out[8]``)
      - ``cfg_clk``
-     - the configuration side of the register bridge, about 50 flops
+     - the configuration side of the register bridge, 47 flops
 
-With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the flops directly, and the SRAMs are disabled. The SRAMs' BIST pins are tied off inside the block and are not reachable from the chip. The exact chain lengths and orders come with the netlist.
+With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the flops directly, and the SRAMs are disabled. The SRAMs' BIST pins are tied off inside the block and are not reachable from the chip. The chain orders come with the netlist, and make writes them to build/flow/reports/scan_chains.txt.
 
 Views
 -----

@@ -221,7 +221,7 @@ Clock gates are ``sg13g2_slgcp_1`` behind ``beq_clock_gate``, with the test enab
 Scan
 ~~~~
 
-The block has full scan in nine chains. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``cfg_clk`` flops of the bridge (about 50). Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement. A chain never crosses a clock domain and never ends on the first stage of a synchronizer. In shift mode the reset synchronizers are bypassed by ``test_mode`` and the SRAMs are disabled. With about 3,600 ``clk`` flops the core chains are about 450 flops long, so one load takes about 18 us at 25 MHz.
+The block has full scan in nine chains. Chains 0 to 7 hold the ``clk`` flops and chain 8 the ``cfg_clk`` flops of the bridge. Flops are swapped to scan flops after the floorplan and stitched by location after the first global placement. A chain never crosses a clock domain and never ends on the first stage of a synchronizer. In shift mode the reset synchronizers are bypassed by ``test_mode`` and the SRAMs are disabled. As built, chains 0 to 7 hold 335 or 336 flops each and chain 8 holds 47 (2,731 in all), so one load takes about 13.4 us at 25 MHz. Every chain ends on a flop with a real reset, so each ``scan_out`` is known after reset in functional mode.
 
 Floorplan
 ---------
@@ -515,4 +515,4 @@ The block is flat, so no timing across a hierarchy is needed.
 Status
 ~~~~~~
 
-Nothing in this note has been measured yet. The cell area, the core size, the power and static drop, the insertion delay and the filter latency are estimates, and the runs recorded under runs/ replace them.
+The cell counts, core size and error-path latency above are measured. The recorded sign-off run (runs 05) gives the rest: 25.49 mW on the workload at the typical corner, a static drop of 0.074% on VDD and 0.046% on VSS with sources at the assumed TopMetal2 crossings, and an insertion delay of 1.762 to 2.426 ns at the slow corner with 0.436 ns of skew. The power and drop rest on the SRAMs' Liberty views and abstract LEF, so their share of them is an estimate.
