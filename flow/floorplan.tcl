@@ -61,7 +61,9 @@ set stack_top [lindex [macro_box [lindex $tap_banks 2]] 3]
 
 # History buffer on the east edge, the two banks facing each other across the output logic.
 set east_x [snap [expr {$core_right - $narrow_width}] $site_width $core_left down]
-set history1_y [snap [expr {$stack_top + $macro_halo}] $row_height $core_bottom up]
+# Bank 1 stands clear of tap bank 2's halo and the four rows of its capture flops, which run
+# under the east end of bank 1.
+set history1_y [snap [expr {$stack_top + 2 * $macro_halo + 4 * $row_height}] $row_height $core_bottom up]
 place_bank [lindex $history_banks 0] $east_x $north_y R0
 place_bank [lindex $history_banks 1] $east_x $history1_y MX
 

@@ -10,6 +10,7 @@ set site_name CoreSite
 # MACROS
 set macro_halo 40.0
 set pin_side_halo 10.0                ;# tap banks 0 and 1, facing the capture channel
+set capture_reach 50.0                ;# from a DOUT pin to its capture flop, beyond the pin-side halo
 set bank_channel 130.0                ;# between tap banks 0 and 1, halos included
 set routing_channel_limit 60.0        ;# narrower gaps between halos get a soft blockage
 set macro_master_pattern RM_IHPSG13_1P_*

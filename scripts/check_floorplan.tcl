@@ -100,6 +100,41 @@ foreach {name box} $halo_boxes {
     result [expr {[llength $intruders] == 0}] "halo of $name is free of cells[expr {[llength $intruders] ? ", [llength $intruders] inside, first [lindex $intruders 0]" : ""}]"
 }
 
+# READ CAPTURE
+# Every DOUT pin in use drives capture flops and nothing else, close beside the macro: within
+# the reach past its pin-side halo.
+foreach inst [all_macros] {
+    set reach [expr {($inst in [lrange $tap_banks 0 1] ? $pin_side_halo : $macro_halo) + $capture_reach}]
+    set unbuffered 0
+    set far {}
+    set wrong {}
+    foreach iterm [$inst getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach load [$net getITerms] {
+            if {[$load getInst] ne $inst} { lappend loads $load }
+        }
+        if {[llength $loads] == 0} continue
+        set flops [lmap load $loads { expr {[string match *df* [[[$load getInst] getMaster] getName]] ? [$load getInst] : [continue]} }]
+        if {[llength $flops] != [llength $loads] || [llength [$net getBTerms]] != 0} {
+            lappend wrong [[$iterm getMTerm] getName]
+            continue
+        }
+        lassign [box_of [$iterm getBBox]] px0 py0 px1 py1
+        foreach flop $flops {
+            lassign [box_of [$flop getBBox]] fx0 fy0 fx1 fy1
+            set distance [expr {abs(($px0 + $px1 - $fx0 - $fx1) / 2) + abs(($py0 + $py1 - $fy0 - $fy1) / 2)}]
+            if {$distance > $reach} { lappend far "[[$iterm getMTerm] getName] [format %.0f $distance] um" }
+        }
+        incr unbuffered
+    }
+    set name [$inst getName]
+    result [expr {[llength $wrong] == 0 && $unbuffered > 0}] "$name: $unbuffered DOUT pins drive only capture flops[expr {[llength $wrong] ? ", not [llength $wrong], first [lindex $wrong 0]" : ""}]"
+    result [expr {[llength $far] == 0}] "$name: capture flops within $reach um of their DOUT pins[expr {[llength $far] ? ", [llength $far] beyond, first [lindex $far 0]" : ""}]"
+}
+
 # PINS
 proc pin_place {name} {
     global core_left core_right core_bottom core_top block
