@@ -24,7 +24,7 @@ First review
      - serious
      - A 90 um tap-bank channel with 40 um halos left 10 um of rows for about 280 flops and 140 hold cells. Flops pushed to the channel ends sat 390 um from DOUT, beyond the pin's load limit, and a buffer landed on the read path.
      - The channel is 130 um with 10 um halos on the pin sides of banks 0 and 1, and 40 um elsewhere. Write-data registers may stand outside it.
-     - placement run (each DOUT drives its capture flop unbuffered within about 60 um), floorplan check script
+     - floorplan check script on every placed layout: each DOUT pin in use drives only capture flops, within 50 um past its pin-side halo (runs 06). The layout of runs 05 failed it, with buffers on DOUT nets and flops up to 275 um away, and the placement stage now places the capture flops beside their pins.
    * - DR-3
      - serious
      - A window from the first symbol of dwell D to that of D+1 contains D's save and D+1's restore but not D's own restore. With D a revisit and D+1 a first visit, a restore of 3,000 cycles still measured 7.49 cycles a symbol and passed, while traffic of revisits only ran at 8.24.

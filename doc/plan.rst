@@ -114,7 +114,7 @@ Tap k occupies bits 36k to 36k+17 (real part) and 36k+18 to 36k+35 (imaginary pa
 Memories
 --------
 
-Every macro sits behind a wrapper (``beq_sram_256x32`` or ``beq_sram_256x64``) that ties the BIST pins off, ties A_DLY high and blocks A_MEN while ``test_mode`` is high. Every DOUT pin feeds a capture flop placed beside the macro with no logic between, and the enables come straight from flops.
+Every macro sits behind a wrapper (``beq_sram_256x32`` or ``beq_sram_256x64``) that ties the BIST pins off, ties A_DLY high and blocks A_MEN while ``test_mode`` is high. Every DOUT pin in use feeds capture flops with no logic between (one flop, or two in the sample buffer, whose head slots capture straight from the macro), and the enables come straight from flops. The global placement stage puts each capture flop in the first rows past the pin-side halo, at the free site nearest its pin, and holds it there, so repair never buffers a read-data net.
 
 .. list-table::
    :header-rows: 1
@@ -282,7 +282,7 @@ The macro pins all lie on one long edge (the south edge in R0), so R0 places the
      - R0
      - south
    * - ``u_hist``, bank 1
-     - east edge, just above the halo of the tap-bank stack
+     - east edge, above the tap-bank stack, clear of bank 2's halo and the four rows of its capture flops
      - MX
      - north
    * - ``u_bank``, bank 0

@@ -60,3 +60,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,332 cells, 55.1%
+   * - `06 <06_capture_flops.rst>`_ capture flops beside DOUT, whole sign-off, recorded
+     - 0f74d56
+     - SIGNOFF PASS
+     - +0.072
+     - 0.00
+     - +0.077 (fast)
+     - 0
+     - 0
+     - 36,549 cells, 55.4%
