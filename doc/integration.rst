@@ -29,7 +29,7 @@ The dwell sideband enters on the north edge because the hop sequencer that drive
 Supply
 ------
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), 4 um wide and 75.6 um apart for each net, running north-south over the full core height. The chip runs its TopMetal2 straps east-west over the block and connects them with TopVia2 at every crossing of the same net. The sign-off run measures 25.49 mW on the sustained workload at the typical corner, about 21 mA on each net.
+The block's supply pins are its TopMetal1 straps (VDD and VSS), 4 um wide and 75.6 um apart for each net, running north-south over the full core height. The chip runs its TopMetal2 straps east-west over the block and connects them with TopVia2 at every crossing of the same net. The sign-off run measures 26.24 mW on the sustained workload at the typical corner, about 22 mA on each net.
 
 The static drop inside the block is held to 2.5% of the supply on each rail, counted from those crossings. We assume TopMetal2 straps at a pitch of 400 um for each net, with the outermost strap of each net within 200 um of the north and south core edges. At that pitch no point of a TopMetal1 strap is more than 200 um from a crossing, and the estimated drop inside the block is below 1 mV. The strap term grows with the square of the pitch and would reach the limit only near 5 mm (derived in *Plan of Neemuch-BEQ*, section Power grid). We chose 400 um because it is sparser than a chip grid is likely to be, so the block's check also covers a chip that leaves gaps in its grid for its own wiring. Any denser pitch lowers the drop. The chip's own drop down to the crossings adds to the block's and must be kept within the chip's share.
 
@@ -38,7 +38,7 @@ Clocks
 
 ``clk`` enters at the centre of the north edge. The insertion delay from that pin is at most 2.7 ns to every flop and SRAM clock pin at the slow corner, and the skew over all of them is within 0.6 ns at both corners. Timing recovery and the demapper should be balanced against this insertion delay.
 
-With the views the block hands over a clock report that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay at the slow and fast corners. ``make signoff`` writes it from the sign-off's extracted parasitics. The routed block of commit 117af4c (run 04) gives:
+With the views the block hands over a clock report that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay at the slow and fast corners. ``make signoff`` writes it from the sign-off's extracted parasitics. The routed block of commit 0f74d56 (run 06) gives:
 
 .. list-table::
    :header-rows: 1
@@ -52,27 +52,27 @@ With the views the block hands over a clock report that gives, for ``clk`` and `
    * - ``clk``
      - slow
      - 2,691 (7)
-     - 1.762
-     - 2.426
-     - 0.436
+     - 1.863
+     - 2.536
+     - 0.437
    * - ``clk``
      - fast
      - 2,691 (7)
-     - 0.721
-     - 1.064
-     - 0.242
+     - 0.764
+     - 1.108
+     - 0.240
    * - ``cfg_clk``
      - slow
      - 47
-     - 0.455
-     - 0.525
+     - 0.354
+     - 0.413
      - 0.006
    * - ``cfg_clk``
      - fast
      - 47
-     - 0.188
-     - 0.223
-     - 0.006
+     - 0.145
+     - 0.173
+     - 0.003
 
 The views' own SPEF files (slow and fast) come from the router's extraction with the kit's single rule set, so they carry the same wires. The report above uses the sign-off's extraction, with maximum RC at the slow corner and minimum at the fast one, and is the one to balance against. ``cfg_clk`` is asynchronous to ``clk`` and drives only the configuration side of the register bridge. No other clock enters the block, and no clock leaves it.
 

@@ -4,29 +4,29 @@ Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off**: the whole sign-off run on the routed layout of commit 117af4c gave SIGNOFF PASS (runs 05, figures in `runs/signoff.csv`), and the project's own scripts pass on it. The RTL is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2).
+The design is **signed off**: the whole sign-off run on the routed layout of commit 0f74d56 gave SIGNOFF PASS (runs 06, figures in `runs/signoff.csv`), and the project's own scripts pass on it. The RTL is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2).
 
 ## Targets and results
 
-Figures are from the recorded whole sign-off run (run 05, commit 117af4c) unless the row says otherwise.
+Figures are from the recorded whole sign-off run (run 06, commit 0f74d56) unless the row says otherwise.
 
 | Target | Specification | Measured | Commit, run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.203 ns, TNS 0 | 117af4c, run 05 |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.281 ns slow, +0.078 ns fast | 117af4c, run 05 |
-| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.762 to 2.426 ns slow, 0.721 to 1.064 ns fast | 117af4c, run 05, clock report |
-| Clock skew | within 0.6 ns | 0.436 ns slow, 0.242 ns fast | 117af4c, run 05, clock report |
-| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.14 ns of the mean clock arrival | 117af4c, run 05 |
-| Starting utilization | 52% | 53.6% placed, 55.14% final (standard cells with scan flops and macros over the core) | d5a70dd, run 02; 117af4c, run 05 |
+| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.072 ns, TNS 0 | 0f74d56, run 06 |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.077 ns fast | 0f74d56, run 06 |
+| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.863 to 2.536 ns slow, 0.764 to 1.108 ns fast | 0f74d56, run 06, clock report |
+| Clock skew | within 0.6 ns | 0.437 ns slow, 0.240 ns fast | 0f74d56, run 06, clock report |
+| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.10 ns of the mean clock arrival | 0f74d56, run 06 |
+| Starting utilization | 52% | 53.6% placed, 55.37% final (standard cells with scan flops and macros over the core) | d5a70dd, run 02; 0f74d56, run 06 |
 | Outline | 3:2, wide east-west | core 1,626.72 x 1,084.86 um (1.499) | d5a70dd, run 02 |
-| Static IR drop | within 2.5% per rail | 0.074% VDD, 0.046% VSS, with the chip's TopMetal2 straps assumed at 400 um | 117af4c, run 05 |
-| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0) | 117af4c, run 05, bench run test=workload |
-| Cells | about 32,000 planned | 31,027 at synthesis, 36,332 placed with tree and repair | 117af4c, run 05 |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 117af4c, run 05 |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 117af4c, run 05 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 117af4c, run 05 |
+| Static IR drop | within 2.5% per rail | 0.070% worst rail, with the chip's TopMetal2 straps assumed at 400 um | 0f74d56, run 06 |
+| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0) | 0f74d56, run 06, bench run test=workload |
+| Cells | about 32,000 planned | 31,027 at synthesis, 36,549 placed with tree and repair | 0f74d56, run 06 |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 0f74d56, run 06 |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 0f74d56, run 06 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0f74d56, run 06 |
 
-Power on the sustained workload is 25.49 mW at the typical corner.
+Power on the sustained workload is 26.24 mW at the typical corner. The thinnest setup path is the tap bank's write-word select into the DIN pins of tap bank 0, through the hold delay cells at the macro pins.
 
 ## Status
 
