@@ -35,7 +35,7 @@ Closed: the interface specification, reference model and cases; the RTL at NTAPS
 Known limits, each written down where it is measured:
 
 - The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so fast-corner hold at the macro pins rests on a neighbouring corner.
-- The views' own SPEF files carry the router's extraction with the kit's single rule set, so the slow and fast SPEF hold the same wires. The clock report to balance against is the one from the sign-off's extraction (doc/integration.rst, section Clocks).
+- The views' own SPEF files carry the router's extraction with the kit's single rule set, so the slow and fast SPEF hold the same wires. The clock report to balance against is the one from the sign-off's extraction (*Integration of Neemuch-BEQ*, section Clocks).
 - The sign-off run does not check density rules, and 256 of 9,705 RTL compare points rest on random cycles instead of a proof.
 - Two mutants survive the bench, and no input that shows either at a port is known (runs 05).
 - The IR figure rests on the assumed TopMetal2 strap pitch of the integration notes.
