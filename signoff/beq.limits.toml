@@ -80,3 +80,9 @@ min = 4000
 figure = "cycles_per_symbol"
 value = "bench_dwell_cycles / bench_dwell_symbols"
 max = 8.0
+
+# OUTLINE
+# Fixed at RTL freeze from the 52% starting utilization at 3:2: die 1,646.88 x 1,107.54 um.
+[[goal]]
+figure = "die_area_um2"
+max = 1823986

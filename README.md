@@ -21,7 +21,7 @@ Figures are from the recorded whole sign-off run (run 06, commit 0f74d56) unless
 | Outline | 3:2, wide east-west | core 1,626.72 x 1,084.86 um (1.499) | d5a70dd, run 02 |
 | Static IR drop | within 2.5% per rail | 0.070% worst rail, with the chip's TopMetal2 straps assumed at 400 um | 0f74d56, run 06 |
 | Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0) | 0f74d56, run 06, bench run test=workload |
-| Cells | about 32,000 planned | 31,027 at synthesis, 36,549 placed with tree and repair | 0f74d56, run 06 |
+| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,549 placed with tree and repair | 0f74d56, run 06 |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 0f74d56, run 06 |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 0f74d56, run 06 |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | 0f74d56, run 06 |
