@@ -19,6 +19,8 @@ endef
 # legality and the whole grid only once the cells stand in their rows.
 LAYOUT_ALLOW ?=
 LAYOUT_HOOK := tools/layout_hook.tcl
+# The ECO stage sources the router's own repair of a routed database from here.
+LAYOUT_ROUTED_REPAIR := tools/routed_repair.tcl
 CHECKS_EARLY := clocked timed
 CHECKS_GRID := power_grid clocked timed
 CHECKS_SPREAD := clocked timed
@@ -43,7 +45,7 @@ ALLOW_11_eco := DRT-9890
 ALLOW_VIEWS := LPN-0006
 # $(1): stage script, $(2): log, $(3): checks, $(4): messages that do not stop the stage
 define run_layout
-FLOW_HOOK=$(LAYOUT_HOOK) LAYOUT_CHECKS="$(3)" $(LAYPNR) -exit -no_splash -threads $(THREADS) --no-guess $(if $(strip $(LAYOUT_ALLOW) $(4)),--allow $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW) $(4)))) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+FLOW_HOOK=$(LAYOUT_HOOK) FLOW_ROUTED_REPAIR=$(LAYOUT_ROUTED_REPAIR) LAYOUT_CHECKS="$(3)" $(LAYPNR) -exit -no_splash -threads $(THREADS) --no-guess $(if $(strip $(LAYOUT_ALLOW) $(4)),--allow $(subst $(space),$(comma),$(strip $(LAYOUT_ALLOW) $(4)))) -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 # EQUIVALENCE
