@@ -71,6 +71,7 @@ INPUT_08_clock_tree := $(FLOW_DIR)/07_detail_place.odb
 INPUT_09_global_route := $(FLOW_DIR)/08_clock_tree.odb
 INPUT_10_detail_route := $(FLOW_DIR)/09_global_route.odb
 INPUT_11_eco := $(FLOW_DIR)/10_detail_route.odb
+EXTRA_11_eco := $(LAYOUT_ROUTED_REPAIR)
 
 # Stages whose layout is read by other tools also write DEF.
 DEF_STAGES := 01_floorplan 04_grid 07_detail_place 08_clock_tree
@@ -78,7 +79,7 @@ FLOW_ENV = FLOW_NETLIST=$(NETLIST) FLOW_TOP=$(TOP) FLOW_SDC=$(SDC_FLOW) FLOW_REP
 
 define layout_stage
 $(FLOW_DIR)/$(1).sha: $(INPUT_$(1)) FORCE
-	@$$(call stamp,$$@,$(INPUT_$(1)) $(SCRIPT_$(1)) $(FLOW_COMMON),$(FLOW_OVERRIDE))
+	@$$(call stamp,$$@,$(INPUT_$(1)) $(SCRIPT_$(1)) $(EXTRA_$(1)) $(FLOW_COMMON),$(FLOW_OVERRIDE))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	@echo "$(LAYOUT_TOOL): $(1)"

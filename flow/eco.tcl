@@ -12,11 +12,9 @@ extract_parasitics -for_timing -ext_model_file $rules
 report_corner_slacks $reports/11_slack_before.txt
 
 # REPAIR ON THE ROUTED DATABASE
-# Each round repairs setup, hold and limits on extracted wires, routes the changed nets
-# again and undoes a round that loses.
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer]
+# The router's own routed repair is held with the tool command lines.
+set eco_rules $rules
+source $::env(FLOW_ROUTED_REPAIR)
 replace_decaps
 global_connect
 extract_parasitics -for_timing -ext_model_file $rules
