@@ -54,10 +54,14 @@ set macro_clock_stages 4
 
 # TIMING REPAIR
 set setup_margin 0.05
+set route_setup_margin 0.3
 set hold_margin 0.05
 set macro_hold_margin 0.1             ;# SRAM inputs
 set macro_hold_cell sg13g2_dlygate4sd1_1
-set eco_setup_margin 0.02
+# The router extracts nominal wires, while sign-off times the slow corner at maximum RC (1.12
+# times the capacitance) and read the worst paths 0.07 to 0.19 ns worse. Detailed routing
+# read the broadcast nets of the tap update up to 0.55 ns worse than global routing.
+set eco_setup_margin 0.25
 set eco_hold_margin 0.03
 
 # SCAN
