@@ -78,6 +78,7 @@ module beq_bank #(
   reg         write_enable;
   reg         read_enable;
   reg  [7:0]  address;
+  reg  [1:0]  word_q;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,33 +103,14 @@ module beq_bank #(
       new_beam_q <= new_beam;
     end
     address <= {(writing ? (start ? old_beam : old_beam_q) : new_beam_q), word};
+    word_q <= word;
   end
 
   // WRITE DATA
-  // Every 16-bit slice of each bank's DIN has its own one-hot copy of the word select. A
-  // single select fanned out over all 192 bits and set the worst setup path of the block.
-  // The padding to four words makes the count cycle (word 3) read zeros, not past the end.
+  // Four words wide, so the count cycle (word 3) reads zeros and not past the end
   wire [767:0] padded = {{(768-NTAPS*36){1'b0}}, taps};
-  wire [191:0] din;
-
-  genvar bank_index, slice_index;
-  generate
-    for (bank_index = 0; bank_index < 3; bank_index = bank_index + 1) begin : g_din
-      for (slice_index = 0; slice_index < 4; slice_index = slice_index + 1) begin : g_slice
-        localparam integer BASE = bank_index * 64 + slice_index * 16;
-        wire [15:0] count_word = (BASE == 0) ? count : 16'd0;
-        reg  [3:0]  select_q;
-
-        always @(posedge clk)
-          select_q <= 4'd1 << word;
-
-        assign din[BASE +: 16] = ({16{select_q[0]}} & padded[BASE +: 16])
-                               | ({16{select_q[1]}} & padded[192 + BASE +: 16])
-                               | ({16{select_q[2]}} & padded[384 + BASE +: 16])
-                               | ({16{select_q[3]}} & count_word);
-      end
-    end
-  endgenerate
+  wire [191:0] write_word = padded[word_q * 192 +: 192];
+  wire [63:0]  din0 = (word_q == 2'd3) ? {48'd0, count} : write_word[63:0];
 
   // MACROS AND READ CAPTURE
   // Every DOUT bit goes straight into its capture flop.
@@ -143,7 +125,7 @@ module beq_bank #(
     .wen       (write_enable),
     .ren       (read_enable),
     .addr      (address),
-    .din       (din[63:0]),
+    .din       (din0),
     .dout      (dout0)
   );
 
@@ -154,7 +136,7 @@ module beq_bank #(
     .wen       (write_enable),
     .ren       (read_enable),
     .addr      (address),
-    .din       (din[127:64]),
+    .din       (write_word[127:64]),
     .dout      (dout1)
   );
 
@@ -165,7 +147,7 @@ module beq_bank #(
     .wen       (write_enable),
     .ren       (read_enable),
     .addr      (address),
-    .din       (din[191:128]),
+    .din       (write_word[191:128]),
     .dout      (dout2)
   );
 
