@@ -19,9 +19,11 @@ NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 include tools/tools.mk
 include checks.mk
+include modelcheck.mk
+include density.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place clock route gds views signoff utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
+.PHONY: all synth floorplan place clock route gds views signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
 all: place
 
 # STAGE HASHES
@@ -119,25 +121,42 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
 	@tail -1 $(FLOW_DIR)/logs/merge_gds.log
 
 # HAND-OFF VIEWS
-# Liberty, SPEF, the abstract and the resolved constraints come from the routed database,
-# one corner a session, with constraints that have no driving cells.
+# Every view comes from the final database and the sign-off's extraction of each corner, so
+# that the models and the signed-off timing describe the same wires. VIEW_PARASITICS names the
+# parasitics folder of a whole sign-off run of this layout; without it the sign-off command
+# extracts them afresh. Timing models are written one corner and one mode a session, from
+# constraints without driving cells.
 VIEW_DIR := build/views
 VIEW_WORK := $(VIEW_DIR)/work
-VIEW_ENV = $(FLOW_ENV) FLOW_IN=$(FLOW_DIR)/final.odb VIEW_DIR=$(VIEW_DIR) VIEW_NAME=$(TOP)
+VIEW_PARASITICS ?=
+VIEW_SPEF_DIR = $(or $(VIEW_PARASITICS),$(VIEW_WORK)/signoff/parasitics)
+SPEF_slow := slow_1p08V_125C.spef
+SPEF_fast := fast_1p32V_m40C.spef
+VIEW_ENV = $(FLOW_ENV) FLOW_IN=$(FLOW_DIR)/final.odb VIEW_DIR=$(VIEW_DIR)
 
 views: $(FLOW_DIR)/final.gds
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_WORK)
+	@if [ -z "$(VIEW_PARASITICS)" ]; then signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(VIEW_WORK)/signoff \
+		> $(VIEW_WORK)/parasitics.log 2>&1 || { tail -5 $(VIEW_WORK)/parasitics.log; exit 1; }; fi
+	@$(foreach corner,slow fast,cp $(VIEW_SPEF_DIR)/$(SPEF_$(corner)) $(VIEW_DIR)/$(TOP)_$(corner).spef &&) true
 	@for mode in func shift; do grep -v "^ *set_driving_cell" constraints/$$mode.sdc > $(VIEW_WORK)/$$mode.sdc; done
-	@$(VIEW_ENV) FLOW_SDC=$(VIEW_WORK)/func.sdc FLOW_CORNERS=slow VIEW_KIND=timing \
-		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/slow.log,$(CHECKS_PLACED),$(ALLOW_VIEWS))
-	@$(VIEW_ENV) FLOW_SDC=$(VIEW_WORK)/func.sdc FLOW_CORNERS=fast VIEW_KIND=timing \
-		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/fast.log,$(CHECKS_PLACED),$(ALLOW_VIEWS))
+	@$(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_ENV) FLOW_SDC=$(VIEW_WORK)/$(mode).sdc FLOW_CORNERS=$(corner) \
+		VIEW_KIND=timing VIEW_NAME=$(TOP)_$(mode) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(corner).spef \
+		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/$(mode)_$(corner).log,$(CHECKS_PLACED),$(ALLOW_VIEWS)) &&)) true
 	@$(foreach mode,func shift,$(VIEW_ENV) FLOW_SDC=constraints/$(mode).sdc FLOW_CORNERS=slow VIEW_KIND=sdc VIEW_NAME=$(TOP)_$(mode) \
 		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/sdc_$(mode).log,$(CHECKS_PLACED)) &&) true
+	@$(VIEW_ENV) FLOW_SDC=$(SDC_FUNC) FLOW_CORNERS=slow VIEW_KIND=abstract VIEW_NAME=$(TOP) \
+		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/abstract.log,$(CHECKS_PLACED))
 	@cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
 	@cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(TOP).v
+	@cp $(SCAN_CHAINS) $(VIEW_DIR)/$(TOP)_scan_chains.txt
 	@$(foreach corner,slow fast,$(call clock_report,$(corner),$(VIEW_DIR)/$(TOP)_$(corner).spef) &&) true
 	@cat $(VIEW_WORK)/clock_slow.txt $(VIEW_WORK)/clock_fast.txt > $(VIEW_DIR)/clock_report.txt
+	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with uncommitted changes')"; \
+	   echo "layout $$(sha256sum $(FLOW_DIR)/final.def | cut -c1-16) $(FLOW_DIR)/final.def"; \
+	   echo "parasitics $(VIEW_SPEF_DIR)"; \
+	   cd $(VIEW_DIR) && sha256sum $$(ls | grep -v -e '^work$$' -e '^manifest.txt$$'); } > $(VIEW_DIR)/manifest.txt
+	@cat $(VIEW_DIR)/clock_report.txt
 	@ls $(VIEW_DIR)
 
 # CLOCK REPORT
@@ -167,12 +186,9 @@ utilization-bad: $(FLOW_DIR)/final.def
 		echo "utilization report passed a layout outside its band"; exit 1; \
 	else tail -1 $(REPORT_DIR)/utilization_bad.txt; echo "utilization report rejected the bad band, as it must"; fi
 
-# On the routed layout it reads the parasitics of the last whole sign-off run.
-SIGNOFF_SPEF := $(SIGNOFF_OUT)/$(TOP)/parasitics
-clock-report: $(FLOW_DIR)/final.def
-	@mkdir -p $(VIEW_WORK)
-	@$(call clock_report,slow,$(SIGNOFF_SPEF)/slow_1p08V_125C.spef) && $(call clock_report,fast,$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef)
-	@mkdir -p $(REPORT_DIR) && cat $(VIEW_WORK)/clock_slow.txt $(VIEW_WORK)/clock_fast.txt | tee $(REPORT_DIR)/clock_report.txt
+# The report of the views, which rests on the sign-off's extraction.
+clock-report: views
+	@mkdir -p $(REPORT_DIR) && cp $(VIEW_DIR)/clock_report.txt $(REPORT_DIR)/clock_report.txt
 
 # The report must reject the placed layout, whose clocks have no tree yet.
 clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
@@ -187,10 +203,12 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 # step runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 
-signoff: $(FLOW_DIR)/final.gds views
+signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	$(MAKE) --no-print-directory clock-report utilization || status=1; \
+	$(MAKE) --no-print-directory views VIEW_PARASITICS=$(SIGNOFF_OUT)/$(TOP)/parasitics || status=1; \
+	mkdir -p $(REPORT_DIR) && cp $(VIEW_DIR)/clock_report.txt $(REPORT_DIR)/clock_report.txt || status=1; \
+	$(MAKE) --no-print-directory utilization model-check model-check-bad || status=1; \
 	SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(FINAL_NETLIST) --chains $(SCAN_CHAINS) || status=1; \
 	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py $(FINAL_NETLIST) || status=1; \
 	exit $$status
@@ -251,3 +269,15 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 FORCE:
+
+# PIN TABLE
+# The integration notes carry the pin table written from the LEF abstract of the views.
+pin-table:
+	@python3 scripts/pin_table.py $(VIEW_DIR)/$(TOP).lef --out doc/pins.rst
+
+# The table must reject an abstract whose clock pin lies inside the die.
+pin-table-bad:
+	@mkdir -p $(REPORT_DIR) && sed '/PIN clk$$/,/END clk$$/ s/RECT .*/RECT 818.3 500.0 818.5 500.72 ;/' $(VIEW_DIR)/$(TOP).lef > $(REPORT_DIR)/bad.lef
+	@if python3 scripts/pin_table.py $(REPORT_DIR)/bad.lef --out $(REPORT_DIR)/bad_pins.rst; then \
+		echo "pin table passed a pin off the die edge"; exit 1; \
+	else echo "pin table rejected the pin off the die edge, as it must"; fi

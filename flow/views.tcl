@@ -6,23 +6,25 @@ set views $::env(VIEW_DIR)
 set corner $timing_corners
 
 # Each session loads one corner, because with several loaded the fast model takes the slow
-# clock-to-output delays. The constraints are a copy without driving cells, which would
-# otherwise be counted into every arc of the model.
+# clock-to-output delays. The constraints of a model are a copy without driving cells, which
+# would otherwise be counted into every arc.
 if {[llength $corner] != 1} { error "views are written one corner a session, not $corner" }
 
-# CONSTRAINTS
-if {$::env(VIEW_KIND) eq "sdc"} {
-    write_sdc $views/$::env(VIEW_NAME).sdc
-} else {
-    # PARASITICS AND TIMING MODEL
-    # The kit's rules hold one extraction model, so both corners take the nominal wires.
-    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-    write_spef $views/$::env(VIEW_NAME)_$corner.spef
-    read_spef $views/$::env(VIEW_NAME)_$corner.spef
-    write_timing_model -library_name $::env(VIEW_NAME)_$corner -cell_name $::env(VIEW_NAME) $views/$::env(VIEW_NAME)_$corner.lib
-
-    # ABSTRACT
-    if {$corner eq "slow"} {
+switch $::env(VIEW_KIND) {
+    sdc {
+        write_sdc $views/$::env(VIEW_NAME).sdc
+    }
+    timing {
+        # TIMING MODEL
+        # The parasitics are the sign-off's extraction of this corner.
+        read_spef $::env(VIEW_SPEF)
+        write_timing_model -library_name $::env(VIEW_NAME)_$corner -cell_name $::env(FLOW_TOP) $views/$::env(VIEW_NAME)_$corner.lib
+    }
+    abstract {
         write_abstract_lef -bloat_occupied_layers $views/$::env(VIEW_NAME).lef
+        write_verilog -remove_cells $fill_cells -include_pwr_gnd $views/$::env(VIEW_NAME)_pg.v
+    }
+    default {
+        error "unknown view kind $::env(VIEW_KIND)"
     }
 }
