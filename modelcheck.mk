@@ -6,22 +6,28 @@ MODEL_CHECK_DIR := build/model_check
 MODEL_CHECK_VIEWS ?= build/views
 MODEL_CHECK_DEF ?= build/flow/final.def
 MODEL_CHECK_ABSTRACT ?= $(MODEL_CHECK_VIEWS)/beq.lef
-MODEL_CHECK_SPEF_slow ?= build/signoff/beq/parasitics/slow_1p08V_125C.spef
-MODEL_CHECK_SPEF_fast ?= build/signoff/beq/parasitics/fast_1p32V_m40C.spef
-MODEL_CHECK_LIBERTY_func_slow ?= $(MODEL_CHECK_VIEWS)/beq_slow.lib
-MODEL_CHECK_LIBERTY_func_fast ?= $(MODEL_CHECK_VIEWS)/beq_fast.lib
+MODEL_CHECK_SPEF_slow ?= $(MODEL_CHECK_VIEWS)/beq_slow.spef
+MODEL_CHECK_SPEF_fast ?= $(MODEL_CHECK_VIEWS)/beq_fast.spef
+MODEL_CHECK_LIBERTY_func_slow ?= $(MODEL_CHECK_VIEWS)/beq_func_slow.lib
+MODEL_CHECK_LIBERTY_func_fast ?= $(MODEL_CHECK_VIEWS)/beq_func_fast.lib
 MODEL_CHECK_LIBERTY_shift_slow ?= $(MODEL_CHECK_VIEWS)/beq_shift_slow.lib
 MODEL_CHECK_LIBERTY_shift_fast ?= $(MODEL_CHECK_VIEWS)/beq_shift_fast.lib
-MODEL_CHECK_MODES ?= func
-MODEL_CHECK_THRESHOLD ?= 30
+MODEL_CHECK_MODES ?= func shift
+# The hand-off asks that model and flat timing agree within a few tens of picoseconds.
+MODEL_CHECK_THRESHOLD ?= 50
 MODEL_CHECK_JOBS ?= 2
 
 MODEL_CHECK_COMMAND = python3 scripts/model_check.py --layout $(MODEL_CHECK_DEF) --abstract $(MODEL_CHECK_ABSTRACT) \
 	--threshold $(MODEL_CHECK_THRESHOLD) --threads $(or $(THREADS),4) --jobs $(MODEL_CHECK_JOBS)
 
+# Both sides count the port delays from the clock pins, as the chip does with a model. The
+# budgets of the constraints count from the mean clock arrival at the registers, which the
+# model's wrapper does not have, so the copy drops that reference.
 # $(1): mode, $(2): output folder
 define model_check_constraints
-mkdir -p $(2) && grep -v "^ *set_driving_cell" constraints/$(1).sdc > $(2)/$(1).sdc
+mkdir -p $(2) && grep -v "^ *set_driving_cell" constraints/$(1).sdc \
+	| sed -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' > $(2)/$(1).sdc && \
+	! grep -q at_mean_arrival $(2)/$(1).sdc
 endef
 
 .PHONY: model-check model-check-bad

@@ -97,9 +97,14 @@ if {$side eq "model"} {
 }
 
 # CONSTRAINTS
+# Both sides time as sign-off does, with on-chip variation and the recovery, removal and
+# clock-gating checks.
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
 
 # PORT REPORTS
 # One section a port and check, in the full path format. A port that case analysis holds
