@@ -202,10 +202,11 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 # The whole sign-off run on the routed layout, then the own checks on the final netlist. Every
 # step runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
+SIGNOFF_FLAGS ?=
 
 signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views VIEW_PARASITICS=$(SIGNOFF_OUT)/$(TOP)/parasitics || status=1; \
 	mkdir -p $(REPORT_DIR) && cp $(VIEW_DIR)/clock_report.txt $(REPORT_DIR)/clock_report.txt || status=1; \
 	$(MAKE) --no-print-directory utilization model-check model-check-bad || status=1; \
