@@ -8,37 +8,25 @@ The function of each port, the registers and the resets are specified in *Interf
 Pins
 ----
 
-.. list-table::
-   :header-rows: 1
+The table is written from the LEF abstract of the views by ``make pin-table``. Spans are the pin centres along the edge in um from the die origin at the south-west corner, x on the north edge and y on the east and west edges. Every signal pin is 0.2 um wide and reaches 0.72 um into the die from the edge.
 
-   * - Edge
-     - Layer
-     - Ports
-   * - north
-     - Metal2
-     - ``clk`` and ``rst_n`` at the centre, ``cfg_clk``, ``cfg_rst_n``, ``dwl_start`` and ``dwl_beam`` towards the west, ``reg_*`` towards the east, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-   * - west
-     - Metal3
-     - ``smp_valid``, ``smp_ready``, ``smp_i``, ``smp_q``, in the middle of the edge
-   * - east
-     - Metal3
-     - ``sym_valid``, ``sym_ready``, ``sym_i``, ``sym_q``, ``sym_dwell``, ``sym_beam``, in the middle of the edge
+.. include:: pins.rst
 
-The dwell sideband enters on the north edge because the hop sequencer that drives it sits across the die, and it has its own budget for that reason.
+The dwell sideband, the test pins and the register port enter on the north edge because the hop sequencer and the configuration bus sit across the die from timing recovery. ``clk`` and ``rst_n`` stand 10 um apart at the centre of the north edge, and ``cfg_clk`` and ``cfg_rst_n`` east of them.
 
 Supply
 ------
 
-The block's supply pins are its TopMetal1 straps (VDD and VSS), 4 um wide and 75.6 um apart for each net, running north-south over the full core height. The chip runs its TopMetal2 straps east-west over the block and connects them with TopVia2 at every crossing of the same net. The sign-off run measures 26.24 mW on the sustained workload at the typical corner, about 22 mA on each net.
+The block's supply pins are its TopMetal1 straps, VDD and VSS, 4 um wide at a pitch of 75.6 um for each net and running north-south over the full core height (see the pin table). The chip runs its TopMetal2 straps east-west over the block and joins them to the straps of the same net with TopVia2 at every crossing. The block draws no TopMetal2.
 
-The static drop inside the block is held to 2.5% of the supply on each rail, counted from those crossings. We assume TopMetal2 straps at a pitch of 400 um for each net, with the outermost strap of each net within 200 um of the north and south core edges. At that pitch no point of a TopMetal1 strap is more than 200 um from a crossing, and the estimated drop inside the block is below 1 mV. The strap term grows with the square of the pitch and would reach the limit only near 5 mm (derived in *Plan of Neemuch-BEQ*, section Power grid). We chose 400 um because it is sparser than a chip grid is likely to be, so the block's check also covers a chip that leaves gaps in its grid for its own wiring. Any denser pitch lowers the drop. The chip's own drop down to the crossings adds to the block's and must be kept within the chip's share.
+The static drop inside the block is held to 2.5% of the supply on each rail, counted from those crossings. We assume TopMetal2 straps at a pitch of 400 um for each net, with the outermost strap of each net within 200 um of the north and south core edges. We chose 400 um because it is sparser than a chip grid is likely to be, so the block's figure also covers a chip that leaves gaps in its grid for its own wiring. Any denser pitch lowers the drop, and the strap term grows with the square of the pitch (derived in *Plan of Neemuch-BEQ*, section Power grid). The sign-off run of run 10 places its sources at those crossings and measures 0.0725% (0.87 mV) on the worst rail, VDD, with 26.36 mW on the sustained workload at the typical corner. The chip's own drop down to the crossings adds to the block's and must be kept within the chip's share.
 
 Clocks
 ------
 
-``clk`` enters at the centre of the north edge. The insertion delay from that pin is at most 2.7 ns to every flop and SRAM clock pin at the slow corner, and the skew over all of them is within 0.6 ns at both corners. Timing recovery and the demapper should be balanced against this insertion delay.
+``clk`` enters at the centre of the north edge. The insertion delay from that pin is at most 2.7 ns to every flop and SRAM clock pin at the slow corner, and the skew over all of them is within 0.6 ns at both corners. Timing recovery and the demapper should be balanced against the insertion delay below.
 
-With the views the block hands over a clock report that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay at the slow and fast corners. ``make signoff`` writes it from the sign-off's extracted parasitics. The routed block of commit 0f74d56 (run 06) gives:
+The views carry a clock report (``clock_report.txt``) that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay and the skew over every flop and SRAM clock pin at the slow and fast corners. It is timed on the sign-off's extraction of each corner, maximum RC at the slow corner and minimum RC at the fast one. The report of run 10 (commit 3a861b3, the layout signed off there) gives:
 
 .. list-table::
    :header-rows: 1
@@ -52,20 +40,20 @@ With the views the block hands over a clock report that gives, for ``clk`` and `
    * - ``clk``
      - slow
      - 2,691 (7)
-     - 1.863
-     - 2.536
-     - 0.437
+     - 1.873
+     - 2.578
+     - 0.468
    * - ``clk``
      - fast
      - 2,691 (7)
-     - 0.764
-     - 1.108
-     - 0.240
+     - 0.769
+     - 1.130
+     - 0.255
    * - ``cfg_clk``
      - slow
      - 47
-     - 0.354
-     - 0.413
+     - 0.355
+     - 0.414
      - 0.006
    * - ``cfg_clk``
      - fast
@@ -74,12 +62,12 @@ With the views the block hands over a clock report that gives, for ``clk`` and `
      - 0.173
      - 0.003
 
-The views' own SPEF files (slow and fast) come from the router's extraction with the kit's single rule set, so they carry the same wires. The report above uses the sign-off's extraction, with maximum RC at the slow corner and minimum at the fast one, and is the one to balance against. ``cfg_clk`` is asynchronous to ``clk`` and drives only the configuration side of the register bridge. No other clock enters the block, and no clock leaves it.
+``cfg_clk`` is asynchronous to ``clk`` and drives only the configuration side of the register bridge. No other clock enters the block, and no clock leaves it. The Liberty models hold the same latencies inside their arcs, so a chip that times the block by its models needs no extra clock latency for it.
 
 Port budgets
 ------------
 
-The budgets are the specification's and give the time that the chip may use outside the block. They count from the mean clock arrival at the block's registers. The minimum delays are 0 ns, so an input may change right at that edge and an output does not change before it. Each input is assumed to be driven by ``sg13g2_buf_2`` and each output to see 20 fF.
+The budgets are the specification's and give the time that the chip may use outside the block. They count from the mean clock arrival at the block's registers, which is 2.16 ns after the edge at the ``clk`` pin at the slow corner and 0.91 ns at the fast one (0.38 and 0.16 ns for ``cfg_clk``). The Liberty models count every arc from the clock pin, so the chip meets a budget when the model's arc and its own path fit within the period together. The minimum delays are 0 ns, so an input may change right at that edge and an output does not change before it. Each input is assumed to be driven by ``sg13g2_buf_2`` and each output to see 20 fF.
 
 .. list-table::
    :header-rows: 1
@@ -126,59 +114,176 @@ Every input is registered at the boundary and every output comes from a flop, wi
 Resets
 ------
 
-``rst_n`` and ``cfg_rst_n`` are active low. The chip may assert and release them at any time, because the block asserts each reset asynchronously and releases it through its own synchronizers. Each reset must be held low for at least the minimum length given in *Interface of Neemuch-BEQ*, section Resets, with both clocks running, and the same section gives what each reset clears. The chip can reset either domain alone.
+``rst_n`` and ``cfg_rst_n`` are active low. The chip may assert and release them at any time, because the block asserts each reset asynchronously and releases it through its own two-flop synchronizer. Each reset must be held low for at least 4 ``cfg_clk`` periods (111.2 ns, 16 ``clk`` periods) with both clocks running. *Interface of Neemuch-BEQ*, section Resets, gives what each reset clears. The chip can reset either domain alone.
 
 Scan
 ----
 
-The block has full scan in nine chains. In shift mode ``test_mode`` and ``scan_en`` are high and both clock pins run at 25 MHz. In function mode both test pins must be held low.
+The block has full scan in nine chains, stitched by location after placement. In shift mode ``test_mode`` and ``scan_en`` are high and both clock pins run at 25 MHz. In function mode both test pins must be held low.
 
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
+     - Length
      - Contents
    * - 0 to 7 (``scan_in[7:0]``, ``scan_out[7:0]``)
      - ``clk``
-     - every ``clk`` flop, 335 or 336 a chain
+     - 335 or 336
+     - every ``clk`` flop
    * - 8 (``scan_in[8]``, ``scan_out[8]``)
      - ``cfg_clk``
-     - the configuration side of the register bridge, 47 flops
+     - 47
+     - the configuration side of the register bridge
 
-With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the flops directly, and the SRAMs are disabled. The SRAMs' BIST pins are tied off inside the block and are not reachable from the chip. The chain orders come with the netlist, and make writes them to build/flow/reports/scan_chains.txt.
+In shift mode the scan inputs may change from 0 to 1.0 ns after the mean clock arrival of their chain's clock and the scan outputs are sampled within 1.0 ns of it, with the same driver and load as in function mode (``constraints/shift.sdc`` and the shift SDC of the views). ``scan_en`` is a constant in either mode, so neither model times it. Its buffer tree must have settled before the first shift edge and before the capture edge. The chain orders are in ``beq_scan_chains.txt`` of the views, and each chain was flushed through the final netlist (scan flush check of run 10).
 
-Views
------
+With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the flops directly, and the SRAMs are disabled. The SRAMs' BIST pins are tied off inside the block and are not reachable from the chip.
 
-``make views`` builds every hand-off view from a clean checkout into build/views/.
+Density
+-------
+
+The block's GDS holds no density fill, and its sign-off does not judge density. We ran the kit's density deck on the final GDS of commit 3a861b3, and ``make density`` repeats the run (run record *Density of the final GDS*). The block is under the kit's minimum global density on seven metal layers and on Activ:
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Corners
-     - Content
-   * - GDS
-     -
-     - the routed block merged with the cell and SRAM layouts of the PDK
-   * - LEF
-     -
-     - outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
-     - timing of the routed block with its clock tree
-   * - netlist
-     -
-     - Verilog of the routed block, with the scan chains stitched
-   * - SPEF
-     - slow (maximum RC) and fast (minimum RC)
-     - parasitics extracted from the routed block
-   * - SDC
-     - function and shift modes
-     - the block's constraints
-   * - clock report
-     - slow and fast
-     - minimum and maximum insertion delay for each clock
+   * - Layer
+     - Block (%)
+     - Minimum (%)
+     - Short by (points)
+     - Area to add over the block (um2)
+   * - Activ
+     - 29.56
+     - 35
+     - 5.44
+     - 99,230
+   * - Metal1
+     - 26.22
+     - 35
+     - 8.78
+     - 160,060
+   * - Metal2
+     - 15.22
+     - 35
+     - 19.78
+     - 360,746
+   * - Metal3
+     - 17.56
+     - 35
+     - 17.44
+     - 318,174
+   * - Metal4
+     - 18.38
+     - 35
+     - 16.62
+     - 303,081
+   * - Metal5
+     - 15.30
+     - 35
+     - 19.70
+     - 359,365
+   * - TopMetal1
+     - 18.00
+     - 25
+     - 7.00
+     - 127,601
+   * - TopMetal2
+     - 0.00
+     - 25
+     - 25.00
+     - 455,996
 
-The SRAM's fast view is characterized at -55 C, so the block's fast Liberty rests on it for the macro paths where the cells are at -40 C.
+The area to add is what brings the block alone up to the minimum over its die of 1,823,985 um2. GatPoly (18.99%) is above its minimum, every maximum is met, and no metal plate needs slits.
+
+The global rules judge the whole chip, so in principle the chip could make up the block's shortfall elsewhere. The window rules cannot be made up that way. They ask for at least 25% in any 800 x 800 um window, and such windows fit inside the block. On Metal2 to Metal5 every window of the block misses that minimum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Worst window (%)
+     - Short by (points)
+     - Area to add in that window (um2)
+   * - Metal2
+     - 12.92
+     - 12.08
+     - 77,296
+   * - Metal3
+     - 13.62
+     - 11.38
+     - 72,810
+   * - Metal4
+     - 16.28
+     - 8.73
+     - 55,837
+   * - Metal5
+     - 13.13
+     - 11.87
+     - 75,940
+
+The worst windows are the north-west one for Metal2 to Metal4 and the north-east one for Metal5. The Activ and Metal1 windows are above 25%.
+
+The fill must therefore go over the block itself, on Activ, Metal1 to Metal5 and TopMetal1, by at least the areas above. We see two ways to place it:
+
+- The chip fills on the merged GDS, with the block's real shapes. A fill run that works from the block's LEF puts nothing there, because the LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole outline.
+- The block is filled before tape-out, with the kit's fill rules, and delivered with its fill.
+
+The block draws no TopMetal2, which is the chip's layer over it, so all of that layer's density over the block comes from the chip's straps and fill. Fill adds coupling that the block's sign-off extraction did not contain, so the block's timing must be checked again with the fill in place. The figures move with the layout by a few tenths of a point, so ``make density`` must be run again on the GDS that is handed over.
+
+Views
+-----
+
+``make views`` builds every hand-off view from a clean checkout into ``build/views/``, and ``make signoff`` builds them from the parasitics of its own whole sign-off run. The views of release 1.0 come from run 10 (commit 3a861b3), and ``manifest.txt`` in the folder names the commit, the layout and the parasitics and holds a checksum of each file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Corners and modes
+     - Content
+   * - ``beq.gds``
+     -
+     - the routed block merged with the cell and SRAM layouts of the PDK, without fill
+   * - ``beq.lef``
+     -
+     - outline, signal pins, TopMetal1 supply pins, obstructions on Metal1 to TopMetal1, TopMetal2 free
+   * - ``beq_func_slow.lib``, ``beq_func_fast.lib``
+     - function mode, slow (1.08 V, 125 C) and fast (1.32 V, -40 C)
+     - timing model with ``test_mode`` and ``scan_en`` held low
+   * - ``beq_shift_slow.lib``, ``beq_shift_fast.lib``
+     - shift mode, slow and fast
+     - timing model with both test pins held high, which carries the scan ports' arcs
+   * - ``beq_slow.spef``, ``beq_fast.spef``
+     - slow (maximum RC) and fast (minimum RC)
+     - the sign-off's extraction of the routed block, from which each model was written
+   * - ``beq.v``
+     -
+     - Verilog of the routed block with the scan chains stitched, for timing and simulation
+   * - ``beq_pg.v``
+     -
+     - the same netlist with ``VDD`` and ``VSS`` on every cell, which the chip's LVS needs for its source netlist
+   * - ``beq_func.sdc``, ``beq_shift.sdc``
+     - function and shift modes
+     - the block's constraints, resolved into plain SDC that loads beside the netlist and SPEF without any other file
+   * - ``beq_scan_chains.txt``
+     -
+     - the order and length of each chain
+   * - ``clock_report.txt``
+     - slow and fast
+     - minimum and maximum insertion delay and skew for each clock
+
+Each timing model is written in a session of its own corner and mode, from the constraints without driving cells, so that no driver is counted into its arcs. The model check of run 09 compares the arcs of both models at both corners with the flat timing of the routed block for ports of every interface. Every arc agrees within 1 ps but the hold arc of ``smp_valid`` at the slow corner, which the models put 39 ps above the flat timing (pessimistic).
+
+The resolved SDC names its port-delay references by register pins of the netlist, so it serves with ``beq.v`` and not with the models. A chip that times the block by its models takes the budgets from the table above instead.
+
+Known limits
+------------
+
+- The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so the fast model and fast hold at the macro pins rest on a neighbouring corner.
+- The IR figure rests on the assumed TopMetal2 pitch of 400 um.
+- The GDS holds no fill, and the block misses the minimum density rules listed above.
+- The models put the hold of ``smp_valid`` 39 ps above the flat timing at the slow corner. The cause was not traced.
+- Two mutants survive the bench, and no input that shows either at a port is known (run 05).
+- 256 of the 9,705 compare points of the sign-off's RTL check rest on random cycles instead of a proof.

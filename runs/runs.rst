@@ -69,3 +69,39 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,549 cells, 55.4%
+   * - `07 <07_setup_path.rst>`_ thinnest setup path: select copies tried and reverted, repair margins kept
+     - e685273, afe1bfc
+     - GDS, slack check
+     - +0.334
+     - 0.00
+     - +0.076 (fast)
+     - 0
+     - not run
+     - 36,914 cells, 55.6%
+   * - `08 <08_density.rst>`_ density of the final GDS, kit's deck
+     - 3a861b3
+     - density record
+     -
+     -
+     -
+     -
+     - 12 of 37 density rules missed (no fill)
+     -
+   * - `09 <09_model_check.rst>`_ Liberty models against flat timing
+     - 3a861b3
+     - model check
+     -
+     -
+     -
+     -
+     -
+     - worst arc -39 ps
+   * - `10 <10_clean_checkout.rst>`_ whole sign-off from a clean checkout, recorded
+     - 3a861b3
+     - SIGNOFF PASS
+     - +0.334
+     - 0.00
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 36,914 cells, 55.6%

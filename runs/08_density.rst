@@ -3,7 +3,7 @@ Density of the final GDS
 
 The block's GDS holds no fill, and the sign-off run does not judge density. We ran the kit's density deck once on the final GDS so that chip integration knows each rule's figure and what the fill must add. This is a record, not a check of the block's own: ``make density`` fails only when the deck or its results cannot be read, never because the block misses a rule.
 
-The GDS is the copy of ``build/flow/final.gds`` taken at commit 3a861b3 (SHA-256 edcfbe2c), the final layout of runs 07 and 11 and the same file as the GDS of the views, top cell ``beq``, die 1646.88 x 1107.54 um. It holds no prBoundary or EdgeSeal shape, so the deck takes the layout extent as the chip area. That extent is the die of the DEF, 1,823,985 um2.
+The GDS is the copy of ``build/flow/final.gds`` taken at commit 3a861b3 (SHA-256 edcfbe2c), the final layout of runs 07 and 10 and the same file as the GDS of the views, top cell ``beq``, die 1646.88 x 1107.54 um. It holds no prBoundary or EdgeSeal shape, so the deck takes the layout extent as the chip area. That extent is the die of the DEF, 1,823,985 um2.
 
 Commands
 --------
