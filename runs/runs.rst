@@ -105,3 +105,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,914 cells, 55.6%
+   * - `11 <11_release.rst>`_ release sign-off of the layout of run 10
+     - 9312811 (design of 3a861b3)
+     - SIGNOFF PASS, release bars
+     - +0.334
+     - 0.00
+     - +0.076 (fast)
+     - 0
+     - 0
+     - 36,914 cells, 55.6%
