@@ -137,7 +137,7 @@ The block has full scan in nine chains, stitched by location after placement. In
      - 47
      - the configuration side of the register bridge
 
-In shift mode the scan inputs may change from 0 to 1.0 ns after the mean clock arrival of their chain's clock and the scan outputs are sampled within 1.0 ns of it, with the same driver and load as in function mode (``constraints/shift.sdc`` and the shift SDC of the views). ``scan_en`` is a constant in either mode, so neither model times it. Its buffer tree must have settled before the first shift edge and before the capture edge. The chain orders are in ``beq_scan_chains.txt`` of the views, and each chain was flushed through the final netlist (scan flush check of run 10).
+In shift mode the chip may use 10 ns of the 40 ns period outside the block on each scan input and output, counted from the mean clock arrival of the chain's clock, with minimum delays of 0 ns and the same driver and load as in function mode (the shift SDC of the views). In function mode the scan ports are idle. ``scan_en`` is a constant in either mode, so neither model times it. Its buffer tree must have settled before the first shift edge and before the capture edge. The chain orders are in ``beq_scan_chains.txt`` of the views, and each chain was flushed through the final netlist (scan flush check of run 10).
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the flops directly, and the SRAMs are disabled. The SRAMs' BIST pins are tied off inside the block and are not reachable from the chip.
 
