@@ -84,6 +84,25 @@ Against run 06
 
 The slack moved by far more than 2%, so the run was recorded, and ``runs/signoff.csv`` holds its figures. The gain comes from the repair margins of run 07. Synthesis gave 31,027 cells in the sign-off's count (31,034 in the synthesis report), the same RTL as run 06.
 
+Findings closed with this run
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Outcome
+   * - the router's own routed-repair command in the ECO stage script
+     - fixed: the call stands in a tool script that the stage sources; the rebuilt ``11_eco.odb`` and ``final.def`` were byte-identical (run 07)
+   * - the cells figure of the limits listed as pending
+     - fixed: it is a ceiling that the design meets (31,027 of 64,000), the row is gone and the README gives the planned 32,000 beside it; the pending list is empty
+   * - the pin table of the integration notes against the layout
+     - fixed: the table is written from the LEF abstract of the views by ``make pin-table``, with every pin group's edge, layer and span, and fails on a pin off the die edge
+   * - the thinnest setup path (+0.072 ns)
+     - fixed in the flow: the select copies in the RTL were tried and reverted because the clock tree then broke the 2.7 ns insertion limit, and the repair margins took the block to +0.334 ns (run 07)
+   * - metal density
+     - recorded: the kit's density deck on the final GDS misses 12 of 37 rules, all minimums, and the notes state what the chip's fill must add (run 08)
+
 Not checked
 -----------
 
