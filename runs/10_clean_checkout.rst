@@ -30,6 +30,8 @@ Own scripts
    * - four-state reset check on the final netlist
      - PASS: 2,209 output samples known
 
+``make views`` alone was run in a second clean clone (commit e041e30, whose flow is that of 3a861b3), where the sign-off command extracted the parasitics afresh. Its Liberty models, LEF and both netlists were byte-identical to those of this run, and its SPEF files differed only in their date line.
+
 Against run 06
 --------------
 
