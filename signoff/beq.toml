@@ -29,6 +29,28 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
 
+# CELL LIBRARIES
+# The flow and the views time with the kit's cell Liberty (revision 0.1.4). Without these entries
+# sign-off would read the flow platform's older copy (0.1.3), whose tables give the worst setup
+# path about 0.19 ns more slack, so that the signed-off timing and the models would differ.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 # PORTS OUTSIDE THEIR LOCKED MODES
 # Scan ports are idle in functional mode, and functional ports keep their budgets during shift.
 [[timing.port]]
