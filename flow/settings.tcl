@@ -59,9 +59,9 @@ set hold_margin 0.05
 set macro_hold_margin 0.1             ;# SRAM inputs
 set macro_hold_cell sg13g2_dlygate4sd1_1
 # The router extracts nominal wires, while sign-off times the slow corner at maximum RC (1.12
-# times the capacitance) and read the worst paths 0.07 to 0.19 ns worse. Detailed routing
-# read the broadcast nets of the tap update up to 0.55 ns worse than global routing.
-set eco_setup_margin 0.25
+# times the capacitance) and reads the worst paths about 0.2 ns worse. Detailed routing read
+# the broadcast nets of the tap update up to 0.55 ns worse than global routing.
+set eco_setup_margin 0.45
 set eco_hold_margin 0.03
 
 # SCAN
