@@ -144,7 +144,7 @@ With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins 
 Density
 -------
 
-The block's GDS holds no density fill, and its sign-off does not judge density. We ran the kit's density deck on the final GDS of commit 3a861b3, and ``make density`` repeats the run (run record *Density of the final GDS*). The block is under the kit's minimum global density on seven metal layers and on Activ:
+The block's GDS holds no density fill, and its sign-off does not judge density. We ran the kit's density deck on the final GDS of commit 9b3425a, and ``make density`` repeats the run (run record *Density of the final GDS*). The block is under the kit's minimum global density on seven metal layers and on Activ:
 
 .. list-table::
    :header-rows: 1
@@ -155,47 +155,47 @@ The block's GDS holds no density fill, and its sign-off does not judge density. 
      - Short by (points)
      - Area to add over the block (um2)
    * - Activ
-     - 29.56
+     - 29.50
      - 35
-     - 5.44
-     - 99,230
+     - 5.50
+     - 100,319
    * - Metal1
-     - 26.22
+     - 26.09
      - 35
-     - 8.78
-     - 160,060
+     - 8.91
+     - 162,516
    * - Metal2
-     - 15.22
+     - 15.18
      - 35
-     - 19.78
-     - 360,746
+     - 19.82
+     - 361,423
    * - Metal3
-     - 17.56
+     - 17.37
      - 35
-     - 17.44
-     - 318,174
+     - 17.63
+     - 321,543
    * - Metal4
-     - 18.38
+     - 18.17
      - 35
-     - 16.62
-     - 303,081
+     - 16.83
+     - 306,923
    * - Metal5
-     - 15.30
+     - 15.07
      - 35
-     - 19.70
-     - 359,365
+     - 19.93
+     - 363,529
    * - TopMetal1
-     - 18.00
+     - 17.80
      - 25
-     - 7.00
-     - 127,601
+     - 7.20
+     - 131,352
    * - TopMetal2
      - 0.00
      - 25
      - 25.00
      - 455,996
 
-The area to add is what brings the block alone up to the minimum over its die of 1,823,985 um2. GatPoly (18.99%) is above its minimum, every maximum is met, and no metal plate needs slits.
+The area to add is what brings the block alone up to the minimum over its die of 1,823,985 um2. GatPoly (19.07%) is above its minimum, every maximum is met, and no metal plate needs slits.
 
 The global rules judge the whole chip, so in principle the chip could make up the block's shortfall elsewhere. The window rules cannot be made up that way. They ask for at least 25% in any 800 x 800 um window, and such windows fit inside the block. On Metal2 to Metal5 every window of the block misses that minimum:
 
@@ -207,23 +207,23 @@ The global rules judge the whole chip, so in principle the chip could make up th
      - Short by (points)
      - Area to add in that window (um2)
    * - Metal2
-     - 12.92
-     - 12.08
-     - 77,296
+     - 13.05
+     - 11.95
+     - 76,492
    * - Metal3
-     - 13.62
-     - 11.38
-     - 72,810
+     - 13.95
+     - 11.05
+     - 70,692
    * - Metal4
-     - 16.28
-     - 8.73
-     - 55,837
+     - 16.08
+     - 8.92
+     - 57,076
    * - Metal5
-     - 13.13
-     - 11.87
-     - 75,940
+     - 13.09
+     - 11.91
+     - 76,252
 
-The worst windows are the north-west one for Metal2 to Metal4 and the north-east one for Metal5. The Activ and Metal1 windows are above 25%.
+The Activ and Metal1 windows are above 25%.
 
 The fill must therefore go over the block itself, on Activ, Metal1 to Metal5 and TopMetal1, by at least the areas above. We see two ways to place it:
 

@@ -111,6 +111,8 @@ Setup slack at the slow corner, from the sign-off command's slack check on each 
      - +0.076
      - 1.873 to 2.578
 
+Run 12 found that these sign-off figures came from the flow platform's older copy of the cell library, and with the kit's library the ECO margin went to 0.45 ns.
+
 The kept layout's worst setup path is the tap update (``u_lms.tap_group[1]`` into ``u_taps``, +0.334 ns). Its clock tree is that of run 06, with skew 0.468 ns at the slow corner. The write-word select of the tap bank still fans out through the same buffer tree, and its path now lies above that slack. The whole sign-off of this layout from a clean checkout is run 10.
 
 Not checked

@@ -3,7 +3,7 @@ Density of the final GDS
 
 The block's GDS holds no fill, and the sign-off run does not judge density. We ran the kit's density deck once on the final GDS so that chip integration knows each rule's figure and what the fill must add. This is a record, not a check of the block's own: ``make density`` fails only when the deck or its results cannot be read, never because the block misses a rule.
 
-The GDS is the copy of ``build/flow/final.gds`` taken at commit 3a861b3 (SHA-256 edcfbe2c), the final layout of runs 07 and 10 and the same file as the GDS of the views, top cell ``beq``, die 1646.88 x 1107.54 um. It holds no prBoundary or EdgeSeal shape, so the deck takes the layout extent as the chip area. That extent is the die of the DEF, 1,823,985 um2.
+The GDS is the copy of ``build/flow/final.gds`` taken at commit 9b3425a (SHA-256 cd3f97d6), the final layout of run 12, top cell ``beq``, die 1646.88 x 1107.54 um. It holds no prBoundary or EdgeSeal shape, so the deck takes the layout extent as the chip area. That extent is the die of the DEF, 1,823,985 um2.
 
 Commands
 --------
@@ -13,7 +13,7 @@ Commands
     make density
     make density-bad
 
-The target copies the GDS and the head of the DEF into ``build/density/``, runs the kit's ``run_drc.py`` with ``--density_only`` on 4 threads, and then ``scripts/density_table.py``, which reads the deck's log and result database and writes ``build/density/density.txt``. On the final layout the deck took 194 s on 4 threads, and the table about a minute more, most of it in the project's own layer areas.
+The target copies the GDS and the head of the DEF into ``build/density/``, runs the kit's ``run_drc.py`` with ``--density_only`` on 4 threads, and then ``scripts/density_table.py``, which reads the deck's log and result database and writes ``build/density/density.txt``. On the final layout the deck took 206 s on 4 threads, and the table about a minute more, most of it in the project's own layer areas.
 
 A first trial read the GDS in place. A layout run rewrote the file between the deck and the table, and the table refused the pair::
 
@@ -30,7 +30,7 @@ The deck marks a global rule only where the block misses it, and the marker carr
     GatPoly    Density % = 19.07%  [Min = 15.00%]
     Metal1     Density % = 26.09%  [Min = 35.00%,  Max = 60.00%]
     Metal2     Density % = 15.18%  [Min = 35.00%,  Max = 60.00%]
-    TopMetal1  Density % = 17.79%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal1  Density % = 17.80%  [Min = 25.00%,  Max = 70.00%]
     TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
 
 The "Project" column is computed by the project, not by the deck. The table merges the layer's shapes from the GDS with KLayout's Python module, clips them to the die from the DEF and divides by the die area. It counts the purposes that the deck counts, with their numbers from the kit's layer properties (``sg13g2.lyp``):
@@ -47,33 +47,33 @@ For a global rule, "Fill to add" is the area that brings the block alone up to t
 =========  ====================================  ============  =====================  ===========  =======  =================
 Rule       Layer and extent                      Requirement   Deck (%)               Project (%)  Markers  Fill to add (um2)
 =========  ====================================  ============  =====================  ===========  =======  =================
-AFil.g     global Activ                          at least 35%  29.496                 29.496       1        100,399
-AFil.g1    global Activ                          at most 55%   29.50 (log)            29.496       0
+AFil.g     global Activ                          at least 35%  29.500                 29.500       1        100,319
+AFil.g1    global Activ                          at most 55%   29.50 (log)            29.500       0
 AFil.g2    Activ, any 800 um window              at least 25%  none beyond                         0
 AFil.g3    Activ, any 800 um window              at most 65%   none beyond                         0
 GFil.g     global GatPoly                        at least 15%  19.07 (log)            19.071       0
-M1.j       global Metal1                         at least 35%  26.086                 26.086       1        162,594
-M1.k       global Metal1                         at most 60%   26.09 (log)            26.086       0
-M2.j       global Metal2                         at least 35%  15.184                 15.184       1        361,447
-M2.k       global Metal2                         at most 60%   15.18 (log)            15.184       0
-M3.j       global Metal3                         at least 35%  17.369                 17.369       1        321,592
-M3.k       global Metal3                         at most 60%   17.37 (log)            17.369       0
-M4.j       global Metal4                         at least 35%  18.171                 18.171       1        306,960
-M4.k       global Metal4                         at most 60%   18.17 (log)            18.171       0
-M5.j       global Metal5                         at least 35%  15.068                 15.068       1        363,549
-M5.k       global Metal5                         at most 60%   15.07 (log)            15.068       0
+M1.j       global Metal1                         at least 35%  26.090                 26.090       1        162,516
+M1.k       global Metal1                         at most 60%   26.09 (log)            26.090       0
+M2.j       global Metal2                         at least 35%  15.185                 15.185       1        361,423
+M2.k       global Metal2                         at most 60%   15.18 (log)            15.185       0
+M3.j       global Metal3                         at least 35%  17.371                 17.371       1        321,543
+M3.k       global Metal3                         at most 60%   17.37 (log)            17.371       0
+M4.j       global Metal4                         at least 35%  18.173                 18.173       1        306,923
+M4.k       global Metal4                         at most 60%   18.17 (log)            18.173       0
+M5.j       global Metal5                         at least 35%  15.070                 15.070       1        363,529
+M5.k       global Metal5                         at most 60%   15.07 (log)            15.070       0
 M1Fil.h    Metal1, any 800 um window             at least 25%  none beyond                         0
 M1Fil.k    Metal1, any 800 um window             at most 75%   none beyond                         0
-M2Fil.h    Metal2, any 800 um window             at least 25%  13.046 (worst window)               8        76,506
+M2Fil.h    Metal2, any 800 um window             at least 25%  13.048 (worst window)               8        76,492
 M2Fil.k    Metal2, any 800 um window             at most 75%   none beyond                         0
-M3Fil.h    Metal3, any 800 um window             at least 25%  13.949 (worst window)               8        70,728
+M3Fil.h    Metal3, any 800 um window             at least 25%  13.954 (worst window)               8        70,692
 M3Fil.k    Metal3, any 800 um window             at most 75%   none beyond                         0
-M4Fil.h    Metal4, any 800 um window             at least 25%  16.077 (worst window)               8        57,107
+M4Fil.h    Metal4, any 800 um window             at least 25%  16.082 (worst window)               8        57,076
 M4Fil.k    Metal4, any 800 um window             at most 75%   none beyond                         0
 M5Fil.h    Metal5, any 800 um window             at least 25%  13.086 (worst window)               8        76,252
 M5Fil.k    Metal5, any 800 um window             at most 75%   none beyond                         0
-TM1.c      global TopMetal1                      at least 25%  17.795                 17.795       1        131,427
-TM1.d      global TopMetal1                      at most 70%   17.79 (log)            17.795       0
+TM1.c      global TopMetal1                      at least 25%  17.799                 17.799       1        131,352
+TM1.d      global TopMetal1                      at most 70%   17.80 (log)            17.799       0
 TM2.c      global TopMetal2                      at least 25%  0.000                  0.000        1        455,996
 TM2.d      global TopMetal2                      at most 70%   0.00 (log)             0.000        0
 LBE.i      global LBE                            at most 20%   0.00 (log)             0.000        0
@@ -107,4 +107,4 @@ Not checked
 - The chip's own windows, which will lie differently over the block.
 - The widths and spaces of fill shapes, which belong to the kit's main deck. The block has no fill for them to judge.
 - The deck's optional boundary markers (``--density_sanity``).
-- Any later layout. Over the four layouts that we measured the global figures moved by up to 0.57 points (TopMetal1 17.60%, 18.17%, 18.00% and 17.79%), so ``make density`` must be run again on any GDS that replaces this one.
+- Any later layout. Over the five layouts that we measured the global figures moved by up to 0.57 points (TopMetal1 17.60%, 18.17%, 18.00%, 17.79% and 17.80%), so ``make density`` must be run again on any GDS that replaces this one.

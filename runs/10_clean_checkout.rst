@@ -9,7 +9,7 @@ The sign-off gave::
     N/A   record       20 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS beq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-The sign-off took about 14 minutes and the whole target 15 min 33 s. Every figure of the README's table comes from this run.
+The sign-off took about 14 minutes and the whole target 15 min 33 s. The sign-off of this run read the flow platform's older copy of the cell library (revision 0.1.3), while the flow and the views read the kit's (0.1.4). Run 12 repeats it with the kit's library.
 
 Own scripts
 -----------

@@ -5,17 +5,17 @@ beq,bench_dwell_cycles,32000
 beq,bench_dwell_end_ns,681498
 beq,bench_dwell_start_ns,459290
 beq,bench_dwell_symbols,4000
-beq,cell_area_um2,503558
+beq,cell_area_um2,503775
 beq,core_area_um2,1.76476e+06
 beq,cycles_per_symbol,8
 beq,die_area_um2,1.82399e+06
 beq,excepted_endpoints,1144
 beq,exceptions,28
-beq,hold_slack_ns,0.075686
+beq,hold_slack_ns,0.055302
 beq,max_delays_ns,6.944
 beq,period_ns,6.944
-beq,power_mw,26.3611
-beq,setup_slack_ns,0.334076
+beq,power_mw,26.9217
+beq,setup_slack_ns,0.343312
 beq,synth_cells,31027
 beq,timed_endpoints,12421
-beq,wire_length_um,2.0707e+06
+beq,wire_length_um,2.07136e+06
