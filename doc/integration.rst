@@ -19,14 +19,14 @@ Supply
 
 The block's supply pins are its TopMetal1 straps, VDD and VSS, 4 um wide at a pitch of 75.6 um for each net and running north-south over the full core height (see the pin table). The chip runs its TopMetal2 straps east-west over the block and joins them to the straps of the same net with TopVia2 at every crossing. The block draws no TopMetal2.
 
-The static drop inside the block is held to 2.5% of the supply on each rail, counted from those crossings. We assume TopMetal2 straps at a pitch of 400 um for each net, with the outermost strap of each net within 200 um of the north and south core edges. We chose 400 um because it is sparser than a chip grid is likely to be, so the block's figure also covers a chip that leaves gaps in its grid for its own wiring. Any denser pitch lowers the drop, and the strap term grows with the square of the pitch (derived in *Plan of Neemuch-BEQ*, section Power grid). The sign-off run of run 10 places its sources at those crossings and measures 0.0725% (0.87 mV) on the worst rail, VDD, with 26.36 mW on the sustained workload at the typical corner. The chip's own drop down to the crossings adds to the block's and must be kept within the chip's share.
+The static drop inside the block is held to 2.5% of the supply on each rail, counted from those crossings. We assume TopMetal2 straps at a pitch of 400 um for each net, with the outermost strap of each net within 200 um of the north and south core edges. We chose 400 um because it is sparser than a chip grid is likely to be, so the block's figure also covers a chip that leaves gaps in its grid for its own wiring. Any denser pitch lowers the drop, and the strap term grows with the square of the pitch (derived in *Plan of Neemuch-BEQ*, section Power grid). The sign-off of run 12 places its sources at those crossings and measures 0.0736% (0.88 mV) on the worst rail, VDD, with 26.92 mW on the sustained workload at the typical corner. The chip's own drop down to the crossings adds to the block's and must be kept within the chip's share.
 
 Clocks
 ------
 
 ``clk`` enters at the centre of the north edge. The insertion delay from that pin is at most 2.7 ns to every flop and SRAM clock pin at the slow corner, and the skew over all of them is within 0.6 ns at both corners. Timing recovery and the demapper should be balanced against the insertion delay below.
 
-The views carry a clock report (``clock_report.txt``) that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay and the skew over every flop and SRAM clock pin at the slow and fast corners. It is timed on the sign-off's extraction of each corner, maximum RC at the slow corner and minimum RC at the fast one. The report of run 10 (commit 3a861b3, the layout signed off there) gives:
+The views carry a clock report (``clock_report.txt``) that gives, for ``clk`` and ``cfg_clk``, the minimum and maximum insertion delay and the skew over every flop and SRAM clock pin at the slow and fast corners. It is timed on the sign-off's extraction of each corner, maximum RC at the slow corner and minimum RC at the fast one. The report of run 12 (commit 9b3425a, the layout signed off there) gives:
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +137,7 @@ The block has full scan in nine chains, stitched by location after placement. In
      - 47
      - the configuration side of the register bridge
 
-In shift mode the chip may use 10 ns of the 40 ns period outside the block on each scan input and output, counted from the mean clock arrival of the chain's clock, with minimum delays of 0 ns and the same driver and load as in function mode (the shift SDC of the views). In function mode the scan ports are idle. ``scan_en`` is a constant in either mode, so neither model times it. Its buffer tree must have settled before the first shift edge and before the capture edge. The chain orders are in ``beq_scan_chains.txt`` of the views, and each chain was flushed through the final netlist (scan flush check of run 10).
+In shift mode the chip may use 10 ns of the 40 ns period outside the block on each scan input and output, counted from the mean clock arrival of the chain's clock, with minimum delays of 0 ns and the same driver and load as in function mode (the shift SDC of the views). In function mode the scan ports are idle. ``scan_en`` is a constant in either mode, so neither model times it. Its buffer tree must have settled before the first shift edge and before the capture edge. The chain orders are in ``beq_scan_chains.txt`` of the views, and each chain was flushed through the final netlist (scan flush check of run 12).
 
 With ``test_mode`` high the reset synchronizers are bypassed, so the reset pins reach the flops directly, and the SRAMs are disabled. The SRAMs' BIST pins are tied off inside the block and are not reachable from the chip.
 
@@ -235,7 +235,7 @@ The block draws no TopMetal2, which is the chip's layer over it, so all of that 
 Views
 -----
 
-``make views`` builds every hand-off view from a clean checkout into ``build/views/``, and ``make signoff`` builds them from the parasitics of its own whole sign-off run. The views of release 1.0 come from run 10 (commit 3a861b3), and ``manifest.txt`` in the folder names the commit, the layout and the parasitics and holds a checksum of each file.
+``make views`` builds every hand-off view from a clean checkout into ``build/views/``, and ``make signoff`` builds them from the parasitics of its own whole sign-off run. The views of release 1.0 come from run 12 (commit 9b3425a), and ``manifest.txt`` in the folder names the commit, the layout and the parasitics and holds a checksum of each file.
 
 .. list-table::
    :header-rows: 1

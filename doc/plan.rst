@@ -515,4 +515,4 @@ The block is flat, so no timing across a hierarchy is needed.
 Status
 ~~~~~~
 
-The cell counts, core size and error-path latency above are measured. The recorded sign-off run from a clean checkout (run 10) gives the rest: 26.36 mW on the workload at the typical corner, a static drop of at most 0.0725% on either rail with sources at the assumed TopMetal2 crossings, and an insertion delay of 1.873 to 2.578 ns at the slow corner with 0.468 ns of skew. The power and drop rest on the SRAMs' Liberty views and abstract LEF, so their share of them is an estimate.
+The cell counts, core size and error-path latency above are measured. The recorded sign-off run from a clean checkout (run 12) gives the rest: 26.92 mW on the workload at the typical corner, a static drop of at most 0.0736% on either rail with sources at the assumed TopMetal2 crossings, and an insertion delay of 1.873 to 2.578 ns at the slow corner with 0.468 ns of skew. The power and drop rest on the SRAMs' Liberty views and abstract LEF, so their share of them is an estimate.

@@ -10,7 +10,7 @@ The pending list is empty, so nothing could stand open. The run compared every r
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS beq: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-It took about 9 minutes. ``make signoff`` of run 10 stands for the release's own scripts, since nothing that the layout or the sign-off reads has changed since.
+It took about 9 minutes. Run 12 later found that this sign-off read the flow platform's older cell library, and run 13 repeats the release on the layout of run 12. ``make signoff`` of run 10 stands for the release's own scripts, since nothing that the layout or the sign-off reads has changed since.
 
 Not checked
 -----------

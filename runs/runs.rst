@@ -114,3 +114,21 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,914 cells, 55.6%
+   * - `12 <12_kit_library.rst>`_ sign-off on the kit's cell library, ECO margin 0.45 ns, whole sign-off from a clean checkout, recorded
+     - 9b3425a
+     - SIGNOFF PASS
+     - +0.343
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 36,914 cells, 55.6%
+   * - `13 <13_release.rst>`_ release sign-off of the layout of run 12
+     - 5b53739 (design of 9b3425a)
+     - SIGNOFF PASS, release bars
+     - +0.343
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 36,914 cells, 55.6%
