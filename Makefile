@@ -21,9 +21,10 @@ include tools/tools.mk
 include checks.mk
 include modelcheck.mk
 include density.mk
+include eco.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place clock route gds views signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
+.PHONY: all synth floorplan place clock route gds views signoff release-signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
 all: place
 
 # STAGE HASHES
@@ -125,16 +126,17 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
 # that the models and the signed-off timing describe the same wires. VIEW_PARASITICS names the
 # parasitics folder of a whole sign-off run of this layout; without it the sign-off command
 # extracts them afresh. Timing models are written one corner and one mode a session, from
-# constraints without driving cells.
+# constraints without driving cells. VIEW_LAYOUT names the folder of the final layout.
 VIEW_DIR := build/views
+VIEW_LAYOUT := $(FLOW_DIR)
 VIEW_WORK := $(VIEW_DIR)/work
 VIEW_PARASITICS ?=
 VIEW_SPEF_DIR = $(or $(VIEW_PARASITICS),$(VIEW_WORK)/signoff/parasitics)
 SPEF_slow := slow_1p08V_125C.spef
 SPEF_fast := fast_1p32V_m40C.spef
-VIEW_ENV = $(FLOW_ENV) FLOW_IN=$(FLOW_DIR)/final.odb VIEW_DIR=$(VIEW_DIR)
+VIEW_ENV = $(FLOW_ENV) FLOW_IN=$(VIEW_LAYOUT)/final.odb VIEW_DIR=$(VIEW_DIR)
 
-views: $(FLOW_DIR)/final.gds
+views: $(VIEW_LAYOUT)/final.gds
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_WORK)
 	@if [ -z "$(VIEW_PARASITICS)" ]; then signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(VIEW_WORK)/signoff \
 		> $(VIEW_WORK)/parasitics.log 2>&1 || { tail -5 $(VIEW_WORK)/parasitics.log; exit 1; }; fi
@@ -147,13 +149,13 @@ views: $(FLOW_DIR)/final.gds
 		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/sdc_$(mode).log,$(CHECKS_PLACED)) &&) true
 	@$(VIEW_ENV) FLOW_SDC=$(SDC_FUNC) FLOW_CORNERS=slow VIEW_KIND=abstract VIEW_NAME=$(TOP) \
 		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/abstract.log,$(CHECKS_PLACED))
-	@cp $(FLOW_DIR)/final.gds $(VIEW_DIR)/$(TOP).gds
-	@cp $(FLOW_DIR)/final.v $(VIEW_DIR)/$(TOP).v
+	@cp $(VIEW_LAYOUT)/final.gds $(VIEW_DIR)/$(TOP).gds
+	@cp $(VIEW_LAYOUT)/final.v $(VIEW_DIR)/$(TOP).v
 	@cp $(SCAN_CHAINS) $(VIEW_DIR)/$(TOP)_scan_chains.txt
 	@$(foreach corner,slow fast,$(call clock_report,$(corner),$(VIEW_DIR)/$(TOP)_$(corner).spef) &&) true
 	@cat $(VIEW_WORK)/clock_slow.txt $(VIEW_WORK)/clock_fast.txt > $(VIEW_DIR)/clock_report.txt
 	@{ echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD -- . || echo ' with uncommitted changes')"; \
-	   echo "layout $$(sha256sum $(FLOW_DIR)/final.def | cut -c1-16) $(FLOW_DIR)/final.def"; \
+	   echo "layout $$(sha256sum $(VIEW_LAYOUT)/final.def | cut -c1-16) $(VIEW_LAYOUT)/final.def"; \
 	   echo "parasitics $(VIEW_SPEF_DIR)"; \
 	   cd $(VIEW_DIR) && sha256sum $$(ls | grep -v -e '^work$$' -e '^manifest.txt$$'); } > $(VIEW_DIR)/manifest.txt
 	@cat $(VIEW_DIR)/clock_report.txt
@@ -163,15 +165,15 @@ views: $(FLOW_DIR)/final.gds
 # Insertion delay and skew over every flop and SRAM clock pin, one corner a session.
 # $(1): corner, $(2): SPEF of the routed layout
 define clock_report
-CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_DEF=$(FLOW_DIR)/final.def CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(VIEW_WORK)/clock_$(1).txt \
+CLOCK_CORNER=$(1) CLOCK_SPEF=$(2) CLOCK_DEF=$(VIEW_LAYOUT)/final.def CLOCK_SDC=$(SDC_FUNC) CLOCK_REPORT=$(VIEW_WORK)/clock_$(1).txt \
 	openroad -exit -no_splash -threads $(THREADS) scripts/clock_report.tcl > $(VIEW_WORK)/clock_$(1).log 2>&1 || { tail -5 $(VIEW_WORK)/clock_$(1).log; exit 1; }
 endef
 
 # OWN REPORTS ON THE FINAL LAYOUT
 REPORT_DIR := build/reports
-UTIL_ENV = UTIL_DEF=$(FLOW_DIR)/final.def
+UTIL_ENV = UTIL_DEF=$(VIEW_LAYOUT)/final.def
 
-utilization: $(FLOW_DIR)/final.def
+utilization: $(VIEW_LAYOUT)/final.def
 	@mkdir -p $(REPORT_DIR)
 	@$(UTIL_ENV) UTIL_REPORT=$(REPORT_DIR)/utilization.txt FLOW_OVERRIDE=$(FLOW_OVERRIDE) openroad -exit -no_splash scripts/utilization.tcl \
 		> $(REPORT_DIR)/utilization.log 2>&1 || { cat $(REPORT_DIR)/utilization.txt; exit 1; }
@@ -199,12 +201,19 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 	else grep FAIL $(REPORT_DIR)/clock_bad.txt; echo "clock report rejected the layout without a tree, as it must"; fi
 
 # SIGN-OFF
-# The whole sign-off run on the routed layout, then the own checks on the final netlist. Every
-# step runs, and the target fails if any of them failed.
+# Release 1.0 is signed off on its own layout, then release 1.1 on the layout of its ECO. Each
+# is the whole sign-off run, the views and the own checks on the final netlist. Every step
+# runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SIGNOFF_FLAGS ?=
 
-signoff: $(FLOW_DIR)/final.gds
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory release-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+release-signoff: $(FLOW_DIR)/final.gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory views VIEW_PARASITICS=$(SIGNOFF_OUT)/$(TOP)/parasitics || status=1; \
