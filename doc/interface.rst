@@ -256,7 +256,7 @@ Symbols 0 to 3 of a dwell use the restored set. The set saved at the end of a dw
 Registers
 ---------
 
-The register file is written and read through the four-phase port on ``cfg_clk``. Addresses not listed read as zero and ignore writes. Writes to read-only registers are ignored, except for ``DROPPED``.
+The register file is written and read through the four-phase port on ``cfg_clk``. Addresses not listed read as zero and ignore writes. Writes to read-only registers are ignored, except for ``DROPPED`` and ``SATURATED``.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +311,22 @@ The register file is written and read through the four-phase port on ``cfg_clk``
      - 4:0
      - NTAPS
      - tap count, read only
+   * - 0x13
+     - ``SATURATED``
+     - 13:8, 0
+     - 0
+     - beam of the first clamp (bits 13:8) and tap-saturation flag (bit 0), read only, cleared by any write, from release 1.1
 
-Unused bits read as zero. When a write to ``DROPPED`` and a drop meet in one cycle, the counter reads 1 after them. A read of ``DROPPED`` or ``STATUS`` returns a value that the register held during the access.
+Unused bits read as zero. When a write to ``DROPPED`` and a drop meet in one cycle, the counter reads 1 after them. A read of ``DROPPED``, ``STATUS`` or ``SATURATED`` returns a value that the register held during the access.
+
+Saturation status
+~~~~~~~~~~~~~~~~~
+
+``SATURATED`` is present from release 1.1. Release 1.0 reads the address as zero, like any address not listed.
+
+The flag is set when a tap write of the updater has at least one part clamped by ``sat_18`` in `Tap update`_, that is, when the unsaturated sum lies outside -2^17 to 2^17 - 1. Bits 13:8 hold the beam of the slot whose write first set the flag since it was last cleared. This is the beam of the dwell that the slot belongs to, even when the next dwell's boundary has already started, and later clamps change neither field. Only writes of the updater count. A restore from the tap bank and the initial set never saturate, and the discarded corrections of the last four symbols of a dwell are never written. The reference model lists every clamped write with the beam of its slot.
+
+The flag is set two ``clk`` cycles after the tap write. Any write to ``SATURATED`` clears the flag and the beam, whatever its data. ``rst_n`` clears both, and ``cfg_rst_n`` leaves them as they are. A set and a clear that reach the flag in the same cycle leave it set, with the beam of that set. A clamp written within two cycles before the clear is performed may or may not survive it, and that order is free. A clamp in a dwell whose marked sample is accepted after the acknowledge of the clear always sets the flag. A host that needs an exact value therefore clears the register while no sample is offered and every symbol has left.
 
 Register port
 -------------
@@ -348,6 +362,8 @@ Where requests meet
      - the save and restore run, and the new dwell's first symbol waits for room; soft symbols are those of the model
    * - ``dwl_start`` on two samples in a row
      - both boundaries run in order, the first dwell forms no symbol
+   * - write to ``SATURATED`` while the updater clamps a tap
+     - a set that reaches the flag in the cycle of the clear wins, and a clamp written within two cycles before the clear may or may not survive it, see `Saturation status`_
 
 Resets
 ------
@@ -355,7 +371,7 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer in its own domain, and the minimum length of each is 4 ``cfg_clk`` periods (111.2 ns, 16 ``clk`` periods) with both clocks running, long enough for the synchronizers of both domains and for the core to see the request level fall.
 
 ``rst_n`` alone
-   The data path, the sample and history buffers (their contents are lost), the register file, the per-beam saved flags (every beam becomes unvisited), the current-beam flag, the tap register (initial set) and ``DROPPED`` are cleared. ``smp_ready`` and ``sym_valid`` are low from the assertion until at least two ``clk`` edges after the release, so no sample is accepted and no symbol is offered while the logic behind them is in reset. After the release, samples are dropped until the first ``dwl_start``. On the register port, an access that the core completed before ``rst_n`` fell may still be acknowledged in the next three ``cfg_clk`` cycles. Otherwise no acknowledge rises while the core is in reset, and an access not yet acknowledged is carried out after the core leaves reset (a write then lands in the freshly reset register file). An access already acknowledged is never repeated.
+   The data path, the sample and history buffers (their contents are lost), the register file, the per-beam saved flags (every beam becomes unvisited), the current-beam flag, the tap register (initial set), ``DROPPED`` and ``SATURATED`` are cleared. ``smp_ready`` and ``sym_valid`` are low from the assertion until at least two ``clk`` edges after the release, so no sample is accepted and no symbol is offered while the logic behind them is in reset. After the release, samples are dropped until the first ``dwl_start``. On the register port, an access that the core completed before ``rst_n`` fell may still be acknowledged in the next three ``cfg_clk`` cycles. Otherwise no acknowledge rises while the core is in reset, and an access not yet acknowledged is carried out after the core leaves reset (a write then lands in the freshly reset register file). An access already acknowledged is never repeated.
 
 ``cfg_rst_n`` alone
    The bridge's request level, its acknowledge synchronizer and ``reg_ack`` are cleared. The held access (``reg_we``, ``reg_addr``, ``reg_wdata`` as captured), the register file and the data path are untouched. A write whose request reached the core is performed whole, and any other is not performed. The host lowers ``reg_req`` while ``cfg_rst_n`` is low.
