@@ -41,5 +41,5 @@ check-scan-flush-bad: $(FLOW_DIR)/07_detail_place.odb
 		echo "scan flush check passed a wrong chain length"; exit 1; \
 	else echo "scan flush check rejected the bad input, as it must"; fi
 
-ci: model-test signoff-function ci-flow equivalence signoff-early check-fourstate check-fourstate-bad \
+ci: model-test eco-model-test signoff-function eco-function ci-flow equivalence signoff-early check-fourstate check-fourstate-bad \
 	check-scan-flush check-scan-flush-bad

@@ -12,7 +12,7 @@ ECO_CONFIG := signoff/beq_$(ECO).toml
 ECO_SOURCES := $(shell git ls-files rtl tb model design.json 2>/dev/null || find rtl tb model design.json -type f)
 ECO_ENV = FLOW_NETLIST=$(ECO_NETLIST) FLOW_TOP=$(TOP) FLOW_SDC=$(SDC_FLOW) FLOW_REPORTS=$(ECO_FLOW)/reports FLOW_OVERRIDE=$(FLOW_OVERRIDE)
 
-.PHONY: eco eco-sources eco-synth eco-signoff eco-function eco-views
+.PHONY: eco eco-sources eco-synth eco-signoff eco-function eco-views eco-model-test eco-cases
 
 eco: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 
@@ -91,3 +91,16 @@ eco-signoff: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 eco-views: $(ECO_FLOW)/final.gds
 	@$(MAKE) --no-print-directory views VIEW_LAYOUT=$(ECO_FLOW) VIEW_DIR=$(ECO_VIEWS) SIGNOFF_CONFIG=$(ECO_CONFIG) SCAN_CHAINS=$(ECO_CHAINS)
 	@mkdir -p $(ECO_REPORTS) && cp $(ECO_VIEWS)/clock_report.txt $(ECO_REPORTS)/clock_report.txt
+
+# Lock, bench, coverage and mutants of release 1.1 on the patched copy
+eco-function: $(ECO_DESIGN)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(ECO)_function
+
+# The model's self-test on the patched copy
+eco-model-test: $(ECO_DESIGN)
+	python3 $(ECO_DIR)/src/model/test_model.py
+
+# The cases of both releases, written by the patched generator into tests/cases. The cases of
+# release 1.0 come out unchanged.
+eco-cases: $(ECO_DESIGN)
+	python3 $(ECO_DIR)/src/model/gen_cases.py --out tests/cases
