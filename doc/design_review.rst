@@ -113,3 +113,43 @@ Second review
      - After a core reset with ``reg_req`` still held high, an access that had already been acknowledged was performed again.
      - The bridge clears its request level on the edge that raises ``reg_ack``, starts another request only after ``reg_req`` has fallen and the returned acknowledge is low, and captures ``reg_rdata`` only on that edge.
      - ``+test=core_reset``, with ``rst_n`` pulsed while ``reg_ack`` is high and ``reg_req`` held, for a write and a read. A bridge that keeps its request level until ``reg_req`` falls fails it (the write of 0x1234 is repeated after the reset).
+
+Release 1.1 review
+------------------
+
+The plan for the tap-saturation status (*Plan of Neemuch-BEQ*, section Release 1.1) was reviewed in the same way before the ECO was built. ECO-3 was tried and did not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - serious
+     - The last slot of beam 5 starts in cycle t and its groups write in t+2 to t+5, while the next dwell's marked sample (beam 9) waits. The boundary is decided in t+4 and the sequencer's current beam reads 9 from t+5, so a clamp in group 3 taken with the current beam was reported as beam 9, which wrote no tap.
+     - The beam travels with the slot. It is taken from the filter's beam register, which is loaded at each slot start and holds until the next slot, after the boundary.
+     - ``+test=saturation``, with a clamp in the last group of a dwell's last slot and the next marked sample waiting, beam checked against the model
+   * - ECO-2
+     - serious
+     - A copy of the overflow's fan-in cone from the new netlist copies the tap accumulate, about 150 cells a part and some 900 at NTAPS 12, beside the thinnest path. An unregistered flag adds about four gate levels to the single-cycle accumulate.
+     - The overflow is registered on an ungated leaf and built from the existing nets where each part's clamp is decided, an OR over the parts qualified by the write. 40 cells in all.
+     - ECO sign-off: equivalence with the patched RTL, slack, frozen figures (cells added)
+   * - ECO-3
+     - rejected
+     - A configuration named ``beq_sat`` that includes signoff/beq.limits.toml would fail the lock check.
+     - None needed. The lock check passes on that configuration. The ECO's own targets stay in its configuration, and its limits are the locked ones.
+     - lock check of ``beq_sat`` in CI
+   * - ECO-4
+     - minor
+     - Sweeping the read-data gates that only fed bits 0 and 8 to 13 removes release 1.0 cells, and an upsized cell without room is moved by legalization, so the frozen placement check fails.
+     - The read adds its terms behind the old read data, so no gate is swept, and no cell is resized. The flops added to the clock tree are listed under the frozen exceptions with their reason, and the figures for removed, resized and moved cells have goals of zero.
+     - ECO sign-off: frozen check and goals
+   * - ECO-5
+     - minor
+     - A clear performed in cycle w and a clamp written in w-2 reach the flag together. Whether it ends 1 or 0 was not stated, and the model cannot judge clears made during traffic.
+     - A set wins when both reach the flag in one cycle. A clamp within two cycles before the clear may or may not survive it, and that order is free. The bench compares exactly only after idle clears, and after a clear during traffic checks only the flag for clamps in dwells that start after the acknowledge.
+     - ``+test=saturation``, clears during traffic and when idle

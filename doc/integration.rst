@@ -278,6 +278,31 @@ Each timing model is written in a session of its own corner and mode, from the c
 
 The resolved SDC names its port-delay references by register pins of the netlist, so it serves with ``beq.v`` and not with the models. A chip that times the block by its models takes the budgets from the table above instead.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the status register ``SATURATED`` at 0x13, which firmware may read to learn that the LMS updater clamped a tap and in which beam it first did so (*Interface of Neemuch-BEQ*, section Registers). Release 1.0 reads the address as zero. The register was added as an ECO on the final database of release 1.0, with no cell of release 1.0 moved, removed or resized and the clock tree's buffers kept (*Plan of Neemuch-BEQ*, section Release 1.1). ``make eco-views`` builds the views of release 1.1 into ``build/eco/sat/views/`` from the ECO's final database and its sign-off's extraction, and ``make signoff`` builds both sets. For the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Between 1.0 and 1.1
+   * - ``beq.lef``
+     - byte for byte the same (compared on the views of RUN_ECO): the same pins, supply pins and obstructions
+   * - ``beq_func.sdc``, ``beq_shift.sdc``
+     - the same
+   * - ``beq.v``, ``beq_pg.v``
+     - 40 cells added, among them eight scan flops, with chains 4 and 5 one and seven flops longer
+   * - ``beq_scan_chains.txt``
+     - the new lengths of chains 4 and 5 and their end flops
+   * - ``beq.gds``
+     - the new cells, their wiring and the fill put back beside them
+   * - ``beq_*.lib``, ``beq_*.spef``
+     - rewritten from the new extraction; the arcs at the ports moved by at most ARC_MOVE
+   * - ``clock_report.txt``
+     - the eight flops join the ``clk`` tree; insertion delay INSERTION
+
 Known limits
 ------------
 

@@ -516,3 +516,63 @@ Status
 ~~~~~~
 
 The cell counts, core size and error-path latency above are measured. The recorded sign-off run from a clean checkout (run 12) gives the rest: 26.92 mW on the workload at the typical corner, a static drop of at most 0.0736% on either rail with sources at the assumed TopMetal2 crossings, and an insertion delay of 1.873 to 2.578 ns at the slow corner with 0.468 ns of skew. The power and drop rest on the SRAMs' Liberty views and abstract LEF, so their share of them is an estimate.
+
+Release 1.1: tap-saturation status
+----------------------------------
+
+Release 1.1 adds the sticky status register ``SATURATED`` at 0x13 (*Interface of Neemuch-BEQ*, section Registers). It is built as an ECO on the final database of release 1.0, so the closure, clock tree, pins and abstract of release 1.0 stay. The RTL, bench, model and scripts of release 1.0 are not edited. The change to the RTL, bench and model is a set of patches in eco/sat/, which make applies to a copy under build/eco/sat/.
+
+Logic
+~~~~~
+
+* Each part of each tap of the written group already has its clamp decision in the accumulate (the unsaturated sum's two top bits differ). The updater ORs the six decisions, qualifies them with its tap write and registers the result as ``u_lms.overflow`` on an ungated ``clk`` leaf. The flag is therefore set two cycles after the write, and no gate is added to the single-cycle accumulate.
+* The beam comes from the filter's beam register ``u_fir.beam_q``, which is loaded at each slot start. The updater's writes of a slot end four cycles after the slot starts, and the next slot can start only after the dwell boundary that follows, so the last write of a dwell is counted with its own beam even when the next dwell's marked sample is waiting (review finding ECO-1).
+* The flag and the beam (``u_regs.sat_flag_q``, ``u_regs.sat_beam_q``) sit in the register file. A set loads the beam when the flag is clear or when a clear meets it. A clear alone empties both.
+* The read adds bits 0 and 8 to 13 at address 0x13 to the data input of the read-data register, so the addresses of release 1.0 read as before.
+
+Cells
+~~~~~
+
+The cone of the overflow runs back through the tap accumulate, about 150 cells a part, so a copy of it from the new netlist would add some 900 cells beside the thinnest setup path. The ECO instead reads the existing clamp nets and adds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Count
+   * - OR of three taps per part, of both parts, and the write
+     - or3 (2), or2, and2
+     - 4
+   * - registered overflow
+     - scan flop
+     - 1
+   * - address 0x13 with a valid access, and the clear
+     - and4, nor3, and2, nand2
+     - 4
+   * - flag, next state and flop
+     - a21o, scan flop
+     - 2
+   * - beam load and hold terms
+     - and2 (2), nor2b, nand2b
+     - 4
+   * - beam, next state and flops
+     - a22oi and inverter per bit, scan flop per bit
+     - 18
+   * - read-data terms of bits 0 and 8 to 13
+     - a21o per bit
+     - 7
+   * - total
+     - 8 flops, 32 gates
+     - 40
+
+No cell of release 1.0 is removed, resized or moved. The nets to be routed are the 40 outputs of the new cells and the 49 existing nets that they read or join: six clamp decisions, the write, six address bits, the access valid and write enable, six beam bits, seven read-data inputs, and the clock leaves, resets, scan enables and scan paths of the new flops, 89 in all. The router also reroutes some neighbours. The ECO's sign-off configuration sets goals on these figures of its frozen check: at most 60 cells added (the 40 and room for repair buffers), none removed, resized or moved, and at most 160 nets rerouted.
+
+Build
+~~~~~
+
+* The patched RTL is synthesized with the release's synthesis script. Its netlist is what sign-off proves the ECO's final netlist equal to, register by register, so a wrongly chosen net fails there.
+* The nets that the new logic reads are found on the final netlist of release 1.0 by simulation: every register and macro output takes random values (the taps near the ends of their range, so that about one vector in ten clamps), the cells are evaluated from their Liberty functions, and a net is a candidate where it equals the RTL's clamp decision on all 4,096 vectors. Each part has one to four such nets, copies behind buffers among them.
+* A new cell takes the place of the fill cells under it in the nearest row gap beside its inputs. The gaps left beside it are filled again, so no other cell moves.
+* A new flop joins the nearest leaf net of the ungated ``clk`` tree that clocks only flops and has room for a load, because a leaf that also feeds clock gates arrives up to 0.9 ns early at the slow corner. It takes the core reset and the scan enable from the nearest net with room, and enters the nearest scan chain ahead of a ``clk`` flop. Every net is held to the library's fanout limit of eight.
+* The changed nets lose their wires and are routed again incrementally. Hold and setup are then read with the sign-off's parasitics.
