@@ -12,7 +12,7 @@ ECO_CONFIG := signoff/beq_$(ECO).toml
 ECO_SOURCES := $(shell git ls-files rtl tb model design.json 2>/dev/null || find rtl tb model design.json -type f)
 ECO_ENV = FLOW_NETLIST=$(ECO_NETLIST) FLOW_TOP=$(TOP) FLOW_SDC=$(SDC_FLOW) FLOW_REPORTS=$(ECO_FLOW)/reports FLOW_OVERRIDE=$(FLOW_OVERRIDE)
 
-.PHONY: eco eco-sources eco-synth eco-signoff eco-function eco-views eco-model-test eco-cases
+.PHONY: eco eco-sources eco-synth eco-signoff eco-function eco-views eco-model-test eco-cases eco-nets-bad
 
 eco: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 
@@ -81,6 +81,7 @@ eco-signoff: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-views VIEW_PARASITICS=$(SIGNOFF_OUT)/beq_$(ECO)/parasitics || status=1; \
 	$(MAKE) --no-print-directory utilization VIEW_LAYOUT=$(ECO_FLOW) REPORT_DIR=$(ECO_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory eco-nets-bad || status=1; \
 	$(MAKE) --no-print-directory model-check model-check-bad MODEL_CHECK_VIEWS=$(ECO_VIEWS) MODEL_CHECK_DEF=$(ECO_FLOW)/final.def \
 		MODEL_CHECK_DIR=$(ECO_DIR)/model_check || status=1; \
 	SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(ECO_FLOW)/final.v --chains $(ECO_CHAINS) \
@@ -104,3 +105,10 @@ eco-model-test: $(ECO_DESIGN)
 # release 1.0 come out unchanged.
 eco-cases: $(ECO_DESIGN)
 	python3 $(ECO_DIR)/src/model/gen_cases.py --out tests/cases
+
+# The net finder must find no clamp decision for a limit that the netlist does not have.
+eco-nets-bad: $(FLOW_DIR)/final.def
+	@mkdir -p $(ECO_DIR)
+	@if python3 eco/$(ECO)/find_nets.py $(FLOW_DIR)/final.v $(STDCELL_SLOW_LIB) --bad --out $(ECO_DIR)/candidates_bad.tcl > $(ECO_DIR)/candidates_bad.log 2>&1; then \
+		echo "net finder found a clamp decision for a limit that the netlist does not have"; exit 1; \
+	else tail -1 $(ECO_DIR)/candidates_bad.log; echo "net finder rejected the wrong limit, as it must"; fi

@@ -419,22 +419,6 @@ global_connect
 check_antennas -report_file $reports/eco_antennas.txt
 check_supply_pins
 
-# LISTS FOR THE FROZEN CHECK
-set list [open $reports/eco_cells.txt w]
-puts $list "added [join $added_cells { }]"
-puts $list "fill_removed [join $removed_fill { }]"
-puts $list "fill_added $fill_count"
-puts $list "nets [join [lmap net $changed_nets { $net getName }] { }]"
-close $list
-
-save_stage
-
-# REPORTS
-extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
-report_corner_slacks $reports/eco_slack.txt
-report_checks -path_delay max -through [get_nets -quiet {eco_sat_*}] -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.txt
-report_checks -path_delay min -through [get_nets -quiet {eco_sat_*}] -group_path_count 5 -format full_clock_expanded > $reports/eco_hold.txt
-
 # SCAN CHAINS
 # Each chain is traced from its scan input, through buffers and delay cells, to the port
 # buffer of its scan output, and the report takes the form of the flow's.
@@ -489,3 +473,19 @@ dict for {clock indexes} $scan_chains {
     }
 }
 close $report
+
+# LISTS FOR THE FROZEN CHECK
+set list [open $reports/eco_cells.txt w]
+puts $list "added [join $added_cells { }]"
+puts $list "fill_removed [join $removed_fill { }]"
+puts $list "fill_added $fill_count"
+puts $list "nets [join [lmap net $changed_nets { $net getName }] { }]"
+close $list
+
+save_stage
+
+# REPORTS
+extract_parasitics -for_timing -ext_model_file $platform/IHP_rcx_patterns.rules
+report_corner_slacks $reports/eco_slack.txt
+report_checks -path_delay max -through [get_nets -quiet {eco_sat_*}] -group_path_count 5 -format full_clock_expanded > $reports/eco_setup.txt
+report_checks -path_delay min -through [get_nets -quiet {eco_sat_*}] -group_path_count 5 -format full_clock_expanded > $reports/eco_hold.txt

@@ -181,6 +181,7 @@ def main():
     parser.add_argument('liberty')
     parser.add_argument('--out', required=True)
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--bad', action='store_true', help='count only clamps at the upper limit, which no net of the netlist decides')
     arguments = parser.parse_args()
 
     library = read_liberty(arguments.liberty)
@@ -257,12 +258,13 @@ def main():
                 round_bit = (corrections[tap, part][vector] >> (shift - 1)) & 1
                 tap_value = signed(tap_values[groups[vector] * GROUP + tap, part][vector], 18)
                 total = tap_value + signed(shifted & 0x1fff, 13) + round_bit
-                if not -(1 << 17) <= total < (1 << 17):
+                lower = -(1 << 40) if arguments.bad else -(1 << 17)
+                if not lower <= total < (1 << 17):
                     plane |= 1 << vector
             wanted[f'clamp_{tap}_{"ri"[part]}'] = plane
     for name, plane in wanted.items():
         count = bin(plane).count('1')
-        if count < VECTORS // 20 or count > VECTORS - VECTORS // 20:
+        if count < VECTORS // 40 or count > VECTORS - VECTORS // 40:
             sys.exit(f'{name}: {count} of {VECTORS} vectors clamp, too few to tell nets apart')
 
     # Register outputs that the new logic reads, with their buffered copies.
