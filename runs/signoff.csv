@@ -19,3 +19,23 @@ beq,setup_slack_ns,0.343312
 beq,synth_cells,31027
 beq,timed_endpoints,12421
 beq,wire_length_um,2.07136e+06
+beq_sat,bench_boundary_in_cycles,11
+beq_sat,bench_boundary_out_cycles,11
+beq_sat,bench_dwell_cycles,32000
+beq_sat,bench_dwell_end_ns,681498
+beq_sat,bench_dwell_start_ns,459290
+beq_sat,bench_dwell_symbols,4000
+beq_sat,cell_area_um2,504603
+beq_sat,core_area_um2,1.76476e+06
+beq_sat,cycles_per_symbol,8
+beq_sat,die_area_um2,1.82399e+06
+beq_sat,excepted_endpoints,1160
+beq_sat,exceptions,28
+beq_sat,hold_slack_ns,0.055309
+beq_sat,max_delays_ns,6.944
+beq_sat,period_ns,6.944
+beq_sat,power_mw,26.992
+beq_sat,setup_slack_ns,0.342046
+beq_sat,synth_cells,31309
+beq_sat,timed_endpoints,12469
+beq_sat,wire_length_um,2.07813e+06
