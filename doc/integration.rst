@@ -235,7 +235,7 @@ The block draws no TopMetal2, which is the chip's layer over it, so all of that 
 Views
 -----
 
-``make views`` builds every hand-off view from a clean checkout into ``build/views/``, and ``make signoff`` builds them from the parasitics of its own whole sign-off run. The views of release 1.0 come from run 12 (commit 9b3425a), and ``manifest.txt`` in the folder names the commit, the layout and the parasitics and holds a checksum of each file.
+``make views`` builds every hand-off view from a clean checkout into ``build/views/``, and ``make signoff`` builds them from the parasitics of its own whole sign-off run. The views of release 1.0 come from run 12 (commit 9b3425a), and ``manifest.txt`` in the folder names the commit, the layout and the parasitics and holds a checksum of each file. Views of release 1.0 built from a later commit, as in run 16, have the mended timing models of run 15. Their other files equal those of run 12 but for the time stamps in the GDS and SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -274,7 +274,7 @@ Views
      - slow and fast
      - minimum and maximum insertion delay and skew for each clock
 
-Each timing model is written in a session of its own corner and mode, from the constraints without driving cells, so that no driver is counted into its arcs. The model check of run 09 compares the arcs of both models at both corners with the flat timing of the routed block for ports of every interface. Every arc agrees within 1 ps but the hold arc of ``smp_valid`` at the slow corner, which the models put 39 ps above the flat timing (pessimistic).
+Each timing model is written in a session of its own corner and mode, from the constraints without driving cells, so that no driver is counted into its arcs. The model check compares the arcs of both models at both corners with the flat timing of the routed block for ports of every interface (run 09). Since the models time each input of a gate on its own, as the sign-off's timer does, every arc agrees within 5 ps on the views of both releases, against a bar of 10 ps (runs 15 and 16). Views of release 1.0 built before that fix put the hold of ``smp_valid`` 39 ps above the flat timing at the slow corner.
 
 The resolved SDC names its port-delay references by register pins of the netlist, so it serves with ``beq.v`` and not with the models. A chip that times the block by its models takes the budgets from the table above instead.
 
@@ -289,7 +289,7 @@ Release 1.1 adds the status register ``SATURATED`` at 0x13, which firmware may r
    * - View
      - Between 1.0 and 1.1
    * - ``beq.lef``
-     - byte for byte the same (compared on the views of RUN_ECO): the same pins, supply pins and obstructions
+     - byte for byte the same (compared on the views of run 16): the same pins, supply pins and obstructions
    * - ``beq_func.sdc``, ``beq_shift.sdc``
      - the same
    * - ``beq.v``, ``beq_pg.v``
@@ -299,9 +299,9 @@ Release 1.1 adds the status register ``SATURATED`` at 0x13, which firmware may r
    * - ``beq.gds``
      - the new cells, their wiring and the fill put back beside them
    * - ``beq_*.lib``, ``beq_*.spef``
-     - rewritten from the new extraction; the arcs at the ports moved by at most ARC_MOVE
+     - rewritten from the new extraction; the slacks of the 208 arcs that the model check compares moved by at most 2 ps
    * - ``clock_report.txt``
-     - the eight flops join the ``clk`` tree; insertion delay INSERTION
+     - the eight flops join the ``clk`` tree, with 2,699 clock pins. Insertion delay 1.873 to 2.582 ns and skew 0.472 ns at the slow corner, 0.769 to 1.130 ns and 0.256 ns at the fast one (run 16)
 
 Known limits
 ------------
@@ -309,6 +309,6 @@ Known limits
 - The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so the fast model and fast hold at the macro pins rest on a neighbouring corner.
 - The IR figure rests on the assumed TopMetal2 pitch of 400 um.
 - The GDS holds no fill, and the block misses the minimum density rules listed above.
-- The models put the hold of ``smp_valid`` 39 ps above the flat timing at the slow corner. The cause was not traced.
+- The late output arcs of the models sit 4 to 5 ps off the flat timing at the slow corner, within the bar of 10 ps. The cause in the written model was not traced (run 15).
 - Two mutants survive the bench, and no input that shows either at a port is known (run 05).
 - 256 of the 9,705 compare points of the sign-off's RTL check rest on random cycles instead of a proof.
