@@ -12,7 +12,7 @@ ECO_CONFIG := signoff/beq_$(ECO).toml
 ECO_SOURCES := $(shell git ls-files rtl tb model design.json 2>/dev/null || find rtl tb model design.json -type f)
 ECO_ENV = FLOW_NETLIST=$(ECO_NETLIST) FLOW_TOP=$(TOP) FLOW_SDC=$(SDC_FLOW) FLOW_REPORTS=$(ECO_FLOW)/reports FLOW_OVERRIDE=$(FLOW_OVERRIDE)
 
-.PHONY: eco eco-sources eco-synth eco-signoff eco-function eco-views eco-model-test eco-cases eco-nets-bad
+.PHONY: eco eco-sources eco-synth eco-signoff eco-function eco-views eco-model-test eco-cases eco-nets-bad eco-picture
 
 eco: $(ECO_FLOW)/final.gds $(ECO_NETLIST)
 
@@ -112,3 +112,8 @@ eco-nets-bad: $(FLOW_DIR)/final.def
 	@if python3 eco/$(ECO)/find_nets.py $(FLOW_DIR)/final.v $(STDCELL_SLOW_LIB) --bad --out $(ECO_DIR)/candidates_bad.tcl > $(ECO_DIR)/candidates_bad.log 2>&1; then \
 		echo "net finder found a clamp decision for a limit that the netlist does not have"; exit 1; \
 	else tail -1 $(ECO_DIR)/candidates_bad.log; echo "net finder rejected the wrong limit, as it must"; fi
+
+# Picture of the ECO's cells on the final layout
+eco-picture: $(ECO_FLOW)/final.def
+	@klayout -zz -r scripts/eco_picture.py -rd def_file=$< -rd lef_files="$(filter-out %tech.lef,$(KIT_LEFS))" \
+		-rd patterns="eco_sat_[0-9]* u_regs.sat_* u_lms.overflow*" -rd png=$(ECO_DIR)/layout_eco.png -rd pixels=900
