@@ -577,4 +577,5 @@ Build
 * The nets that the new logic reads are found on the final netlist of release 1.0 by simulation: every register and macro output takes random values (the taps near the ends of their range, so that about one vector in ten clamps), the cells are evaluated from their Liberty functions, and a net is a candidate where it equals the RTL's clamp decision on all 4,096 vectors. Each part has one to four such nets, copies behind buffers among them.
 * A new cell takes the place of the fill cells under it in the nearest row gap beside its inputs. The gaps left beside it are filled again, so no other cell moves.
 * A new flop joins the nearest leaf net of the ungated ``clk`` tree that clocks only flops and has room for a load, because a leaf that also feeds clock gates arrives up to 0.9 ns early at the slow corner. It takes the core reset and the scan enable from the nearest net with room, and enters the nearest scan chain ahead of a ``clk`` flop. Every net is held to the library's fanout limit of eight.
-* The changed nets lose their wires and are routed again incrementally. Hold and setup are then read with the sign-off's parasitics.
+* The changed nets lose their wires and are routed again incrementally, and the GDS is merged as for release 1.0.
+* Setup and hold are judged with the sign-off's parasitics. The first round met every bar there (+0.342 ns setup at the slow corner, +0.055 ns hold at the fast one, runs 14 and 16), so the script holds no repair round.
