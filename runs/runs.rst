@@ -132,3 +132,57 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,914 cells, 55.6%
+   * - `14 <14_saturation_eco.rst>`_ tap-saturation ECO on the final database of release 1.0, first rounds
+     - d6a021b
+     - ECO to GDS, whole sign-off of ``beq_sat``
+     - +0.342
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 36,954 cells (40 added), 55.65%
+   * - `15 <15_model_arc.rst>`_ the smp_valid hold arc of the models traced and mended
+     - 13a982a, 4a5e05b
+     - views and model check
+     -
+     -
+     -
+     -
+     -
+     - worst arc 5 ps, bar 10 ps
+   * - `16 <16_release_1_1_signoff.rst>`_ ``make signoff`` of both releases from a clean checkout, ``beq_sat`` recorded
+     - 0df2843
+     - SIGNOFF PASS, both releases
+     - +0.343, +0.342
+     - 0.00
+     - +0.055, +0.055 (fast)
+     - 0
+     - 0
+     - 36,914 and 36,954 cells, 55.60% and 55.65%
+   * - `17 <17_release_1_1.rst>`_ release sign-off of ``beq_sat``
+     - 0df2843 with the record of run 16
+     - SIGNOFF PASS, release bars
+     - +0.342
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 36,954 cells
+   * - `18 <18_release_1_1_confirm.rst>`_ ``make signoff`` of both releases again, against the record
+     - 2b2609b
+     - SIGNOFF PASS, both releases
+     - +0.343, +0.342
+     - 0.00
+     - +0.055, +0.055 (fast)
+     - 0
+     - 0
+     - layouts of run 16, byte for byte
+   * - `19 <19_release_1_1_final.rst>`_ release sign-off of ``beq_sat`` on the layout of run 18, and CI
+     - 2b2609b; CI at 64d3fa3
+     - SIGNOFF PASS, release bars
+     - +0.342
+     - 0.00
+     - +0.055 (fast)
+     - 0
+     - 0
+     - 36,954 cells

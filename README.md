@@ -4,11 +4,11 @@ Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** in two releases. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 and 17). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
+The design is **signed off** in two releases. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
 
 ## Targets and results
 
-Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Run 16 gave release 1.0 the same figures as run 12.
+Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Run 16 gave release 1.0 the same figures as run 12, and run 18 (commit 2b2609b) rebuilt both layouts byte for byte and matched the record.
 
 | Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) |
 |---|---|---|---|
@@ -40,11 +40,15 @@ Open at the release, each with its reason: the block holds no metal fill and mis
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section. Its patches, ECO script, constraints and sign-off configurations are those of commit 0df2843, from which `make signoff` in a clean checkout rebuilt release 1.0 and signed it off, then built the ECO and signed off `beq_sat`, both with SIGNOFF PASS and every own script passing on both layouts (run 16). The release sign-off, `signoff run signoff/beq_sat.toml --release`, passed on the ECO's layout with nothing open (run 17). The commits since 0df2843 change only records and documents.
+Release 1.1 is the commit that completes this section with runs 18 and 19. Its patches, ECO script, constraints and sign-off configurations are those of commit 2b2609b, from which `make signoff` in a clean checkout rebuilt release 1.0 and signed it off, then built the ECO and signed off `beq_sat`, both with SIGNOFF PASS, the figures of `beq_sat` within the record, and every own script passing on both layouts (run 18). The record was written by the same run at commit 0df2843 (run 16), which built the same two layouts. The release sign-off, `signoff run signoff/beq_sat.toml --release`, passed on the layout of run 18 with nothing open (run 19, and run 17 on that of run 16). The commits since 2b2609b change only records, documents, the CI packages and the ECO picture.
 
 What is signed off is the flat macro `beq` with the status register `SATURATED` at 0x13 (*Interface of Neemuch-BEQ*, section Saturation status), against every limit of `signoff/beq.limits.toml` and the outline goal, with the ECO held to release 1.0 by the frozen table and goals of `signoff/beq_sat.toml`. The RTL, bench and model of release 1.0 are not edited: the change is three patches in `eco/sat/` that make applies to a copy under `build/eco/sat/src/`, and the ECO script `eco/sat/eco.tcl` edits the final database of release 1.0 (*Plan of Neemuch-BEQ*, section Release 1.1).
 
-`make eco` builds the ECO's layout into `build/eco/sat/flow/`, and `make eco-views` its views into `build/eco/sat/views/`, with the same files as release 1.0. Against release 1.0 the LEF and both SDC files are byte for byte the same, the netlists have 40 more cells and two longer scan chains, the GDS has the new cells and their wiring, and the Liberty models and SPEF are rewritten, with every compared arc within 2 ps of release 1.0 (*Integration of Neemuch-BEQ*, section Release 1.1). Firmware may read 0x13 from this release on.
+![Cells added by the ECO, in red](runs/layout_eco.png)
+
+The picture (`make eco-picture`) marks the 40 cells of the ECO: the OR of the clamp decisions beside the accumulate in the south, and the flag, beam and read terms beside the register file's read-data register in the north.
+
+`make eco` builds the ECO's layout into `build/eco/sat/flow/`, and `make eco-views` its views into `build/eco/sat/views/`, with the same files as release 1.0. Against release 1.0 the LEF and both SDC files are byte for byte the same, the netlists have 40 more cells and two longer scan chains, the GDS has the new cells and their wiring, and the Liberty models and SPEF are rewritten, with every compared arc within 2 ps of release 1.0 (*Integration of Neemuch-BEQ*, section Release 1.1, run 16). Firmware may read 0x13 from this release on.
 
 Open at the release, each with its reason: the same items as for release 1.0, but the model arc of `smp_valid`, which is now traced and mended (run 15). Also, the late output arcs of the models sit 4 to 5 ps off flat timing for a reason not traced, within the bar. No set and clear of `SATURATED` is shown by the bench to meet in one cycle, an order that the specification leaves free.
 
@@ -59,7 +63,7 @@ Known limits, each written down where it is measured:
 - 249 of 9,705 RTL compare points rest on random cycles instead of a proof (run 12), and 253 of 9,729 in release 1.1 (run 16).
 - Two mutants survive the bench, and no input that shows either at a port is known (runs 05 and 12).
 - The models of run 12 asked 39 ps more hold on `smp_valid` than the flat timing. The cause was the timer that writes the models, which took two inputs of one gate carrying one signal as switching together. The models now time each input on its own, and the bar is 10 ps, derived from what still parts the two sides (run 15). That derivation was made after the mended table had been seen. The late output arcs sit 4 to 5 ps off for a reason not traced.
-- In release 1.1, no set and clear of `SATURATED` is shown to meet in one cycle; the bench allows every outcome that the specification leaves free. Resets during a write to 0x13 and both resets together with the flag set are not tested.
+- In release 1.1, no set and clear of `SATURATED` is shown to meet in one cycle, and the bench allows every outcome that the specification leaves free. Resets during a write to 0x13 and both resets together with the flag set are not tested, and the saturation cases run at NTAPS 12 only.
 - The IR figure rests on the assumed TopMetal2 strap pitch of the integration notes.
 
 ## Using it
