@@ -32,7 +32,7 @@ Power on the sustained workload is 26.92 mW at the typical corner in release 1.0
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its RTL, constraints, flow and sign-off configuration are those of commit 9b3425a, from which `make signoff` in a clean checkout built the layout and the views and gave SIGNOFF PASS with every own script passing (run 12). The release sign-off, `signoff run signoff/beq.toml --release`, passed on that layout with nothing open (run 13). The commits since 9b3425a change only records and documents.
+Release 1.0 is the commit that adds this section. Its RTL, constraints, flow and sign-off configuration are those of commit 9b3425a, from which `make signoff` in a clean checkout built the layout and the views and gave SIGNOFF PASS with every own script passing (run 12). The release sign-off, `signoff run signoff/beq.toml --release`, passed on that layout with nothing open (run 13). The commits up to the release changed only records and documents. Later commits add release 1.1 and make the model-writing sessions time each input of a gate on its own, so that release 1.0 built from them has the same layout and the mended models of run 15 (run 18).
 
 What is signed off is the flat macro `beq` at 144 MHz, against every limit of `signoff/beq.limits.toml` and the outline goal, timed with the kit's cell Liberty. The views come with it: `make views` builds them from a clean checkout into `build/views/`, and `make signoff` builds them from its own run's parasitics. They are the merged GDS, the LEF abstract, the netlist with and without supply pins, Liberty models of the function and shift modes at the slow and fast corners written from the sign-off's extraction, the SPEF of that extraction, the SDC of each mode, the scan chain orders and the clock report. *Integration of Neemuch-BEQ* describes each of them and what the chip must provide.
 
