@@ -22,6 +22,7 @@ include checks.mk
 include modelcheck.mk
 include density.mk
 include eco.mk
+include grade.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place clock route gds views signoff release-signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
@@ -49,7 +50,10 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
 
 # LAYOUT STAGES
-FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/query.tcl flow/checks.tcl flow/repair.tcl $(SDC_FUNC) $(SDC_FLOW) tools/tools.mk tools/layout_hook.tcl
+# FLOW_EXTRA names settings files that a variant of the flow adds, so that their content
+# is an input of every stage too.
+FLOW_EXTRA ?=
+FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/query.tcl flow/checks.tcl flow/repair.tcl $(SDC_FUNC) $(SDC_FLOW) tools/tools.mk tools/layout_hook.tcl $(FLOW_EXTRA)
 STAGES := 01_floorplan 02_scan_swap 03_pins 04_grid 05_global_place 06_scan_stitch 07_detail_place \
 	08_clock_tree 09_global_route 10_detail_route 11_eco
 SCRIPT_01_floorplan := flow/floorplan.tcl
