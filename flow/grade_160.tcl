@@ -1,0 +1,18 @@
+# CLOCK STRUCTURE
+set trunk_buffer sg13g2_buf_16         ;# root, repeaters and taps
+set tap_count 7
+set tap_cluster_rounds 30
+set trunk_step 500.0                   ;# longest trunk wire between two buffers, microns
+set tap_delay_buffer sg13g2_buf_4
+set tap_delay_step 0.08                  ;# a delay buffer goes in while the gap is over half of this
+set tap_delay_stages 6
+set clock_max_skew 0                   ;# no skew on purpose, and timing repair keeps the tree
+set gate_reach 150.0                   ;# from a clock gate to the tree net that it may move to, microns
+set clock_buffer_distance 320.0         ;# fewer levels behind the clock gates, whose registers spread up to 800 um
+
+# TIMING REPAIR
+# At 6.25 ns the router's extraction reads the worst paths about 0.1 ns better than the
+# sign-off's maximum RC, so the repairs before routing aim higher than release 1.0's.
+set setup_margin 0.15
+set route_setup_margin 0.4
+set macro_clock_lead 0.2              ;# SRAM clock pins ahead of the registers' median
