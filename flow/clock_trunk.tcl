@@ -64,9 +64,11 @@ proc delay_to {load_pins sinks target} {
     set added 0
     set latency [median_latency $sinks]
     while {$added < $::tap_delay_stages && $target - $latency > $::tap_delay_step / 2} {
+        global_route -start_incremental
         set buffer [insert_buffer -buffer_cell $::tap_delay_buffer -load_pins $load_pins -buffer_name clk_delay -net_name clk_delay]
+        global_route -end_incremental
+        estimate_parasitics -global_routing
         set load_pins [get_pins -of_objects $buffer -filter "direction == input"]
-        estimate_parasitics -placement
         set latency [median_latency $sinks]
         incr added
     }
@@ -75,9 +77,11 @@ proc delay_to {load_pins sinks target} {
 
 proc move_to_net {pin net} {
     set iterm [sta::sta_to_db_pin $pin]
+    global_route -start_incremental
     $iterm disconnect
     $iterm connect [sta::sta_to_db_net $net]
-    estimate_parasitics -placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
 }
 
 proc report_latency {label} {
@@ -199,7 +203,6 @@ foreach centre $centres {
 set repeaters [expr {max(0, int(ceil($longest / $trunk_step)) - 1)}]
 
 set tap_buffers {}
-set leg_heads {}
 set tap_gates {}
 for {set i 0} {$i < $tap_count} {incr i} {
     lassign [clear_of_macros {*}[lindex $centres $i]] tap_x tap_y
@@ -258,7 +261,6 @@ for {set i 0} {$i < $tap_count} {incr i} {
             -buffer_name clk_trunk_$i -net_name clk_trunk_$i]
         set loads [get_pins -of_objects $repeater -filter "direction == input"]
     }
-    lappend leg_heads $loads
 
     puts [format "CLOCK tap %d at (%.0f, %.0f) um: %d flops, %d SRAM clock pins, %d clock gates with %d flops, leg %.0f um, %d repeaters" \
         $i $tap_x $tap_y [expr {[llength $registers] - $macro_pins}] $macro_pins [llength $gates] $behind_gates $length $repeaters]
@@ -294,78 +296,63 @@ foreach port {clk cfg_clk} {
     }
 }
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
-# TAP BALANCE
-# The early taps get delay at the head of their trunk leg, which delays the gates on the leg
-# as well.
-set tap_sinks [lmap tap $tap_buffers { sinks_below [output_net $tap] }]
-set target [tcl::mathfunc::max {*}[lmap registers $tap_sinks { median_latency $registers }]]
-for {set i 0} {$i < $tap_count} {incr i} {
-    set registers [lindex $tap_sinks $i]
-    set before [median_latency $registers]
-    set added [delay_to [lindex $leg_heads $i] $registers $target]
-    puts [format "CLOCK tap %d: median latency %.3f ns, %.3f ns after %d delay buffers" $i $before [median_latency $registers] $added]
+# BALANCE ON GLOBAL ROUTES
+# Placement estimates read the routed tree about 0.2 ns late, and up to 0.36 ns late on
+# some branches, so taps, gates and SRAM pins balanced on them came apart after routing
+# (0.85 ns of skew at sign-off). The balance is judged on a global route of the design,
+# which later edits update incrementally. The global-route stage routes afresh.
+foreach {layers share} $routing_adjustments {
+    set_global_routing_layer_adjustment $layers $share
 }
+global_route
+estimate_parasitics -global_routing
 
 # GATED BRANCHES
-# The tree behind a clock gate is built apart from the taps' trees. A late gated branch moves
-# its gate up the trunk, one buffer at a time, while the net there stays within the fanout
-# limit. An early one moves its gate down to the net of a tap's tree near it whose latency
-# comes nearest, and takes delay at the gate for the rest.
-set hang_nets {}
-set frontier [list [output_net $root_buffer]]
-set gate_names [lmap pin [concat {*}$tap_gates] { get_full_name $pin }]
-while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-        lappend hang_nets $net
-        foreach pin [clock_loads $net] {
-            if {[get_full_name $pin] ni $gate_names} { lappend next {*}[clock_outputs $pin] }
-        }
-    }
-    set frontier $next
-}
-
+# A gated branch carries the gate's own delay and a tree over registers that spread further
+# than a tap's, so it comes later than the taps. Each gate moves up the trunk, one buffer at
+# a time, while its branch is late against the latest tap and the net there stays within the
+# fanout limit.
+set tap_sinks [lmap tap $tap_buffers { sinks_below [output_net $tap] }]
+set tap_latest [tcl::mathfunc::max {*}[lmap registers $tap_sinks { median_latency $registers }]]
+set gate_sinks {}
 foreach pin [concat {*}$tap_gates] {
     set registers [sinks_below [clock_outputs $pin]]
     set lifted 0
-    while {[median_latency $registers] > $target} {
+    while {[median_latency $registers] > $tap_latest} {
         set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {![llength $driver]} break
         set input [get_pins -of_objects [$driver instance] -filter "direction == input"]
         set upstream [get_nets -of_objects $input]
         set stage [expr {[clock_latency $pin] - [clock_latency $input]}]
-        if {[median_latency $registers] - $target < $stage / 2} break
+        if {[median_latency $registers] - $tap_latest < $stage / 2} break
         if {[get_full_name $upstream] eq [get_full_name $root_net]} break
         if {[llength [clock_loads $upstream]] >= $clock_cluster_size} break
         move_to_net $pin $upstream
         incr lifted
     }
+    lappend gate_sinks $registers
+    puts [format "CLOCK gate %s: %d registers at %.3f ns, moved up %d buffers" [get_full_name [$pin instance]] \
+        [llength $registers] [median_latency $registers] $lifted]
+}
 
-    set latency [clock_latency $pin]
-    set wanted [expr {$latency + $target - [median_latency $registers]}]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
-    set nearest [expr {$wanted - $latency}]
-    set lowered {}
-    foreach net $hang_nets {
-        if {[llength [clock_loads $net]] >= $clock_cluster_size} continue
-        set driver [get_pins -of_objects $net -filter "direction == output"]
-        lassign [[sta::sta_to_db_pin $driver] getAvgXY] - driver_x driver_y
-        if {[to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $gate_reach} continue
-        set error [expr {abs([clock_latency $driver] - $wanted)}]
-        if {$error < $nearest} {
-            set nearest $error
-            set lowered $net
-        }
-    }
-    if {[llength $lowered]} {
-        move_to_net $pin $lowered
-    }
-
+# BRANCH BALANCE
+# Every tap and every gated branch is brought to the latest median among them by delay
+# buffers right in front of its tap buffer or gate, so that a delay holds back one branch
+# alone and drives a short net.
+set branches {}
+foreach tap $tap_buffers registers $tap_sinks {
+    lappend branches [list [get_pins -of_objects $tap -filter "direction == input"] $registers [get_full_name $tap]]
+}
+foreach pin [concat {*}$tap_gates] registers $gate_sinks {
+    lappend branches [list $pin $registers [get_full_name [$pin instance]]]
+}
+set target [tcl::mathfunc::max {*}[lmap branch $branches { median_latency [lindex $branch 1] }]]
+foreach branch $branches {
+    lassign $branch pin registers name
+    set before [median_latency $registers]
     set added [delay_to [list $pin] $registers $target]
-    puts [format "CLOCK gate %s: %d registers at %.3f ns, moved up %d buffers, %s, %d delay buffers" [get_full_name [$pin instance]] \
-        [llength $registers] [median_latency $registers] $lifted [expr {[llength $lowered] ? "moved down to [get_full_name $lowered]" : "not moved down"}] $added]
+    puts [format "CLOCK branch %s: median latency %.3f ns, %.3f ns after %d delay buffers" $name $before [median_latency $registers] $added]
 }
 
 # SRAM CLOCK PINS

@@ -5,9 +5,8 @@ set tap_cluster_rounds 30
 set trunk_step 500.0                   ;# longest trunk wire between two buffers, microns
 set tap_delay_buffer sg13g2_buf_4
 set tap_delay_step 0.08                  ;# a delay buffer goes in while the gap is over half of this
-set tap_delay_stages 6
+set tap_delay_stages 10
 set clock_max_skew 0                   ;# no skew on purpose, and timing repair keeps the tree
-set gate_reach 150.0                   ;# from a clock gate to the tree net that it may move to, microns
 set clock_buffer_distance 320.0         ;# fewer levels behind the clock gates, whose registers spread up to 800 um
 
 # TIMING REPAIR
@@ -16,3 +15,4 @@ set clock_buffer_distance 320.0         ;# fewer levels behind the clock gates, 
 set setup_margin 0.15
 set route_setup_margin 0.4
 set macro_clock_lead 0.2              ;# SRAM clock pins ahead of the registers' median
+set clock_cluster_diameter 100.0     ;# fewer leaf levels under the spread gated registers
