@@ -54,8 +54,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # is an input of every stage too.
 FLOW_EXTRA ?=
 FLOW_COMMON := flow/setup.tcl flow/settings.tcl flow/query.tcl flow/checks.tcl flow/repair.tcl $(SDC_FUNC) $(SDC_FLOW) tools/tools.mk tools/layout_hook.tcl $(FLOW_EXTRA)
+# A variant may add stages after the ECO stage (EXTRA_STAGES); the last stage feeds the final layout.
+EXTRA_STAGES ?=
 STAGES := 01_floorplan 02_scan_swap 03_pins 04_grid 05_global_place 06_scan_stitch 07_detail_place \
-	08_clock_tree 09_global_route 10_detail_route 11_eco
+	08_clock_tree 09_global_route 10_detail_route 11_eco $(EXTRA_STAGES)
+LAST_STAGE := $(lastword $(STAGES))
 SCRIPT_01_floorplan := flow/floorplan.tcl
 SCRIPT_02_scan_swap := flow/scan_swap.tcl
 SCRIPT_03_pins := flow/pins.tcl
@@ -79,6 +82,8 @@ INPUT_09_global_route := $(FLOW_DIR)/08_clock_tree.odb
 INPUT_10_detail_route := $(FLOW_DIR)/09_global_route.odb
 INPUT_11_eco := $(FLOW_DIR)/10_detail_route.odb
 EXTRA_11_eco := $(LAYOUT_ROUTED_REPAIR)
+SCRIPT_12_max_rc := flow/max_rc_eco.tcl
+INPUT_12_max_rc := $(FLOW_DIR)/11_eco.odb
 
 # Stages whose layout is read by other tools also write DEF.
 DEF_STAGES := 01_floorplan 04_grid 07_detail_place 08_clock_tree
@@ -105,12 +110,12 @@ gds: $(FLOW_DIR)/final.gds
 # FINAL LAYOUT
 # The routed database after the ECO stage, written as the database, DEF and netlist that
 # sign-off reads, then merged with the kit's cell and SRAM layouts.
-$(FLOW_DIR)/final.sha: $(FLOW_DIR)/11_eco.odb FORCE
-	@$(call stamp,$@,$(FLOW_DIR)/11_eco.odb flow/final.tcl $(FLOW_COMMON),$(FLOW_OVERRIDE))
+$(FLOW_DIR)/final.sha: $(FLOW_DIR)/$(LAST_STAGE).odb FORCE
+	@$(call stamp,$@,$(FLOW_DIR)/$(LAST_STAGE).odb flow/final.tcl $(FLOW_COMMON),$(FLOW_OVERRIDE))
 
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/final.sha
 	@echo "$(LAYOUT_TOOL): final"
-	@$(FLOW_ENV) FLOW_IN=$(FLOW_DIR)/11_eco.odb FLOW_OUT=$(FLOW_DIR)/final.odb FLOW_DEF=$@ \
+	@$(FLOW_ENV) FLOW_IN=$(FLOW_DIR)/$(LAST_STAGE).odb FLOW_OUT=$(FLOW_DIR)/final.odb FLOW_DEF=$@ \
 		$(call run_layout,flow/final.tcl,$(FLOW_DIR)/logs/final.log,$(CHECKS_11_eco),$(ALLOW_11_eco))
 
 KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \

@@ -62,9 +62,14 @@ endef
 # settings file is an input of every stage, so that a change to it redoes them.
 GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_SYNTH) FLOW_DIR=$(GRADE_FLOW) \
 	SDC_FUNC=$(GRADE_SDC)/func.sdc SDC_SHIFT=$(GRADE_SDC)/shift.sdc SDC_FLOW=$(GRADE_SDC)/flow.sdc \
-	FLOW_OVERRIDE=$(GRADE_SETTINGS) FLOW_EXTRA=$(GRADE_SETTINGS) SCRIPT_08_clock_tree=flow/clock_trunk.tcl \
+	FLOW_OVERRIDE=$(GRADE_SETTINGS) FLOW_EXTRA=$(GRADE_SETTINGS) SCRIPT_08_clock_tree=flow/clock_trunk.tcl EXTRA_STAGES=12_max_rc \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) VIEW_DIR=$(GRADE_VIEWS) REPORT_DIR=$(GRADE_REPORTS) SCAN_CHAINS=$(GRADE_CHAINS) \
 	EQ_DIR=$(shell mkdir -p build && realpath build)/grade/$(GRADE)/flow/equivalence
+
+# The grade's last stage repairs on the parasitics of the sign-off's RC corners, and ends on
+# the checks of the ECO stage.
+CHECKS_12_max_rc = $(CHECKS_11_eco)
+ALLOW_12_max_rc = $(ALLOW_11_eco)
 
 grade-synth: $(GRADE_DESIGN)
 	@$(GRADE_MAKE) synth

@@ -16,3 +16,12 @@ set setup_margin 0.15
 set route_setup_margin 0.4
 set macro_clock_lead 0.2              ;# SRAM clock pins ahead of the registers' median
 set clock_cluster_diameter 100.0     ;# fewer leaf levels under the spread gated registers
+
+# REPAIR AT THE SIGN-OFF'S RC CORNERS
+# Sign-off scales every net's capacitance by these factors at the slow and fast corners. On
+# the nominal extraction the ECO stage read the updater's overflow path 0.2 ns better than
+# sign-off did, so a last stage repairs on the scaled parasitics.
+set rc_max_scale 1.12
+set rc_min_scale 0.88
+set max_rc_setup_margin 0.05
+set max_rc_rounds 3

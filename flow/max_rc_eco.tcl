@@ -1,0 +1,75 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+set reports $::env(FLOW_REPORTS)
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set rules $platform/IHP_rcx_patterns.rules
+
+# PARASITICS AT THE SIGN-OFF'S RC CORNERS
+# The router extracts nominal wires, while sign-off times the slow corner with the capacitance
+# of every net scaled up (maximum RC) and the fast corner scaled down (minimum RC). The stage
+# writes the nominal extraction and reads it back at each corner with the SPEF capacitance
+# unit scaled the same way.
+proc read_corner_parasitics {} {
+    extract_parasitics -ext_model_file $::rules
+    set nominal [file rootname $::env(FLOW_OUT)]_nominal.spef
+    write_spef $nominal
+    foreach {corner scale} [list slow $::rc_max_scale fast $::rc_min_scale] {
+        set scaled [file rootname $::env(FLOW_OUT)]_$corner.spef
+        set in [open $nominal]
+        set out [open $scaled w]
+        while {[gets $in line] >= 0} {
+            if {[string match {\*C_UNIT *} $line]} {
+                set line "*C_UNIT $scale PF"
+            }
+            puts $out $line
+            if {[string match {\*NAME_MAP*} $line]} {
+                fcopy $in $out
+                break
+            }
+        }
+        close $in
+        close $out
+        read_spef -corner $corner $scaled
+    }
+}
+
+read_corner_parasitics
+report_corner_slacks $reports/12_slack_before.txt
+
+# REPAIR ROUNDS
+# Each round sizes and buffers on the scaled parasitics, routes the changed nets again and
+# extracts anew. Rounds end once both corners meet their margins.
+for {set round 1} {$round <= $max_rc_rounds} {incr round} {
+    set setup [sta::worst_slack -max]
+    set hold [sta::worst_slack -min]
+    puts "MAX RC round $round: setup slack [format %.3f $setup], hold slack [format %.3f $hold]"
+    if {$setup >= $max_rc_setup_margin && $hold >= $eco_hold_margin} break
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $max_rc_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    replace_decaps
+    global_connect
+    read_corner_parasitics
+}
+
+check_placement -verbose
+check_supply_pins
+check_antennas -report_file $reports/12_antennas.txt
+
+save_stage
+
+# REPORTS
+read_corner_parasitics
+report_design_area > $reports/12_area.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $reports/12_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/12_hold.txt
+report_corner_slacks $reports/12_slack.txt
