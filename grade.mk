@@ -20,10 +20,15 @@ GRADE_REPORTS := $(GRADE_DIR)/reports
 GRADE_CHAINS := $(GRADE_FLOW)/reports/scan_chains.txt
 GRADE_SIGNOFF_FLAGS ?=
 
+# The grade is a drop-in for release 1.0, so its pins are copied from release 1.0's layout,
+# whose pins stand from the grid stage on.
+GRADE_PIN_SOURCE := $(FLOW_DIR)/04_grid.def
+GRADE_START := $(GRADE_DESIGN) $(FLOW_DIR)/04_grid.odb
+
 .PHONY: grade grade-sources grade-synth grade-place grade-clock grade-route grade-function grade-early grade-ci-flow \
 	grade-equivalence grade-signoff grade-views grade-timing grade-model-test grade-picture grade-classes
 
-grade: $(GRADE_DESIGN)
+grade: $(GRADE_START)
 	@$(GRADE_MAKE) gds
 
 # PATCHED COPY
@@ -63,6 +68,7 @@ endef
 GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=$(GRADE_SYNTH) FLOW_DIR=$(GRADE_FLOW) \
 	SDC_FUNC=$(GRADE_SDC)/func.sdc SDC_SHIFT=$(GRADE_SDC)/shift.sdc SDC_FLOW=$(GRADE_SDC)/flow.sdc \
 	FLOW_OVERRIDE=$(GRADE_SETTINGS) FLOW_EXTRA=$(GRADE_SETTINGS) SCRIPT_08_clock_tree=flow/clock_trunk.tcl EXTRA_STAGES=12_max_rc \
+	SCRIPT_03_pins=flow/pins_copy.tcl EXTRA_03_pins=$(GRADE_PIN_SOURCE) \
 	SIGNOFF_CONFIG=$(GRADE_CONFIG) VIEW_DIR=$(GRADE_VIEWS) REPORT_DIR=$(GRADE_REPORTS) SCAN_CHAINS=$(GRADE_CHAINS) \
 	EQ_DIR=$(shell mkdir -p build && realpath build)/grade/$(GRADE)/flow/equivalence
 
@@ -71,19 +77,19 @@ GRADE_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(GRADE_DESIGN) SYNTH_DIR=
 CHECKS_12_max_rc = $(CHECKS_11_eco)
 ALLOW_12_max_rc = $(ALLOW_11_eco)
 
-grade-synth: $(GRADE_DESIGN)
+grade-synth: $(GRADE_START)
 	@$(GRADE_MAKE) synth
 
-grade-place: $(GRADE_DESIGN)
+grade-place: $(GRADE_START)
 	@$(GRADE_MAKE) place
 
-grade-clock: $(GRADE_DESIGN)
+grade-clock: $(GRADE_START)
 	@$(GRADE_MAKE) clock
 
-grade-route: $(GRADE_DESIGN)
+grade-route: $(GRADE_START)
 	@$(GRADE_MAKE) route
 
-grade-timing: $(GRADE_DESIGN)
+grade-timing: $(GRADE_START)
 	@$(GRADE_MAKE) timing
 
 grade-picture: grade
@@ -96,13 +102,13 @@ grade-function: $(GRADE_DESIGN)
 grade-model-test: $(GRADE_DESIGN)
 	python3 $(GRADE_DIR)/src/model/test_model.py
 
-grade-ci-flow: $(GRADE_DESIGN)
+grade-ci-flow: $(GRADE_START)
 	@$(GRADE_MAKE) place check-floorplan
 
-grade-equivalence: $(GRADE_DESIGN)
+grade-equivalence: $(GRADE_START)
 	@$(GRADE_MAKE) equivalence
 
-grade-early: $(GRADE_DESIGN)
+grade-early: $(GRADE_START)
 	@$(GRADE_MAKE) place
 	signoff run $(GRADE_CONFIG) --early $(GRADE_FLOW)/07_detail_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/$(GRADE)_early
 
@@ -130,7 +136,7 @@ grade-views: grade
 # final layout of release 1.1 with the grade's constraints and its own sign-off extraction,
 # the second the grade's placed layout with ideal clocks.
 CLASS_ENV = CLASS_SDC=$(GRADE_SDC)/func.sdc
-grade-classes: $(GRADE_DESIGN)
+grade-classes: $(GRADE_START)
 	@mkdir -p $(GRADE_REPORTS)
 	@$(CLASS_ENV) CLASS_DEF=$(ECO_FLOW)/final.def CLASS_SPEF=$(ECO_VIEWS)/$(TOP)_slow.spef CLASS_REPORT=$(GRADE_REPORTS)/classes_release_1_1.txt \
 		openroad -exit -no_splash -threads $(THREADS) scripts/path_classes.tcl > $(GRADE_REPORTS)/classes_release_1_1.log 2>&1 \

@@ -25,3 +25,6 @@ set rc_max_scale 1.12
 set rc_min_scale 0.88
 set max_rc_setup_margin 0.05
 set max_rc_rounds 3
+
+# PINS
+set pin_source_def build/flow/04_grid.def    ;# release 1.0, whose pins the grade keeps
