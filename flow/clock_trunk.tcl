@@ -439,6 +439,9 @@ detailed_placement
 # Every port that switches gets a buffer of its own, the outputs that come straight from
 # flops included.
 buffer_ports
+# A later repair once hung a reset synchronizer straight on cfg_rst_n beside its buffer, so
+# the nets between the input ports and their buffers are kept as they are.
+set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
