@@ -210,9 +210,9 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 	else grep FAIL $(REPORT_DIR)/clock_bad.txt; echo "clock report rejected the layout without a tree, as it must"; fi
 
 # SIGN-OFF
-# Release 1.0 is signed off on its own layout, then release 1.1 on the layout of its ECO. Each
-# is the whole sign-off run, the views and the own checks on the final netlist. Every step
-# runs, and the target fails if any of them failed.
+# Release 1.0 is signed off on its own layout, then release 1.1 on the layout of its ECO, then
+# release 2.0 on the grade's layout. Each is the whole sign-off run, the views and the own
+# checks on the final netlist. Every step runs, and the target fails if any of them failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SIGNOFF_FLAGS ?=
 
@@ -220,6 +220,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory release-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 release-signoff: $(FLOW_DIR)/final.gds
