@@ -153,3 +153,34 @@ The plan for the tap-saturation status (*Plan of Neemuch-BEQ*, section Release 1
      - A clear performed in cycle w and a clamp written in w-2 reach the flag together. Whether it ends 1 or 0 was not stated, and the model cannot judge clears made during traffic.
      - A set wins when both reach the flag in one cycle. A clamp within two cycles before the clear may or may not survive it, and that order is free. The bench compares exactly only after idle clears, and after a clear during traffic checks only the flag for clamps in dwells that start after the acknowledge.
      - ``+test=saturation``, clears during traffic and when idle
+
+Release 2.0 review
+------------------
+
+The plan of the 160 MHz grade (*Plan of Neemuch-BEQ*, section Release 2.0) was reviewed before its first change. The SRAM read path, the port budgets, the crossings, the reset minimum and the IR drop were recomputed at 6.25 ns and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G-1
+     - serious
+     - The tap update path starts at ``u_lms.tap_group``, which drives the 108-bit read multiplexer of the tap register, then the add, saturation and load multiplexer. Moving the correction's shift ahead of its register leaves it at about -0.35 ns at 6.25 ns.
+     - The updater reads the next group one cycle early into a staging register through one-hot copies of the read select (patch ``1_tap_staging``). Group g is written once a slot, so the early read still comes at least three cycles after its last write.
+     - run 20: the class is gone from the grade's placed and signed-off timing; the locked bench with the model, and the sign-off's equivalence and RTL checks on the grade's copy
+   * - G-2
+     - serious
+     - Timing fixes held as RTL parameters with release 1.0's defaults are never simulated by the locked bench, and the RTL equivalence proof against the defaults fails.
+     - The fixes are patches in grade/160/, applied after eco/sat/ to a copy under build/grade/160/ with its own design file at 6.25 ns. rtl/ is not edited.
+     - run 20: releases 1.0 and 1.1 rebuilt with the final DEF checksums of runs 12 and 18; the sign-off's bench, coverage, mutants, equiv and rtl checks of ``beq_160``
+   * - G-3
+     - minor
+     - At 6.25 ns the acknowledge level rises 25.0 to 31.25 ns after the request edge, so ``reg_ack`` can rise one ``cfg_clk`` edge sooner than the five or six cycles that the interface stated.
+     - No RTL change. The interface states four to six cycles for release 2.0.
+     - the locked bench at the grade's period (``+period_ns=6.25`` from the grade's design file), run 20
+

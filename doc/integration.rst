@@ -303,6 +303,15 @@ Release 1.1 adds the status register ``SATURATED`` at 0x13, which firmware may r
    * - ``clock_report.txt``
      - the eight flops join the ``clk`` tree, with 2,699 clock pins. Insertion delay 1.873 to 2.582 ns and skew 0.472 ns at the slow corner, 0.769 to 1.130 ns and 0.256 ns at the fast one (run 16)
 
+Release 2.0
+-----------
+
+Release 2.0 is the 160 MHz grade of release 1.1's function, for timing recovery at 40 Msps: ``clk`` at 160 MHz (6.25 ns), four times the sample rate, and one symbol every eight cycles (20 Msym/s). ``cfg_clk`` and scan shift are unchanged. ``make grade-views`` builds its views into ``build/grade/160/views/`` from the grade's final database and its sign-off's extraction, with the same files as release 1.0.
+
+The same for the chip: the outline, the signal pins (layers, shapes, places and order, copied from release 1.0's layout and held by the sign-off's frozen check), the supply pins and straps, the port budgets in absolute figures, and the register map of release 1.1. A floorplan built for release 1.0 takes either grade.
+
+Different for the chip: the Liberty models (written at 6.25 ns), the SPEF, the SDC (the core period of 6.25 ns in the clock and in every crossing bound), the netlists, the GDS, the scan chain orders, the power at 160 MHz and the clock insertion delay. The register port takes four to six ``cfg_clk`` cycles from request to acknowledge (*Interface of Neemuch-BEQ*, section Register port). The figures of the clock report and the comparison of the LEF with release 1.0's are in run 20.
+
 Known limits
 ------------
 

@@ -338,7 +338,7 @@ The port is a four-phase handshake on ``cfg_clk``:
 3. The host lowers ``reg_req``. ``reg_ack`` stays high until the first ``cfg_clk`` edge that sees ``reg_req`` low, and then falls.
 4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
-A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes five or six ``cfg_clk`` cycles from request to acknowledge. Each access is performed exactly once.
+A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes five or six ``cfg_clk`` cycles from request to acknowledge. In release 2.0, whose core clock is 160 MHz, it takes four to six: the core raises its acknowledge level four core cycles (25.0 ns) after it sees the synchronized request, and in about 44% of phases against ``cfg_clk`` the synchronizer then catches that level one edge sooner. Each access is performed exactly once, and the handshake is the same in every release.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~

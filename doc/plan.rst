@@ -579,3 +579,108 @@ Build
 * A new flop joins the nearest leaf net of the ungated ``clk`` tree that clocks only flops and has room for a load, because a leaf that also feeds clock gates arrives up to 0.9 ns early at the slow corner. It takes the core reset and the scan enable from the nearest net with room, and enters the nearest scan chain ahead of a ``clk`` flop. Every net is held to the library's fanout limit of eight.
 * The changed nets lose their wires and are routed again incrementally, and the GDS is merged as for release 1.0.
 * Setup and hold are judged with the sign-off's parasitics. The first round met every bar there (+0.342 ns setup at the slow corner, +0.055 ns hold at the fast one, runs 14 and 16), so the script holds no repair round.
+
+Release 2.0: the 160 MHz grade
+------------------------------
+
+Release 2.0 carries the function of release 1.1 at a core clock of 160 MHz (6.25 ns), for timing recovery at 40 Msps. The block still takes one symbol every eight cycles, now 20 Msym/s, and every other target keeps its absolute figure. It is a new implementation from synthesis on, and a drop-in for release 1.0: the outline, the signal pins (layers, shapes, places and order) and the supply straps are those of release 1.0. The grade's sources are rtl/ with the patches of eco/sat/ and then those of grade/160/, applied to a copy under build/grade/160/ with its own design file at 6.25 ns, so rtl/ stays frozen and releases 1.0 and 1.1 rebuild byte for byte. The constraints are the project's files with every core period replaced by 6.25 ns.
+
+Budgets at 6.25 ns
+~~~~~~~~~~~~~~~~~~
+
+The rows of section Timing budgets, recomputed. Rows on ``cfg_clk`` and in shift mode do not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+     - Left inside the block
+   * - SRAM DOUT to capture flop
+     - 5.67 ns clock to DOUT with the derate
+     - 6.25 - 0.21 - 5.67 = 0.37 ns for the wire and the flop's setup, about 0.1 ns of slack with balanced clocks
+   * - flop to SRAM A_MEN, A_WEN, A_REN
+     - setup up to 0.97 ns
+     - about 4.2 ns
+   * - ``smp_*`` inputs
+     - 2.8 ns outside
+     - 3.24 ns to the boundary register
+   * - ``dwl_*`` inputs
+     - 3.8 ns outside
+     - 2.24 ns
+   * - ``sym_*`` outputs and ``sym_ready``, ``smp_ready``
+     - 3.1 ns and 2.8 ns outside
+     - 2.94 ns and 3.24 ns
+   * - crossings and reset inputs
+     - one core period
+     - 6.25 ns
+   * - tap accumulate, error path
+     - one cycle, 14 cycles
+     - unchanged: no fix adds a cycle to the loop from a tap read to the next corrected tap write
+
+Path classes and their fixes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The final layout of release 1.1, timed at 6.25 ns with the grade's constraints and its own sign-off extraction, fails 408 endpoints with a worst slack of -0.352 ns (``make grade-classes``, run 20). Each class is fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class at 6.25 ns (endpoints, worst)
+     - Cause
+     - Fix
+   * - tap register into the filter products (12, -0.352); ``u_fir.tap_group`` into the products (62, -0.331)
+     - the group select drives the 108-bit group multiplexer ahead of each 12x10 multiplier
+     - ``2_filter_select``: registered one-hot copies of the group select, one for each tap, with AND-OR multiplexers
+   * - ``u_lms.tap_group`` into the tap register (62, -0.338)
+     - the updater's group select drives the read multiplexer inside the single-cycle accumulate (G-1)
+     - ``1_tap_staging``: the next group is read one cycle early into a staging register, so the accumulate starts at a register
+   * - ``u_lms.step`` into the tap register (65, -0.336)
+     - one step exponent drives the shifters of every tap
+     - ``4_step_select``: a one-hot copy of the step for each tap's shifter
+   * - ``u_bank.word_q`` into the tap bank's DIN pins (4, -0.316)
+     - a 2-bit select fans out over 192 multiplexer bits
+     - ``3_bank_select``: 12 copies of the select, one beside each 16-bit DIN slice
+   * - error unit, filter sum, correction and CORDIC stages (-0.30 to -0.11)
+     - logic depth after the period shrank by 0.694 ns
+     - closed by the flow's repairs once the classes above were gone; no RTL change
+   * - ``u_lms.g_tap[0].correction_i`` to ``u_lms.overflow`` (met in the flow, -0.035 at sign-off)
+     - the router's nominal extraction reads a long net and a weak gate 0.2 ns better than the sign-off's maximum RC
+     - a last routed stage repairs on the extraction scaled to the sign-off's RC corners (1.12 slow, 0.88 fast)
+
+The SRAM read class did not fail at 6.25 ns with the designed tree. The SRAM clock pins lead the registers' median by 0.2 ns, which eases the read path and the hold at the macro inputs and lies inside the skew window.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The tree of release 1.0 is replaced by a designed structure (flow/clock_trunk.tcl). A buffer at the ``clk`` pin drives seven trunk legs, each with two repeaters, to tap points placed by clustering the sinks' positions (the tap-bank stack and its channel, the west and east macro corners, the tap register and the datapath). Under each tap the leaf tree is built by the tree builder, limited to 100 um clusters. Each branch (a tap, or a clock gate with its registers) gets delay buffers ahead of it up to the latest branch median, and the SRAM clock pins are moved up their branch to lead by 0.2 ns. The balance is judged on global routes, because the placement estimate read the tree 0.2 to 0.36 ns late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Budget at the slow corner
+   * - root at the ``clk`` pin
+     - one ``sg13g2_buf_16``
+     - 0.25 ns
+   * - trunk repeaters
+     - two ``sg13g2_buf_16`` a leg
+     - 0.35 ns
+   * - branch delay buffers
+     - up to seven ``sg13g2_buf_4``
+     - 0.13 ns each, up to 0.9 ns
+   * - tap point
+     - ``sg13g2_buf_16``
+     - 0.12 ns
+   * - leaf tree, with the clock gate on gated branches
+     - two or three levels of ``sg13g2_buf_16`` and ``sg13g2_buf_8``
+     - 0.5 ns
+   * - total
+     - at most 14 levels
+     - about 2.1 to 2.4 ns, 0.3 ns under 2.7 ns for later ECOs
+
+Area
+~~~~
+
+The outline is that of release 1.0 (die 1,823,985 um2), and the seven macros keep their places. The grade's patches add flops for the staging register and the select copies, so synthesis gives 32,166 cells before the patches' layout repairs (run 20).
