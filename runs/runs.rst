@@ -186,3 +186,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,954 cells
+   * - `20 <20_grade_160.rst>`_ release 2.0, the 160 MHz grade: path classes of release 1.1 at 6.25 ns, grade patches, designed tree, max-RC stage, copied pins, whole sign-off of ``beq_160``
+     - 2f9bbd1 (final DEF 1506a415)
+     - SIGNOFF PASS
+     - +0.073
+     - 0.00
+     - +0.067
+     - 0
+     - 0
+     - 41,383 cells

@@ -10,23 +10,23 @@ The design is **signed off** in two releases. Release 1.0 is the flat macro of t
 
 Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Run 16 gave release 1.0 the same figures as run 12, and run 18 (commit 2b2609b) rebuilt both layouts byte for byte and matched the record.
 
-| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) |
-|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast |
-| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast |
-| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast |
-| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns |
-| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final |
-| Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) |
-| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% |
-| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) |
-| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.7% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same |
-| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps |
-| ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves |
+| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 20) |
+|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 | 6.25 ns: +0.073 ns, TNS 0 |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast | +0.067 ns |
+| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast | 1.406 to 2.036 ns slow, 0.610 to 0.942 ns fast |
+| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast | 0.441 ns slow, 0.242 ns fast |
+| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns | met (sign-off slack and clocks) |
+| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 58.31% final |
+| Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) | the same as release 1.0, with the same pins (frozen check) |
+| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | passed (figure in the run's report, not copied here) |
+| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) |
+| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 41,383 in the final DEF without fill and decap |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.7% branches | passed |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | passed; one new survivor in the step select |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same | clean |
+| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 10 ps (model check PASS) |
+| ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO |
 
 Power on the sustained workload is 26.92 mW at the typical corner in release 1.0 and 26.99 mW in release 1.1. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
 
@@ -52,6 +52,14 @@ The picture (`make eco-picture`) marks the 40 cells of the ECO: the OR of the cl
 
 Open at the release, each with its reason: the same items as for release 1.0, but the model arc of `smp_valid`, which is now traced and mended (run 15). Also, the late output arcs of the models sit 4 to 5 ps off flat timing for a reason not traced, within the bar. No set and clear of `SATURATED` is shown by the bench to meet in one cycle, an order that the specification leaves free.
 
+## Release 2.0
+
+Release 2.0 is the 160 MHz grade of release 1.1's function (6.25 ns core clock, 40 Msps, 20 Msym/s), a new implementation from synthesis on and a drop-in for release 1.0: the same outline, signal pins and supply straps, held by the frozen table of `signoff/beq_160.toml`. Its sources are rtl/ with the patches of eco/sat/ and of grade/160/, applied to a copy under `build/grade/160/`, so releases 1.0 and 1.1 rebuild byte for byte. `make grade` builds its layout, `make grade-views` its views, and `make grade-signoff` its whole sign-off with the own scripts (*Plan of Neemuch-BEQ*, section Release 2.0; *Integration of Neemuch-BEQ*, section Release 2.0).
+
+![Placed layout of release 2.0](runs/layout_160.png)
+
+The whole sign-off of `beq_160` gave SIGNOFF PASS in the working tree at commit 2f9bbd1, with every own script passing (run 20), and its figures are recorded in `runs/signoff.csv`. Release 2.0 is not yet declared: `make signoff` of all three releases from a clean checkout has not been run, and the release run of `beq_160` is recorded in run 20 only if it was made. Open: placed timing before routing was not within 5% of the period, one new mutant survives in the grade's step select, and the extra saturation cases were not added.
+
 ## Status
 
 Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
@@ -72,9 +80,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad case); the equivalence check of the placed netlist; the early sign-off on the placed DEF; and the four-state and scan flush checks with their bad inputs.
+It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad case); the equivalence check of the placed netlist; the early sign-off on the placed DEF; the four-state and scan flush checks with their bad inputs; and for the grade of release 2.0 the lock, design, bench, coverage and mutant checks on its copy, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off.
 
-Other targets: `make eco` (the ECO of release 1.1 on the final database of release 1.0, in `build/eco/sat/`), `make eco-views`, `make eco-signoff` (release 1.1 alone; `ECO_SIGNOFF_FLAGS` is passed to its sign-off run), `make release-signoff` (release 1.0 alone), `make eco-cases` (all cases, written by the patched generator), `make synth`, `make place`, `make route`, `make gds`, `make views` (the hand-off views in `build/views/`), `make signoff` (for each release the whole sign-off, then the views from its parasitics and the own scripts on the final layout; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run of release 1.0), `make model-check`, `make density` (the kit's density deck on the final GDS, a record and not a check), `make pin-table`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
+Other targets: `make eco` (the ECO of release 1.1 on the final database of release 1.0, in `build/eco/sat/`), `make eco-views`, `make eco-signoff` (release 1.1 alone; `ECO_SIGNOFF_FLAGS` is passed to its sign-off run), `make release-signoff` (release 1.0 alone), `make eco-cases` (all cases, written by the patched generator), `make synth`, `make place`, `make route`, `make gds`, `make views` (the hand-off views in `build/views/`), `make grade`, `make grade-views`, `make grade-signoff` (release 2.0 alone; `GRADE_SIGNOFF_FLAGS` is passed to its sign-off run), `make grade-classes` (path classes at 6.25 ns), `make signoff` (for each of the three releases the whole sign-off, then the views from its parasitics and the own scripts on the final layout; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run of release 1.0), `make model-check`, `make density` (the kit's density deck on the final GDS, a record and not a check), `make pin-table`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
 
 ## Tools
 
