@@ -10,7 +10,14 @@ The grade of *Plan of Neemuch-BEQ*, section Release 2.0, was built from the patc
     scan flush check: PASS on final: 9 chains, 2914 flops
     four-state reset check: PASS on flow_final: 2209 output samples known
 
-The run wrote the figures of ``beq_160`` into runs/signoff.csv with ``--record``. In the same session releases 1.0 and 1.1 were rebuilt with the final DEF checksums of runs 12 and 18 (1e8334be and b873b2af). No clean-checkout ``make signoff`` of all three releases was run for this record.
+The release sign-off of ``beq_160`` then ran on the same layout at commit 0dcfe81, on 8 threads in 11 minutes, and passed with the record check matching all 22 recorded figures::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS beq_160: 31 passed; not applicable: rebuilt, levels, faults
+
+Static drop is 0.0747% on VSS (0.90 mV) and 0.0608% on VDD, coverage 100% of lines and 99.7% of branches, and 28 of 30 mutants and 20 of 20 control mutants are caught. RTL equivalence rests on random cycles for 250 of 10,254 compare points.
+
+The first run wrote the figures of ``beq_160`` into runs/signoff.csv with ``--record``. In the same session releases 1.0 and 1.1 were rebuilt with the final DEF checksums of runs 12 and 18 (1e8334be and b873b2af). No clean-checkout ``make signoff`` of all three releases was run for this record.
 
 Where the time went at 6.25 ns
 ------------------------------

@@ -19,11 +19,11 @@ Release 1.0 figures are from the recorded whole sign-off run from a clean checko
 | Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns | met (sign-off slack and clocks) |
 | Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 58.31% final |
 | Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) | the same as release 1.0, with the same pins (frozen check) |
-| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | passed (figure in the run's report, not copied here) |
+| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | 0.0747% worst rail (VSS, 0.90 mV) |
 | Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) |
 | Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 41,383 in the final DEF without fill and decap |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.7% branches | passed |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | passed; one new survivor in the step select |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (one survivor new, in the step select) |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same | clean |
 | Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 10 ps (model check PASS) |
 | ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO |
@@ -58,7 +58,7 @@ Release 2.0 is the 160 MHz grade of release 1.1's function (6.25 ns core clock, 
 
 ![Placed layout of release 2.0](runs/layout_160.png)
 
-The whole sign-off of `beq_160` gave SIGNOFF PASS in the working tree at commit 2f9bbd1, with every own script passing (run 20), and its figures are recorded in `runs/signoff.csv`. Release 2.0 is not yet declared: `make signoff` of all three releases from a clean checkout has not been run, and the release run of `beq_160` is recorded in run 20 only if it was made. Open: placed timing before routing was not within 5% of the period, one new mutant survives in the grade's step select, and the extra saturation cases were not added.
+The whole sign-off of `beq_160` gave SIGNOFF PASS in the working tree at commit 2f9bbd1, with every own script passing (run 20), and its figures are recorded in `runs/signoff.csv`. The release sign-off, `signoff run signoff/beq_160.toml --release`, then passed on the same layout with nothing open and every recorded figure matched (run 20, at commit 0dcfe81). Release 2.0 is not yet declared, because `make signoff` of all three releases from a clean checkout has not been run. Open: placed timing before routing was not within 5% of the period, one new mutant survives in the grade's step select, and the extra saturation cases were not added.
 
 ## Status
 
