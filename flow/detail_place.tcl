@@ -11,6 +11,15 @@ global_connect
 
 # LEGALIZATION
 detailed_placement
+
+# SETUP REPAIR
+# Only where the settings ask for it. It runs on legal rows, so that its buffers are placed
+# beside their nets and are not pushed far away by the legalizer.
+if {[info exists place_setup_margin]} {
+    repair_timing -setup -setup_margin $place_setup_margin
+    global_connect
+    detailed_placement
+}
 check_placement -verbose
 check_macro_placement
 check_supply_pins

@@ -10,6 +10,10 @@ set clock_max_skew 0                   ;# no skew on purpose, and timing repair 
 set clock_buffer_distance 320.0         ;# fewer levels behind the clock gates, whose registers spread up to 800 um
 
 # TIMING REPAIR
+# The error unit's squarer is placed on both sides of the odd history SRAM, and its paths
+# cross the macro up to six times (-2.8 ns with ideal clocks). Setup repair at placement
+# buffers and sizes those wires, so that the tree is built on a design that meets timing.
+set place_setup_margin 0.0
 # At 6.25 ns the router's extraction reads the worst paths about 0.1 ns better than the
 # sign-off's maximum RC, so the repairs before routing aim higher than release 1.0's.
 set setup_margin 0.15
