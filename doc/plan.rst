@@ -644,9 +644,14 @@ The final layout of release 1.1, timed at 6.25 ns with the grade's constraints a
    * - error unit, filter sum, correction and CORDIC stages (-0.30 to -0.11)
      - logic depth after the period shrank by 0.694 ns
      - closed by the flow's repairs once the classes above were gone; no RTL change
+   * - placed grade: ``u_fir.y_i`` into ``u_err.power_q`` (116 failing endpoints, -2.83 with ideal clocks)
+     - the squarer of the error unit was placed on both sides of the odd history SRAM, and its worst path crossed the macro six times
+     - a setup repair at placement, on legal rows, that sizes, buffers and moves cells along the late paths; the squarer then sits below the macro (run 21)
    * - ``u_lms.g_tap[0].correction_i`` to ``u_lms.overflow`` (met in the flow, -0.035 at sign-off)
      - the router's nominal extraction reads a long net and a weak gate 0.2 ns better than the sign-off's maximum RC
      - a last routed stage repairs on the extraction scaled to the sign-off's RC corners (1.12 slow, 0.88 fast)
+
+The fixes are judged at placement, with ideal clocks, the placement estimate, scan flops, clock gates, OCV and uncertainty. Once the patches were in, the placed grade still failed by 2.83 ns on wires alone, so the grade's placement stage ends on a setup repair. The placed layout then meets 6.25 ns with +0.26 ns and no failing endpoint, and the tree stage reads +0.09 ns (run 21). Releases 1.0 and 1.1 run no repair at placement.
 
 The SRAM read class did not fail at 6.25 ns with the designed tree. The SRAM clock pins lead the registers' median by 0.2 ns, which eases the read path and the hold at the macro inputs and lies inside the skew window.
 

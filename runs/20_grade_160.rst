@@ -33,7 +33,7 @@ Where the time went at 6.25 ns
     11       -0.299  u_err.power_q[*] -> u_err.factor_q[*][*]
     42       -0.286  u_lms.g_tap[*].correction_i[*] -> u_taps...value[*]
 
-The patches 1_tap_staging (G-1), 2_filter_select, 3_bank_select and 4_step_select remove the first five classes at their cause (the plan's table of classes). After them the placed layout with ideal clocks and the placement estimate still fails 150 endpoints, worst -1.213 ns from ``u_fir.summing_first`` into ``u_fir.y_i``, and the CORDIC input stages (-0.64 ns). The flow's repairs after the tree closed these, so the target of placed timing within 5% of the period before routing was not met, and that class was not fixed in the RTL.
+The patches 1_tap_staging (G-1), 2_filter_select, 3_bank_select and 4_step_select remove the first five classes at their cause (the plan's table of classes). After them the placed layout with ideal clocks and the placement estimate still fails 150 endpoints, worst -1.213 ns from ``u_fir.summing_first`` into ``u_fir.y_i``, and the CORDIC input stages (-0.64 ns). The flow's repairs after the tree closed these, so the target of placed timing within 5% of the period before routing was not met, and that class was not fixed in the RTL. This report was made on a placement from before the pins were copied from release 1.0. The placement signed off here failed 116 endpoints with -2.83 ns, on the error unit's squarer (run 21).
 
 Clock tree
 ----------

@@ -25,20 +25,20 @@ beq_160,bench_dwell_cycles,32000
 beq_160,bench_dwell_end_ns,613538
 beq_160,bench_dwell_start_ns,413538
 beq_160,bench_dwell_symbols,4000
-beq_160,cell_area_um2,551510
+beq_160,cell_area_um2,542734
 beq_160,core_area_um2,1.76476e+06
 beq_160,cycles_per_symbol,8
 beq_160,die_area_um2,1.82399e+06
 beq_160,excepted_endpoints,1208
 beq_160,exceptions,28
-beq_160,hold_slack_ns,0.067245
+beq_160,hold_slack_ns,0.069364
 beq_160,max_delays_ns,6.25
 beq_160,period_ns,6.25
-beq_160,power_mw,34.2901
-beq_160,setup_slack_ns,0.073418
+beq_160,power_mw,33.524
+beq_160,setup_slack_ns,0.065557
 beq_160,synth_cells,32632
 beq_160,timed_endpoints,13217
-beq_160,wire_length_um,2.35365e+06
+beq_160,wire_length_um,2.31641e+06
 beq_sat,bench_boundary_in_cycles,11
 beq_sat,bench_boundary_out_cycles,11
 beq_sat,bench_dwell_cycles,32000
