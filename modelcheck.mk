@@ -15,9 +15,10 @@ MODEL_CHECK_LIBERTY_shift_fast ?= $(MODEL_CHECK_VIEWS)/beq_shift_fast.lib
 MODEL_CHECK_MODES ?= func shift
 # The bar adds up what still parts the two sides, each at its worst over the checked ports of
 # the views of release 1.0 (slow corner): the output tables read between their load points at
-# 20 fF (2.9 ps), the model's own values at those points (5.2 ps), the two timers on one path
-# (0.4 ps) and rounding (0.1 ps). Both sides read one SPEF, and the input checks are read at
-# the tables' first point, at ideal transitions. The sum is 8.6 ps.
+# 20 fF (2.9 ps), the model's own values at those points (5.2 ps, the writer's constant raise of
+# each late table), the two timers on one path (0.4 ps) and rounding (0.1 ps). Both sides read
+# one SPEF, and the input checks are read at the tables' first point, at ideal transitions.
+# The sum is 8.6 ps.
 MODEL_CHECK_THRESHOLD ?= 10
 MODEL_CHECK_JOBS ?= 2
 

@@ -310,7 +310,25 @@ Release 2.0 is the 160 MHz grade of release 1.1's function, for timing recovery 
 
 The same for the chip: the outline, the signal pins (layers, shapes, places and order, copied from release 1.0's layout and held by the sign-off's frozen check), the supply pins and straps, the port budgets in absolute figures, and the register map of release 1.1. A floorplan built for release 1.0 takes either grade.
 
-Different for the chip: the Liberty models (written at 6.25 ns), the SPEF, the SDC (the core period of 6.25 ns in the clock and in every crossing bound), the netlists, the GDS, the scan chain orders, the power at 160 MHz and the clock insertion delay. The register port takes four to six ``cfg_clk`` cycles from request to acknowledge (*Interface of Neemuch-BEQ*, section Register port). The figures of the clock report and the comparison of the LEF with release 1.0's are in run 20.
+Different for the chip: the Liberty models (written at 6.25 ns), the SPEF, the SDC (the core period of 6.25 ns in the clock and in every crossing bound), the netlists, the GDS, the scan chain orders, the power at 160 MHz and the clock insertion delay. The register port takes four to six ``cfg_clk`` cycles from request to acknowledge (*Interface of Neemuch-BEQ*, section Register port). The figures below are from the layout of run 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+   * - ``clk`` insertion delay and skew, slow corner
+     - 1.538 to 2.141 ns, 0.402 ns (2,874 clock pins, 7 of them SRAM)
+   * - ``clk`` insertion delay and skew, fast corner
+     - 0.659 to 1.067 ns, 0.309 ns
+   * - ``cfg_clk`` insertion delay, slow and fast
+     - 0.390 to 0.455 ns, 0.159 to 0.190 ns
+   * - power on the sustained workload, typical corner, 160 MHz
+     - 33.52 mW
+   * - static IR drop, worst rail
+     - 0.0998% (VSS, 1.20 mV)
+
+The LEF has the same 129 pins as that of release 1.0, in the same order with the same direction, use, layers and shapes, and the same size. Only the antenna figures and the obstructions differ.
 
 Known limits
 ------------
@@ -318,6 +336,6 @@ Known limits
 - The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so the fast model and fast hold at the macro pins rest on a neighbouring corner.
 - The IR figure rests on the assumed TopMetal2 pitch of 400 um.
 - The GDS holds no fill, and the block misses the minimum density rules listed above.
-- The late output arcs of the models sit 4 to 5 ps off the flat timing at the slow corner, within the bar of 10 ps. The cause in the written model was not traced (run 15).
+- The late output arcs of the models are up to 5.2 ps pessimistic at the slow corner, within the bar of 10 ps. The model writer keeps three to five load points of each output table and raises the late table by a constant, so that interpolation between the kept points never reads below the true delay (run 22). A chip timed with the models sees the outputs slightly late, never early.
 - Two mutants survive the bench, and no input that shows either at a port is known (run 05).
 - 256 of the 9,705 compare points of the sign-off's RTL check rest on random cycles instead of a proof.

@@ -57,4 +57,4 @@ On the views of release 1.0 rebuilt with the fix (``make views``, layout of run 
     Worst difference -5 ps (scan_out[7] setup)          release 1.1, func slow
     MODEL CHECK PASS every arc within 10 ps
 
-The late output arcs of the models sit 4 to 5 ps off flat timing at the slow corner even at the tables' own load points. The router's own flat timing agrees with the sign-off's within 0.4 ps there, so the offset lies in the written model. Its cause was not traced.
+The late output arcs of the models sit 4 to 5 ps off flat timing at the slow corner even at the tables' own load points. The router's own flat timing agrees with the sign-off's within 0.4 ps there, so the offset lies in the written model. Its cause was not traced here, and run 22 found it in the model writer's thinned load tables.
