@@ -10,25 +10,25 @@ The design is **signed off** in two releases. Release 1.0 is the flat macro of t
 
 Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Run 16 gave release 1.0 the same figures as run 12, and run 18 (commit 2b2609b) rebuilt both layouts byte for byte and matched the record.
 
-| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 20) |
+| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) |
 |---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 | 6.25 ns: +0.073 ns, TNS 0 |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast | +0.067 ns |
-| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast | 1.406 to 2.036 ns slow, 0.610 to 0.942 ns fast |
-| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast | 0.441 ns slow, 0.242 ns fast |
+| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 | 6.25 ns: +0.066 ns, TNS 0; placed with ideal clocks +0.26 ns |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast | +0.069 ns |
+| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast |
+| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast | 0.402 ns slow, 0.309 ns fast |
 | Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns | met (sign-off slack and clocks) |
-| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 58.31% final |
+| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 57.81% final |
 | Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) | the same as release 1.0, with the same pins (frozen check) |
-| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | 0.0747% worst rail (VSS, 0.90 mV) |
+| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | 0.0998% worst rail (VSS, 1.20 mV) |
 | Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) |
-| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 41,383 in the final DEF without fill and decap |
+| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 40,180 in the final DEF without fill and decap |
 | Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
 | Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (one survivor new, in the step select) |
 | DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same | clean |
-| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 10 ps (model check PASS) |
+| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 2 ps (bar 10 ps) |
 | ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO |
 
-Power on the sustained workload is 26.92 mW at the typical corner in release 1.0 and 26.99 mW in release 1.1. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
+Power on the sustained workload is 26.92 mW at the typical corner in release 1.0, 26.99 mW in release 1.1 and 33.52 mW at 160 MHz in release 2.0. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
 
 ## Release 1.0
 
