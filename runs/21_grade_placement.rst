@@ -86,6 +86,11 @@ Sign-off
 
 Coverage is 100% of lines and 99.7% of branches, 28 of 30 mutants and 20 of 20 control mutants are caught, and 252 of 10,254 RTL compare points rest on random cycles. The worst model difference is -2 ps. The placed netlist is proven equal to the RTL in 46 s. The LEF of the views has the same 129 pins as that of release 1.1 (and 1.0), in the same order with the same direction, use, layers and shapes, and the same size; only the antenna figures differ.
 
+The release sign-off, ``signoff run signoff/beq_160.toml --release``, then ran on the same layout at commit c52e99a, with the record written above, on 8 threads in 10 minutes::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS beq_160: 31 passed; not applicable: rebuilt, levels, faults
+
 Not run or not met
 ------------------
 

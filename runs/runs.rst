@@ -195,3 +195,21 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 41,383 cells
+   * - `21 <21_grade_placement.rst>`_ release 2.0: setup repair at the grade's placement, whole sign-off of ``beq_160`` recorded again, release sign-off
+     - dd521be (final DEF 7e34fd3b); record c52e99a
+     - SIGNOFF PASS, release bars
+     - +0.26 placed, +0.066 signed off
+     - 0.00
+     - +0.069
+     - 0
+     - 0
+     - 40,180 cells, 57.81%
+   * - `22 <22_output_arcs.rst>`_ late output arcs of the models against flat timing
+     - views of runs 20 and 16
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
