@@ -25,7 +25,7 @@ include eco.mk
 include grade.mk
 
 .DEFAULT_GOAL := all
-.PHONY: all synth floorplan place clock route gds views signoff release-signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad picture clean-flow FORCE
+.PHONY: all synth floorplan place clock route gds views signoff release-signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad check-scan-inverted-bad picture clean-flow FORCE
 all: place
 
 # STAGE HASHES
@@ -262,6 +262,18 @@ check-floorplan-bad: $(FLOW_DIR)/07_detail_place.odb
 		echo "floorplan check passed a layout that breaks its settings"; exit 1; \
 	else grep FAIL $(FLOW_DIR)/reports/floorplan_check.txt | head -5; echo "floorplan check rejected the bad settings, as it must"; fi
 
+# The check must also reject a scan chain that arrives inverted at a scan input: here an
+# inverter goes ahead of one flop's scan input.
+check-scan-inverted-bad: $(FLOW_DIR)/07_detail_place.odb
+	@CHECK_DEF=$(FLOW_DIR)/07_detail_place.def CHECK_BAD_DEF=$(FLOW_DIR)/scan_inverted.def openroad -exit -no_splash \
+		scripts/invert_scan_input.tcl > $(FLOW_DIR)/logs/scan_inverted.log 2>&1 || { tail -5 $(FLOW_DIR)/logs/scan_inverted.log; exit 1; }
+	@if CHECK_DEF=$(FLOW_DIR)/scan_inverted.def CHECK_REPORT=$(FLOW_DIR)/reports/floorplan_check_inverted.txt FLOW_OVERRIDE=$(FLOW_OVERRIDE) \
+		openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_inverted.log 2>&1; then \
+		echo "floorplan check passed an inverted scan chain"; exit 1; \
+	elif grep -q "^FAIL scan chain [0-9]* is inverted ahead of" $(FLOW_DIR)/reports/floorplan_check_inverted.txt; then \
+		grep "^FAIL scan chain [0-9]* is inverted" $(FLOW_DIR)/reports/floorplan_check_inverted.txt; echo "floorplan check rejected the inverted scan chain, as it must"; \
+	else tail -3 $(FLOW_DIR)/logs/check_floorplan_inverted.log; echo "floorplan check failed before it traced the scan chains"; exit 1; fi
+
 # PICTURE
 picture: $(FLOW_DIR)/07_detail_place.odb
 	@PICTURE_DEF=$(FLOW_DIR)/07_detail_place.def PICTURE_PNG=$(FLOW_DIR)/layout.png QT_QPA_PLATFORM=offscreen \
@@ -269,7 +281,7 @@ picture: $(FLOW_DIR)/07_detail_place.odb
 	@echo "picture: $(FLOW_DIR)/layout.png"
 
 # CONTINUOUS INTEGRATION
-ci-flow: place check-floorplan check-floorplan-bad
+ci-flow: place check-floorplan check-floorplan-bad check-scan-inverted-bad
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the

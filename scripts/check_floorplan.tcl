@@ -169,27 +169,35 @@ foreach bterm [$block getBTerms] {
 result [expr {[llength $misplaced] == 0}] "ports on their edges[expr {[llength $misplaced] ? ": [join $misplaced {, }]" : ""}]"
 
 # SCAN CHAINS
-# Scan data may pass buffers and delay cells that repair put in, never an inverter.
+# Scan data may pass buffers, delay cells and inverters that repair put in, as long as it
+# reaches each scan input and scan_out uninverted. Setup repair builds inverter pairs on
+# flop outputs that also feed the next flop's scan input.
 proc repeater {inst} {
     set pins [lmap iterm [$inst getITerms] { expr {[[$iterm getMTerm] getSigType] in {POWER GROUND} ? [continue] : $iterm} }]
-    expr {[llength $pins] == 2 && ![string match *inv* [[$inst getMaster] getName]]}
+    if {[llength $pins] != 2} { return 0 }
+    expr {[string match *inv* [[$inst getMaster] getName]] ? 2 : 1}
 }
 proc downstream {net} {
     set loads {}
-    set nets [list $net]
-    set seen [list $net]
+    set nets [list [list $net 0]]
+    set seen [list [list $net 0]]
     while {[llength $nets]} {
-        set nets [lassign $nets current]
+        set nets [lassign $nets entry]
+        lassign $entry current inverted
         foreach iterm [$current getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
+            set kind [repeater $inst]
             if {[[$iterm getMTerm] getName] eq "SCD"} {
-                lappend loads $inst
-            } elseif {[repeater $inst]} {
+                lappend loads [list $inst $inverted]
+            } elseif {$kind} {
+                set next_inverted [expr {$kind == 2 ? !$inverted : $inverted}]
                 foreach other [$inst getITerms] {
-                    if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [$other getNet] ni $seen} {
-                        lappend nets [$other getNet]
-                        lappend seen [$other getNet]
+                    if {![$other isOutputSignal] || [$other getNet] eq "NULL"} continue
+                    set next [list [$other getNet] $next_inverted]
+                    if {$next ni $seen} {
+                        lappend nets $next
+                        lappend seen $next
                     }
                 }
             }
@@ -227,14 +235,16 @@ dict for {clock indexes} $scan_chains {
             lassign [downstream $net] next reached
             if {[llength $next] == 0} break
             if {[llength $next] > 1} { result 0 "scan chain $index forks after [expr {$last eq "" ? "scan_in" : [$last getName]}]"; break }
-            set last [lindex $next 0]
+            lassign [lindex $next 0] flop inverted
+            if {$inverted} { result 0 "scan chain $index is inverted ahead of [$flop getName]"; break }
+            set last $flop
             if {[dict exists $chained [$last getName]]} { result 0 "scan chain $index loops at [$last getName]"; break }
             dict set chained [$last getName] $index
             if {[clock_port $last] ne $clock} { lappend foreign [$last getName] }
             incr length
             set net [[$last findITerm Q] getNet]
         }
-        set ends [expr {$last ne "" && $out_net in $reached}]
+        set ends [expr {$last ne "" && [list $out_net 0] in $reached}]
         result [expr {$length > 0 && $ends}] "scan chain $index runs from scan_in\[$index\] to scan_out\[$index\] through $length flops"
         result [expr {[llength $foreign] == 0}] "scan chain $index stays on $clock[expr {[llength $foreign] ? ", [llength $foreign] flops on another clock" : ""}]"
         result [expr {$last ne "" && ![string match *sync*stage1_q* [$last getName]]}] "scan chain $index does not end on a synchronizer's first stage"

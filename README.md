@@ -80,7 +80,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad case); the equivalence check of the placed netlist; the early sign-off on the placed DEF; the four-state and scan flush checks with their bad inputs; and for the grade of release 2.0 the lock, design, bench, coverage and mutant checks on its copy, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off.
+It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad cases, halos too wide for the layout and a scan chain that arrives inverted); the equivalence check of the placed netlist; the early sign-off on the placed DEF; the four-state and scan flush checks with their bad inputs; and for the grade of release 2.0 the lock, design, bench, coverage and mutant checks on its copy, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off.
 
 Other targets: `make eco` (the ECO of release 1.1 on the final database of release 1.0, in `build/eco/sat/`), `make eco-views`, `make eco-signoff` (release 1.1 alone; `ECO_SIGNOFF_FLAGS` is passed to its sign-off run), `make release-signoff` (release 1.0 alone), `make eco-cases` (all cases, written by the patched generator), `make synth`, `make place`, `make route`, `make gds`, `make views` (the hand-off views in `build/views/`), `make grade`, `make grade-views`, `make grade-signoff` (release 2.0 alone; `GRADE_SIGNOFF_FLAGS` is passed to its sign-off run), `make grade-classes` (path classes at 6.25 ns), `make signoff` (for each of the three releases the whole sign-off, then the views from its parasitics and the own scripts on the final layout; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run of release 1.0), `make model-check`, `make density` (the kit's density deck on the final GDS, a record and not a check), `make pin-table`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
 
