@@ -213,3 +213,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      -
      -
      -
+   * - `23 <23_three_releases.rst>`_ ``make signoff`` of releases 1.0, 1.1 and 2.0 from a clean checkout, against the record; CI with the floorplan check's scan tracer mended
+     - 2c25dae; CI at 596da6b
+     - SIGNOFF PASS, three releases
+     - +0.343, +0.342, +0.066
+     - 0.00
+     - +0.055 (fast), +0.055 (fast), +0.069
+     - 0
+     - 0
+     - layouts of runs 12, 18 and 21, byte for byte

@@ -1,14 +1,14 @@
 # Neemuch-BEQ
 
-Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. It takes T/2 complex samples from timing recovery, filters them with a complex FIR of NTAPS taps (12 as built), adapts the taps blindly by constant modulus and then decision-directed LMS with a QPSK, 8PSK, 16APSK or 32APSK slicer, and hands 12-bit soft symbols to the APSK demapper at one symbol every eight cycles. Each of 64 beams keeps its own tap set, which is saved to SRAM at the end of its dwell and restored at its next visit. The block is a flat hard macro on IHP SG13G2 with seven SRAM macros, closed at 144 MHz at the slow corner.
+Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. It takes T/2 complex samples from timing recovery, filters them with a complex FIR of NTAPS taps (12 as built), adapts the taps blindly by constant modulus and then decision-directed LMS with a QPSK, 8PSK, 16APSK or 32APSK slicer, and hands 12-bit soft symbols to the APSK demapper at one symbol every eight cycles. Each of 64 beams keeps its own tap set, which is saved to SRAM at the end of its dwell and restored at its next visit. The block is a flat hard macro on IHP SG13G2 with seven SRAM macros, closed at 144 MHz at the slow corner, and in a second grade at 160 MHz.
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** in two releases. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
+The design is **signed off** in three releases. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
 
 ## Targets and results
 
-Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Run 16 gave release 1.0 the same figures as run 12, and run 18 (commit 2b2609b) rebuilt both layouts byte for byte and matched the record.
+Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record.
 
 | Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) |
 |---|---|---|---|---|
@@ -58,11 +58,15 @@ Release 2.0 is the 160 MHz grade of release 1.1's function (6.25 ns core clock, 
 
 ![Placed layout of release 2.0](runs/layout_160.png)
 
-The whole sign-off of `beq_160` gave SIGNOFF PASS in the working tree at commit 2f9bbd1, with every own script passing (run 20), and its figures are recorded in `runs/signoff.csv`. The release sign-off, `signoff run signoff/beq_160.toml --release`, then passed on the same layout with nothing open and every recorded figure matched (run 20, at commit 0dcfe81). Release 2.0 is not yet declared, because `make signoff` of all three releases from a clean checkout has not been run. Open: placed timing before routing was not within 5% of the period, one new mutant survives in the grade's step select, and the extra saturation cases were not added.
+Release 2.0 is the commit that completes this section with run 23. Its patches, flow settings and sign-off configuration are those of commit 2c25dae, from which `make signoff` in a clean checkout rebuilt releases 1.0 and 1.1 byte for byte and signed them off, then built the grade and signed off `beq_160`, all three with SIGNOFF PASS, the recorded figures matched, and every own script passing on the three layouts (run 23). The record of `beq_160` was written at commit dd521be (run 21), which built the same layout, and the release sign-off, `signoff run signoff/beq_160.toml --release`, passed on it with nothing open (run 21). The commits since 2c25dae change records, documents and the scan tracer of CI's floorplan check (run 23), none of which changes what `make signoff` builds or runs.
+
+What is signed off is the flat macro `beq` at 160 MHz with the function of release 1.1, against every limit of `signoff/beq_160.limits.toml`, with the frozen table holding the outline, ports, pins and pin order of release 1.0. The placed grade meets 6.25 ns with ideal clocks (+0.26 ns) before the tree is built, and the designed clock structure keeps insertion under 2.2 ns at the slow corner. The views are the same set of files as release 1.0's, built by `make grade-views` into `build/grade/160/views/`, and the LEF's pins equal release 1.0's.
+
+Open at the release, each with its reason: the items of release 1.1, but the late output arcs, which are now traced to the model writer and are pessimistic by at most 5.2 ps (run 22). One more mutant survives, in the round term of the grade's step select (patch 4), and no test was added because the bench is locked. The extra saturation cases (a set and a clear of 0x13 in one cycle, resets during a write to 0x13, both resets together with the flag set, NTAPS 16) were not added. The sign-off setup slack of +0.066 ns is the thinnest of the three releases. None of them is a limit of the specification, and the pending list is empty.
 
 ## Status
 
-Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
+Closed in release 2.0: the 160 MHz grade with its timing patches, its designed clock structure, setup repair at placement and repair at the sign-off's RC corners; its whole sign-off, views and release sign-off; `make signoff` of all three releases; the traced late output arcs of the models. Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
 
 Known limits, each written down where it is measured:
 
@@ -70,9 +74,10 @@ Known limits, each written down where it is measured:
 - The sign-off run does not check density. The kit's density deck, run once on the final GDS, finds 12 of its 37 rules missed, all of them minimums, because the block has no fill (run 08, *Integration of Neemuch-BEQ*, section Density).
 - 249 of 9,705 RTL compare points rest on random cycles instead of a proof (run 12), and 253 of 9,729 in release 1.1 (run 16).
 - Two mutants survive the bench, and no input that shows either at a port is known (runs 05 and 12).
-- The models of run 12 asked 39 ps more hold on `smp_valid` than the flat timing. The cause was the timer that writes the models, which took two inputs of one gate carrying one signal as switching together. The models now time each input on its own, and the bar is 10 ps, derived from what still parts the two sides (run 15). That derivation was made after the mended table had been seen. The late output arcs sit 4 to 5 ps off for a reason not traced.
+- The models of run 12 asked 39 ps more hold on `smp_valid` than the flat timing. The cause was the timer that writes the models, which took two inputs of one gate carrying one signal as switching together. The models now time each input on its own, and the bar is 10 ps, derived from what still parts the two sides (run 15). That derivation was made after the mended table had been seen. The late output arcs are up to 5.2 ps pessimistic, because the model writer thins each output table's load points and raises the late table by a constant (run 22).
 - In release 1.1, no set and clear of `SATURATED` is shown to meet in one cycle, and the bench allows every outcome that the specification leaves free. Resets during a write to 0x13 and both resets together with the flag set are not tested, and the saturation cases run at NTAPS 12 only.
 - The IR figure rests on the assumed TopMetal2 strap pitch of the integration notes.
+- In release 2.0 a third mutant survives, the round term of `u_lms.g_tap[0].round_r` stuck at 0, and 252 of 10,254 RTL compare points rest on random cycles (run 21).
 
 ## Using it
 
@@ -101,6 +106,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `scripts/` | the project's own checks and the layout picture |
 | `tools/` | tool command lines, the synthesis script and their README |
 | `eco/sat/` | the patches of release 1.1, the net finder and the ECO script |
-| `signoff/` | the locked limits, the sign-off configurations of both releases and the pending list |
+| `grade/160/` | the timing patches of release 2.0, the 160 MHz grade |
+| `signoff/` | the locked limits, the sign-off configurations of the three releases and the pending list |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
 | `runs/` | the table of runs and a record of each decisive one |
