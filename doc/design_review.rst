@@ -172,15 +172,15 @@ The plan of the 160 MHz grade (*Plan of Neemuch-BEQ*, section Release 2.0) was r
      - serious
      - The tap update path starts at ``u_lms.tap_group``, which drives the 108-bit read multiplexer of the tap register, then the add, saturation and load multiplexer. Moving the correction's shift ahead of its register leaves it at about -0.35 ns at 6.25 ns.
      - The updater reads the next group one cycle early into a staging register through one-hot copies of the read select (patch ``1_tap_staging``). Group g is written once a slot, so the early read still comes at least three cycles after its last write.
-     - run 20: the class is gone from the grade's placed and signed-off timing; the locked bench with the model, and the sign-off's equivalence and RTL checks on the grade's copy
+     - runs 20 and 21: the class is gone from the grade's placed and signed-off timing; the locked bench with the model, and the sign-off's equivalence and RTL checks on the grade's copy
    * - G-2
      - serious
      - Timing fixes held as RTL parameters with release 1.0's defaults are never simulated by the locked bench, and the RTL equivalence proof against the defaults fails.
      - The fixes are patches in grade/160/, applied after eco/sat/ to a copy under build/grade/160/ with its own design file at 6.25 ns. rtl/ is not edited.
-     - run 20: releases 1.0 and 1.1 rebuilt with the final DEF checksums of runs 12 and 18; the sign-off's bench, coverage, mutants, equiv and rtl checks of ``beq_160``
+     - runs 20 and 23: releases 1.0 and 1.1 rebuilt with the final DEF checksums of runs 12 and 18, in run 23 from a clean checkout; the sign-off's bench, coverage, mutants, equiv and rtl checks of ``beq_160``
    * - G-3
      - minor
      - At 6.25 ns the acknowledge level rises 25.0 to 31.25 ns after the request edge, so ``reg_ack`` can rise one ``cfg_clk`` edge sooner than the five or six cycles that the interface stated.
      - No RTL change. The interface states four to six cycles for release 2.0.
-     - the locked bench at the grade's period (``+period_ns=6.25`` from the grade's design file), run 20
+     - the locked bench at the grade's period (``+period_ns=6.25`` from the grade's design file), runs 20, 21 and 23
 

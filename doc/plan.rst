@@ -688,4 +688,4 @@ The tree of release 1.0 is replaced by a designed structure (flow/clock_trunk.tc
 Area
 ~~~~
 
-The outline is that of release 1.0 (die 1,823,985 um2), and the seven macros keep their places. The grade's patches add flops for the staging register and the select copies, so synthesis gives 32,166 cells before the patches' layout repairs (run 20).
+The outline is that of release 1.0 (die 1,823,985 um2), and the seven macros keep their places. The grade's patches add flops for the staging register and the select copies, so synthesis gives 32,632 cells, 1,323 more than release 1.1, and the final layout holds 40,180 cells without fill and decap at a utilization of 57.81% (run 21).

@@ -91,6 +91,46 @@ The release sign-off, ``signoff run signoff/beq_160.toml --release``, then ran o
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS beq_160: 31 passed; not applicable: rebuilt, levels, faults
 
+Release 2.0 against release 1.1
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 16)
+     - Release 2.0 (this run)
+   * - period
+     - 6.944 ns
+     - 6.25 ns
+   * - setup slack, slow
+     - +0.342 ns
+     - +0.066 ns
+   * - hold slack
+     - +0.055 ns (fast)
+     - +0.069 ns
+   * - clk insertion and skew, slow
+     - 1.873 to 2.582 ns, 0.472 ns
+     - 1.538 to 2.141 ns, 0.402 ns
+   * - clk insertion and skew, fast
+     - 0.769 to 1.130 ns, 0.256 ns
+     - 0.659 to 1.067 ns, 0.309 ns
+   * - power on the workload, typical
+     - 26.99 mW at 144 MHz
+     - 33.52 mW at 160 MHz
+   * - cells at synthesis
+     - 31,309
+     - 32,632
+   * - cells in the final DEF, without fill and decap
+     - 36,961
+     - 40,180
+   * - utilization, final
+     - 55.65%
+     - 57.81%
+   * - path classes at 6.25 ns
+     - 408 failing endpoints, worst -0.352 ns (final layout, the grade's constraints)
+     - none failing, placed (+0.26 ns) or signed off (+0.066 ns)
+
 Not run or not met
 ------------------
 
