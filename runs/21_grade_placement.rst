@@ -134,5 +134,5 @@ Release 2.0 against release 1.1
 Not run or not met
 ------------------
 
-- Sign-off setup slack is 7 ps thinner than in run 20, although every stage up to global route reads better. The difference arises in detailed routing, and was not traced.
+- Sign-off setup slack is 7 ps thinner than in run 20, although every stage up to global route reads better. The thinnest path is now the read of ``u_bank.u_bank2.u_sram`` into ``u_bank.capture2[2]`` (+0.0656 ns at the slow corner), the SRAM read class whose budget at 6.25 ns is about 0.1 ns with balanced clocks. The thinnest path of run 20 was not kept, so the cause of the 7 ps was not traced.
 - The survivor of patch 4 (``u_lms.g_tap[0].round_r``) stays, since the bench is locked.

@@ -28,7 +28,7 @@ Release 1.0 figures are from the recorded whole sign-off run from a clean checko
 | Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 2 ps (bar 10 ps) |
 | ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO |
 
-Power on the sustained workload is 26.92 mW at the typical corner in release 1.0, 26.99 mW in release 1.1 and 33.52 mW at 160 MHz in release 2.0. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
+Power on the sustained workload is 26.92 mW at the typical corner in release 1.0, 26.99 mW in release 1.1 and 33.52 mW at 160 MHz in release 2.0. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. In release 2.0 it is the read of the tap-bank SRAM `u_bank.u_bank2` into its capture flops (+0.066 ns), a path whose budget the plan puts at about 0.1 ns (run 21). Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
 
 ## Release 1.0
 
