@@ -23,6 +23,7 @@ include modelcheck.mk
 include density.mk
 include eco.mk
 include grade.mk
+include rev.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place clock route gds views signoff release-signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad check-scan-inverted-bad picture clean-flow FORCE
