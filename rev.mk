@@ -88,3 +88,92 @@ $(REV_FLOW)/final.gds: $(REV_FLOW)/final.def flow/merge_gds.py
 	@klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd top_name=$(TOP) -rd map_file=$(LAYER_MAP) \
 		-rd lef_files="$(KIT_LEFS)" -rd cell_gds="$(KIT_GDS)" > $(REV_FLOW)/logs/merge_gds.log 2>&1 || { tail -20 $(REV_FLOW)/logs/merge_gds.log; exit 1; }
 	@tail -1 $(REV_FLOW)/logs/merge_gds.log
+
+# SIGN-OFF OF RELEASE 2.1
+# The whole sign-off of the ECO's layout, its views from the sign-off's parasitics, and the
+# own checks on its final layout and netlist, with the grade's constraints and settings.
+REV_VIEW_MAKE = $(GRADE_MAKE) VIEW_LAYOUT=$(REV_FLOW) VIEW_DIR=$(REV_VIEWS) SIGNOFF_CONFIG=$(REV_CONFIG) \
+	SCAN_CHAINS=$(REV_CHAINS) REPORT_DIR=$(REV_REPORTS)
+
+.PHONY: rev-signoff rev-views rev-early rev-picture
+
+rev-signoff: rev
+	@status=0; \
+	signoff run $(REV_CONFIG) -j $(THREADS) $(REV_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory rev-views VIEW_PARASITICS=$(SIGNOFF_OUT)/beq_$(REV)/parasitics || status=1; \
+	$(REV_VIEW_MAKE) utilization || status=1; \
+	$(REV_VIEW_MAKE) model-check model-check-bad MODEL_CHECK_VIEWS=$(REV_VIEWS) MODEL_CHECK_DEF=$(REV_FLOW)/final.def \
+		MODEL_CHECK_DIR=$(REV_DIR)/model_check || status=1; \
+	SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(REV_FLOW)/final.v --chains $(REV_CHAINS) \
+		--work $(REV_REPORTS)/scan_flush || status=1; \
+	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py $(REV_FLOW)/final.v --work $(REV_REPORTS)/fourstate || status=1; \
+	exit $$status
+
+rev-views: rev
+	@$(REV_VIEW_MAKE) views
+	@mkdir -p $(REV_REPORTS) && cp $(REV_VIEWS)/clock_report.txt $(REV_REPORTS)/clock_report.txt
+
+# The sign-off's early check on the ECO's layout, which holds every cell of release 2.0 in place.
+rev-early: rev
+	signoff run $(REV_CONFIG) --early $(REV_FLOW)/final.def -j $(THREADS) --out $(SIGNOFF_OUT)/$(REV)_early
+
+# Picture of the ECO's cells on the final layout
+rev-picture: rev
+	@klayout -zz -r scripts/eco_picture.py -rd def_file=$(REV_FLOW)/final.def -rd lef_files="$(filter-out %tech.lef,$(KIT_LEFS))" \
+		-rd patterns="spare_* u_regs.u_revision.* eco_rev_decode* eco_rev_read_*" -rd png=$(REV_DIR)/layout_rev.png -rd pixels=900
+
+# Worst setup slack of each unit on the final layout, with the sign-off's slow extraction, for
+# the units that a change through a spare cluster can serve.
+rev-unit-slack:
+	@mkdir -p $(REV_REPORTS)
+	@UNIT_DEF=$(REV_FLOW)/final.def UNIT_SDC=$(GRADE_SDC)/func.sdc UNIT_SPEF=$(SIGNOFF_OUT)/beq_$(REV)/parasitics/$(SPEF_slow) \
+		UNIT_REPORT=$(REV_REPORTS)/unit_slack.txt openroad -exit -no_splash -threads $(THREADS) scripts/unit_slack.tcl \
+		> $(REV_REPORTS)/unit_slack.log 2>&1 || { tail -5 $(REV_REPORTS)/unit_slack.log; exit 1; }
+	@cat $(REV_REPORTS)/unit_slack.txt
+
+# KEPT TIE PAIRS
+# Synthesis keeps the revision wrapper as written, the open cell of every pair included, by
+# a hook that only this copy passes. The hook is no input of the synthesis stamp, so a change
+# to it removes that stamp.
+include tools/revision.mk
+
+$(REV_NETLIST): export SYNTH_HOOK := $(REV_SYNTH_HOOK)
+$(REV_NETLIST): $(REV_SYNTH)/hook.sha
+
+$(REV_SYNTH)/hook.sha: FORCE
+	@$(call stamp,$@,$(REV_SYNTH_HOOK),)
+	@if [ $@ -nt $(REV_NETLIST) ]; then rm -f $(REV_SYNTH)/inputs.sha; fi
+
+# EQUIVALENCE OF RELEASE 2.1
+# NETLIST names the netlist to prove, by default the synthesized one. Any other (the ECO's
+# final netlist) is proved with the hints of the synthesis already in place, which it must
+# not rebuild. Both copies lose the scan outputs, which the RTL ties low. The wrong copy moves
+# the loads of bit REV_BAD_BIT to the other tie of its pair and must be refuted.
+REV_EQ_NETLIST := $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(REV_NETLIST))
+REV_EQ_NEEDS := $(if $(filter command line,$(origin NETLIST)),,$(REV_NETLIST))
+REV_EQ_DIR := $(shell mkdir -p build && realpath build)/eco/$(REV)/equivalence
+REV_BAD_BIT ?= 0
+
+.PHONY: rev-equivalence rev-equivalence-bad
+
+rev-equivalence rev-equivalence-bad: RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(REV_DESIGN))
+
+# $(1): working folder, $(2): options of the netlist copy
+define rev_equivalence_inputs
+test -d $(REV_SYNTH)/stages || { echo "no synthesis hints in $(REV_SYNTH)/stages"; exit 1; }
+rm -rf $(1) && mkdir -p $(1)/inputs
+python3 eco/$(REV)/netlist_copy.py $(REV_EQ_NETLIST) $(1)/inputs/netlist.v --drop-output scan_out $(2)
+cp -r $(REV_SYNTH)/stages $(1)/inputs/stages
+$(call equivalence_reference,$(1))
+$(call equivalence_job,$(1)/job.yaml)
+endef
+
+rev-equivalence: $(REV_DESIGN) $(REV_EQ_NEEDS)
+	@echo "equivalence: $(REV_EQ_NETLIST)"
+	@$(call rev_equivalence_inputs,$(REV_EQ_DIR))
+	@$(call equivalence_check,$(REV_EQ_DIR))
+
+rev-equivalence-bad: $(REV_DESIGN) $(REV_EQ_NEEDS)
+	@echo "equivalence, bit $(REV_BAD_BIT) on the wrong tie: $(REV_EQ_NETLIST)"
+	@$(call rev_equivalence_inputs,$(REV_EQ_DIR)_bad,--wrong-tie $(REV_BAD_BIT))
+	@$(call equivalence_refuted,$(REV_EQ_DIR)_bad)

@@ -689,3 +689,87 @@ Area
 ~~~~
 
 The outline is that of release 1.0 (die 1,823,985 um2), and the seven macros keep their places. The grade's patches add flops for the staging register and the select copies, so synthesis gives 32,632 cells, 1,323 more than release 1.1, and the final layout holds 40,180 cells without fill and decap at a utilization of 57.81% (run 21).
+
+Release 2.1: revision register and spare cells
+----------------------------------------------
+
+Release 2.1 adds two things to release 2.0 that firmware and later releases need: a read-only ``REVISION`` register at 0x14 (*Interface of Neemuch-BEQ*, section Registers), and spare-cell clusters over the standard-cell area, so that a later fix can be made in metal alone. It is an ECO on the final database of release 2.0. Function, placement, clock tree, closed timing at 6.25 ns, pins and abstract of release 2.0 stay, and releases 1.0, 1.1 and 2.0 rebuild byte for byte. The RTL, model and bench changes are patches in eco/rev/, which make applies after those of eco/sat/ and grade/160/ to a copy under build/eco/rev/.
+
+Revision register
+~~~~~~~~~~~~~~~~~
+
+Each of the eight bits comes from its own pair of tie cells, an ``sg13g2_tiehi`` beside an ``sg13g2_tielo``, behind the wrapper ``beq_revision``. The bit's net is on one of the pair and the other's output stays open, so a later release changes the bit by moving one via and a short wire. The pairs stand beside the read-data register of the register file. Synthesis keeps every pair, and the ECO places them with the names that synthesis gives them.
+
+The read adds the eight bits at address 0x14 to the data input of the read-data register ``u_regs.rdata_q``, which loads on every valid access, so every other address reads as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Count
+   * - address 0x14 (bits 5, 3, 1, 0 low; 4 and 2 high) with a valid access
+     - nor4, and4
+     - 2
+   * - tie pairs
+     - tiehi and tielo per bit
+     - 16
+   * - read-data terms of bits 0 to 7
+     - a21o per bit
+     - 8
+   * - total
+     - 
+     - 26
+
+The decode reads the bridge's registered address and valid (``u_bridge.acc_addr_q``, ``u_bridge.acc_valid_q``), or the nearest buffered copy of each with room for a load. These paths start and end on ``clk`` registers within one cycle, and the register file's read path had more than a nanosecond of slack in release 2.0, so the added gate level costs nothing that sign-off can see.
+
+Spare grid
+~~~~~~~~~~
+
+A cluster holds two ``nand2``, two ``nor2``, two ``inv``, one each of ``a21oi``, ``o21ai``, ``nand3``, ``mux2``, ``xor2``, ``buf_4`` and the scan flop ``sdfrbp``, and its own tie cells. The mix serves the usual changes after tape-out: a register bit with its write decode, an enable gated on a write, a fixed select, an inverted or swapped bit, and a buffer for a timing fix.
+
+The clusters stand on a staggered grid: rows 130 um apart, points 260 um apart along a row, and every other row shifted by 130 um. The diamonds of Manhattan radius 130 um around these points tile the plane, so every point of the core lies within 130 um of a grid point. The 20 um left to the 150 um target covers the spread of a cluster's cells around its point and the points that move off a macro. A point gets a cluster only when a standard cell lies within 130 um of it, and a point on a macro, its halo or outside the core moves to the nearest free site. On release 2.0's placement this gives 57 clusters.
+
+Every spare input is tied. The Liberty's fanout limit of eight holds for tie cells too, and a cluster has 30 inputs, so each cluster has four tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tie
+     - Inputs
+     - Loads
+   * - tiehi 0
+     - flop ``RESET_B``, both ``nand2``, ``nand3``
+     - 8
+   * - tielo 0
+     - both ``nor2``, both ``inv``, ``xor2``
+     - 8
+   * - tielo 1
+     - ``a21oi``, ``o21ai``, ``buf_4``
+     - 7
+   * - tielo 2
+     - ``mux2``, flop ``D``, ``SCD``, ``SCE`` and ``CLK``
+     - 7
+
+The spare flop's clock is tied low. The sign-off timer does not count such a flop as unconstrained, so no spare flop takes a leaf of the clock tree (review finding R-1). The frozen check counts every added flop as a change of the tree, so the spare flops are listed in its exceptions with that reason. The spares and their ties have ``dont_touch`` set in the database, and the ECO runs no repair or sweep.
+
+The count is 57 x 13 = 741 spares, 1.84% of release 2.0's 40,173 placed cells, and 57 x 4 = 228 ties. A cluster takes 56.2 um of row (212 um2) and the revision logic 243 um2, so the ECO adds about 12,340 um2 and takes the utilization from 57.81% to about 58.5%.
+
+Which paths spares serve
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change through a spare pays the wire both ways. In the kit's slow Liberty a ``nand2_1`` into 32 fF (about 150 um of wire) takes about 0.25 ns with a sharp input, and a slow input or a weaker cell doubles that, so a change through a cluster 150 um away adds 0.6 to 1.2 ns to its path (review finding R-2). Spares therefore serve paths with at least about 1.5 ns of slack at 6.25 ns: the register file, the bridge's core side, the dwell sequencer, the tap-bank controller and the error unit's mode control. The filter products, the tap accumulate and the SRAM read paths have tenths of a nanosecond and cannot take a metal fix at this clock, however dense the spares. The slack of each unit on the final layout is in the run record of release 2.1.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO adds 57 x 17 = 969 spare and tie cells and the 26 cells of the register, 995 in all. It removes, resizes and moves no cell of release 2.0. The nets to be routed are the 228 tie nets, the 18 new nets of the register (eight bit nets, eight read-data inputs and the two decode outputs) and the 15 existing nets that it reads or joins (six address bits, the valid and eight old read-data inputs), 261 in all. The router also reroutes neighbours where the new pins crowd a track. The sign-off configuration sets goals on the frozen check's figures: at most 1,000 cells added, none removed, resized or moved, and at most 600 nets rerouted, room for as many neighbours as ECO nets.
+
+Build
+~~~~~
+
+* The patched RTL is synthesized with the release's synthesis script, with a dont-touch on the wrapper's tie cells. Sign-off proves the ECO's final netlist equal to it register by register, so a bit on the wrong tie fails there. Our own equivalence run holds the value too, and is seen to fail on a copy of the netlist with one bit moved to the other tie of its pair.
+* New cells take the place of fill cells at the nearest free site in the nearest rows, and the gaps beside them are filled again, so no other cell moves.
+* The changed nets lose their wires and are routed again incrementally, and the GDS is merged as for release 2.0.
+* The ECO stops if the routed timing fails at either corner, since any repair would move or resize cells of release 2.0. The first round met both corners (nominal extraction: +0.021 ns setup at the slow corner, as release 2.0, and +0.098 ns hold at the fast one), so the script holds no repair round.
+* A short script of our own checks the spares on the final layout: the mix of each cluster, the tie of every input, that no spare drives anything, the fanout of each tie, and the largest distance from a standard cell to its nearest cluster.
