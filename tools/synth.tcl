@@ -32,6 +32,12 @@ if {$ntaps eq ""} {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
+# RELEASE HOOK
+# A release that needs cells kept as written names its own script in SYNTH_HOOK.
+if {[info exists ::env(SYNTH_HOOK)] && $::env(SYNTH_HOOK) ne ""} {
+    source $::env(SYNTH_HOOK)
+}
+
 # SYNTHESIS
 synthesize -stages $out_dir/stages
 

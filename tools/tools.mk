@@ -97,3 +97,4 @@ comma := ,
 # The project's own checks append the path of a file list that they write.
 SIM_FOURSTATE = poppy sim --top beq_fourstate_tb --seed 1 --threads 2 -nospecify -f
 SIM_SCAN_FLUSH = poppy sim --top beq_scan_flush_tb --seed 1 --threads 4 -nospecify -f
+SIM_BENCH = poppy sim --top beq_tb --seed 1 --threads 4 -nospecify -f
