@@ -45,9 +45,9 @@
       "+test=short_dwells",
       "+test=steps",
       "+test=regs",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=reset_sweep",
+      "+test=core_reset +power_up=core_first +verilator+rand+reset+2",
+      "+test=cfg_reset +power_up=cfg_first +verilator+rand+reset+2",
+      "+test=reset_sweep +verilator+rand+reset+2",
       "+test=random"
     ]
   },

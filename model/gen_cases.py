@@ -18,6 +18,10 @@ RESET = 1 << 0
 CUT = 1 << 1
 TOGGLE = 1 << 2
 STALL = 1 << 3
+CFG_START = 1 << 8     # cfg_rst_n alone at the start of the phase
+BOTH_START = 1 << 9    # with RESET, both resets together instead of rst_n alone
+CFG_TRAFFIC = 1 << 10  # cfg_rst_n alone in traffic, over a read
+BOTH_CUT = 1 << 11     # both resets together in traffic, which ends the phase as CUT does
 GAP_EXACT = 0
 GAP_RANDOM = 1
 GAP_NONE = 2
@@ -31,6 +35,7 @@ class Phase:
         self.writes = []
         self.beats = []
         self.scramble = rng  # random beam field on beats without dwl_start
+        self.cut_at = 0  # samples accepted before a reset in traffic, 0 for a random point
 
     @property
     def control_word(self):
@@ -341,6 +346,43 @@ def case_core_reset(rng):
     return [cut, revisit, power_up]
 
 
+def case_resets(rng):
+    link = traffic(rng, 0)
+
+    # cfg_rst_n alone in the middle of an adapting dwell, which goes on untouched
+    configuration = Phase(RESET | CFG_TRAFFIC, GAP_RANDOM, rng)
+    configuration.configure(0, 0x10, 300)
+    configuration.cut_at = 900
+    for beam, length in [(5, 800), (9, 600), (5, 401)]:
+        configuration.dwell(beam, link.samples(beam, length))
+
+    # cfg_rst_n between phases, then rst_n alone in traffic
+    core = Phase(CFG_START | CUT | TOGGLE, GAP_NONE, rng)
+    core.cut_at = 500
+    core.loose(link.samples(5, 301))
+    core.dwell(9, link.samples(9, 600))
+
+    # both resets in traffic, after a change of constellation
+    both = Phase(RESET | BOTH_CUT, GAP_EXACT, rng)
+    both.configure(1, 0x10, 200)
+    both.cut_at = 800
+    for beam, length in [(5, 700), (12, 700)]:
+        both.dwell(beam, link.samples(beam, length))
+
+    # Reset values after both resets, beam 0 first
+    after = Phase(RESET, GAP_RANDOM, rng)
+    after.loose(link.samples(0, 5), beam=0)
+    for beam, length in [(0, 400), (5, 300), (0, 200)]:
+        after.dwell(beam, link.samples(beam, length))
+
+    # both resets between phases, then cfg_rst_n in decision-directed traffic
+    again = Phase(RESET | BOTH_START | CFG_TRAFFIC | TOGGLE, GAP_NONE, rng)
+    again.configure(0, 0x10, 100)
+    for beam, length in [(9, 900), (5, 700)]:
+        again.dwell(beam, link.samples(beam, length))
+    return [configuration, core, both, after, again]
+
+
 def case_random(rng):
     # Beams 2 and 34, and 17 and 49, share tap-bank addresses but for bit 7
     beams = [0, 63, 2, 34, 17, 49, 30, 44, 51, 60]
@@ -392,6 +434,7 @@ CASES = {
     "steps": case_steps,
     "regs": case_regs,
     "core_reset": case_core_reset,
+    "resets": case_resets,
     "random": case_random,
 }
 
@@ -418,8 +461,10 @@ def simulate(phases, ntaps, observer=None):
             symbols.extend(equalizer.push(start, beam, i, q))
         results.append((symbols, equalizer.read(bm.ADDR_DROPPED)))
 
-        if phase.control & CUT and not (number + 1 < len(phases) and phases[number + 1].control & RESET):
+        if phase.control & (CUT | BOTH_CUT) and not (number + 1 < len(phases) and phases[number + 1].control & RESET):
             raise ValueError("a phase cut by reset must be followed by a reset")
+        if phase.control & BOTH_START and not phase.control & RESET:
+            raise ValueError("both resets at a phase start need RESET")
     return results
 
 
@@ -439,7 +484,7 @@ def write_case(folder, phases, results, header):
     write_words(folder / "phases", header, [len(phases)], 1)
     for number, (phase, (symbols, dropped)) in enumerate(zip(phases, results)):
         stem = "p%d." % number
-        write_words(folder / (stem + "ctl"), header, [phase.control_word, 0], 2)
+        write_words(folder / (stem + "ctl"), header, [phase.control_word, phase.cut_at], 2)
 
         writes = [(address & 0x3F) << 16 | (data & 0xFFFF) for address, data in phase.writes]
         write_words(folder / (stem + "cfg"), header, [len(writes)] + writes, 6)

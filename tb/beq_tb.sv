@@ -16,6 +16,7 @@ module beq_tb;
   localparam logic [5:0] ADDR_DROPPED = 6'h10;
   localparam logic [5:0] ADDR_STATUS  = 6'h11;
   localparam logic [5:0] ADDR_TAPS    = 6'h12;
+  localparam logic [5:0] ADDR_REVISION = 6'h14;
 
   // LIMITS
   localparam int CFG_HALF_PS    = 13889;   // 27.778 ns
@@ -98,6 +99,8 @@ module beq_tb;
   // RUN SETTINGS
   string       test_name = "workload";
   string       case_name = "workload";
+  string       case_root = "tests/cases";
+  string       power_up_order = "both";
   int          seed = 1;
   real         period_ns = 6.944;
   int          clk_half_ps = 3472;
@@ -109,6 +112,8 @@ module beq_tb;
   int          errors = 0;
   bit          finished = 1'b0;
   bit          checking = 1'b0;
+  bit          core_known = 1'b0;    // rst_n has been asserted since power-up
+  bit          cfg_known = 1'b0;     // cfg_rst_n has been asserted since power-up
   int          ntaps = 16;
 
   // CYCLE COUNTS
@@ -175,6 +180,7 @@ module beq_tb;
   bit          reg_thread_on = 1'b0;
   bit          reg_thread_running = 1'b0;
   bit          resetter_done = 1'b0;
+  bit          cfg_case_running = 1'b0;
 
   // CASE FILES
   logic [31:0] header_memory [0:1];
@@ -552,13 +558,13 @@ module beq_tb;
   endtask
 
   always @(negedge clk) begin
-    if (rst_n && !core_reset_mark) begin
+    if (rst_n && core_known && !core_reset_mark) begin
       if (sent_smp_valid && seen_smp_ready)
         accept_beat();
       if (seen_sym_valid && sent_sym_ready)
         deliver_symbol(seen_sym_word);
     end
-    if (checking)
+    if (checking && core_known)
       check_streams();
     core_reset_mark = 1'b0;
     if (watch_progress && cycle - last_progress > PROGRESS_LIMIT)
@@ -575,7 +581,7 @@ module beq_tb;
 
   // REGISTER PORT MONITOR
   always @(negedge cfg_clk) begin
-    if (checking) begin
+    if (checking && cfg_known) begin
       if (!cfg_rst_n || cfg_reset_mark) begin
         if (!cfg_rst_n && reg_ack !== 1'b0)
           report_error("reg_ack is not low while cfg_rst_n is asserted");
@@ -711,6 +717,39 @@ module beq_tb;
         expect_register(6'(addr), expected_register(6'(addr)), label);
   endtask
 
+  // Address 0x14 is a constant, so it reads the same after any reset and ignores writes.
+  task automatic check_revision_address(input string label);
+    logic [15:0] value;
+    value = expected_register(ADDR_REVISION);
+    expect_register(ADDR_REVISION, value, label);
+    reg_write(ADDR_REVISION, ~value);
+    expect_register(ADDR_REVISION, value, {label, ", after a write"});
+  endtask
+
+  // Registers that traffic does not move
+  function automatic logic [5:0] stable_address();
+    logic [5:0] addr;
+    do
+      addr = 6'(random_word());
+    while (addr == ADDR_DROPPED || addr == ADDR_STATUS || addr == 6'h13);
+    return addr;
+  endfunction
+
+  // A read raised at once, for the first cfg_clk cycle after a reset ends
+  task automatic first_access(input string label);
+    logic [5:0]  addr;
+    logic [15:0] data;
+    int          outcome;
+    addr = stable_address();
+    reg_raise(1'b0, addr, 16'h0);
+    reg_complete(data, outcome);
+    if (outcome != ACCESS_DONE)
+      report_error($sformatf("%s: the first access was not a plain access", label));
+    else if (data !== expected_register(addr))
+      report_error($sformatf("%s: address 0x%02h reads 0x%04h in the first access, expected 0x%04h", label, addr,
+                             data, expected_register(addr)));
+  endtask
+
   // RESETS
   task automatic wait_clk_low_phase();
     @(negedge clk);
@@ -719,6 +758,7 @@ module beq_tb;
 
   task automatic core_reset_assert();
     rst_n = 1'b0;
+    core_known = 1'b1;
     core_resets++;
     core_fall_edge = cfg_edges;
     core_reset_mark = 1'b1;
@@ -740,6 +780,7 @@ module beq_tb;
 
   task automatic cfg_reset_assert();
     cfg_rst_n = 1'b0;
+    cfg_known = 1'b1;
     cfg_reset_mark = 1'b1;
     if (reg_req) begin
       reg_req = 1'b0;
@@ -774,6 +815,12 @@ module beq_tb;
   task automatic core_reset_after(input int delay_ps);
     #(delay_ps / 1000.0);
     pulse_core_reset();
+    resetter_done = 1'b1;
+  endtask
+
+  task automatic both_resets_after(input int delay_ps);
+    #(delay_ps / 1000.0);
+    pulse_both_resets();
     resetter_done = 1'b1;
   endtask
 
@@ -839,9 +886,33 @@ module beq_tb;
     expect_settled(ADDR_STATUS, {7'b0, ref_in_dwell, 2'b0, ref_beam}, {label, ", STATUS"});
   endtask
 
+  // A read is in flight when cfg_rst_n falls, and the next one is raised in the first cycle after its release.
+  task automatic cfg_reset_in_phase(input int at_beats, input string label);
+    logic [5:0]  addr;
+    logic [15:0] data;
+    int          outcome;
+    wait (phase_beats_accepted >= at_beats);
+    @(negedge cfg_clk);
+    addr = stable_address();
+    reg_raise(1'b0, addr, 16'h0);
+    resetter_done = 1'b0;
+    fork
+      cfg_reset_after(random_below(16) * CFG_HALF_PS + random_below(CFG_HALF_PS));
+    join_none
+    reg_complete(data, outcome);
+    wait (resetter_done);
+    if (outcome == ACCESS_DONE && data !== expected_register(addr))
+      report_error($sformatf("%s: address 0x%02h read 0x%04h over cfg_rst_n, expected 0x%04h", label, addr, data,
+                             expected_register(addr)));
+    first_access({label, ", after cfg_rst_n in traffic"});
+    $display("%s: cfg_rst_n after %0d samples, %s", label, phase_beats_accepted,
+             outcome == ACCESS_DONE ? "read acknowledged first" : "read cut");
+    cfg_case_running = 1'b0;
+  endtask
+
   // CASE FILES
   function automatic string case_file(input string name, input int phase, input string kind);
-    return $sformatf("tests/cases/%s/p%0d.%s", name, phase, kind);
+    return $sformatf("%s/%s/p%0d.%s", case_root, name, phase, kind);
   endfunction
 
   task automatic read_count(input string path, output int count);
@@ -880,8 +951,19 @@ module beq_tb;
                          label, ctl, writes, beats, symbols));
 
     // reset and configuration
-    if (ctl[0] && !last_phase_cut)
-      pulse_core_reset();
+    if (ctl[0] && !last_phase_cut) begin
+      if (ctl[9]) begin
+        pulse_both_resets();
+        first_access({label, ", after both resets"});
+        check_registers(1'b1, {label, ", after both resets"});
+      end else begin
+        pulse_core_reset();
+      end
+    end
+    if (ctl[8]) begin
+      pulse_cfg_reset();
+      first_access({label, ", after cfg_rst_n"});
+    end
     last_phase_cut = 1'b0;
     for (int index = 1; index <= writes; index++)
       reg_write(cfg_memory[index][21:16], cfg_memory[index][15:0]);
@@ -904,16 +986,28 @@ module beq_tb;
     for (int index = 1; index <= beats; index++)
       beat_queue.push_back(sample_memory[index][26:0]);
 
-    if (ctl[1]) begin
-      cut_at = beats / 4 + random_below(beats / 2 + 1);
+    if (ctl[10]) begin
+      cut_at = header_memory[1] != 0 ? int'(header_memory[1]) : beats / 3 + random_below(beats / 3 + 1);
+      cfg_case_running = 1'b1;
+      fork
+        cfg_reset_in_phase(cut_at, label);
+      join_none
+    end
+
+    if (ctl[1] || ctl[11]) begin
+      cut_at = header_memory[1] != 0 ? int'(header_memory[1]) : beats / 4 + random_below(beats / 2 + 1);
       last_progress = cycle;
       watch_progress = 1'b1;
       wait (phase_beats_accepted >= cut_at);
       watch_progress = 1'b0;
       repeat (random_below(40)) @(negedge clk);
-      $display("%s: rst_n cut after %0d of %0d samples and %0d of %0d symbols", label,
+      $display("%s: %s cut after %0d of %0d samples and %0d of %0d symbols", label, ctl[11] ? "both resets" : "rst_n",
                phase_beats_accepted, beats, symbols - expect_queue.size(), symbols);
-      pulse_core_reset();
+      if (ctl[11])
+        pulse_both_resets();
+      else
+        pulse_core_reset();
+      first_access({label, ", after the cut"});
       last_phase_cut = 1'b1;
       measuring = 1'b0;
       return;
@@ -921,6 +1015,7 @@ module beq_tb;
 
     wait_drained(label, beats);
     measuring = 1'b0;
+    wait (!cfg_case_running);
     settle(100);
     expect_settled(ADDR_DROPPED, 16'(dropped), {label, ", DROPPED"});
     expect_settled(ADDR_STATUS, {7'b0, ref_in_dwell, 2'b0, ref_beam}, {label, ", STATUS"});
@@ -951,7 +1046,7 @@ module beq_tb;
     int measured;
     int most;
     int beats;
-    read_count($sformatf("tests/cases/%s/phases", name), phases);
+    read_count($sformatf("%s/%s/phases", case_root, name), phases);
     if (phases < 1 || phases > 8)
       fail_now($sformatf("case %s has %0d phases", name, phases));
 
@@ -975,6 +1070,42 @@ module beq_tb;
       run_phase(name, phase, phase == measured);
     if (measure)
       report_measurement();
+  endtask
+
+  // EXTRA CASES
+  // The random run also plays every case folder named in tests/cases/extra_cases, one name a line ("//" starts a
+  // comment), each from its first phase's reset.
+  function automatic string trimmed(input string text);
+    int first;
+    int last;
+    first = 0;
+    last = text.len() - 1;
+    while (first <= last && (text[first] == " " || text[first] == "\t"))
+      first++;
+    while (last >= first && (text[last] == " " || text[last] == "\t" || text[last] == "\n" || text[last] == "\r"))
+      last--;
+    return first > last ? "" : text.substr(first, last);
+  endfunction
+
+  task automatic run_extra_cases();
+    int    file;
+    int    count;
+    string line;
+    string name;
+    file = $fopen({case_root, "/extra_cases"}, "r");
+    if (file == 0)
+      fail_now($sformatf("%s/extra_cases cannot be read", case_root));
+    count = 0;
+    while ($fgets(line, file) > 0) begin
+      name = trimmed(line);
+      if (name.len() == 0 || (name.len() >= 2 && name.substr(0, 1) == "//"))
+        continue;
+      $display("extra case %s", name);
+      run_case(name, 1'b0);
+      count++;
+    end
+    $fclose(file);
+    $display("%0d extra cases played", count);
   endtask
 
   // REGISTER TEST
@@ -1122,8 +1253,9 @@ module beq_tb;
     logic [15:0] data;
     int          outcome;
 
-    // revisit case
+    // revisit case, then resets placed by a case
     run_case(case_name, 1'b0);
+    run_case("resets", 1'b0);
 
     // rst_n cuts in traffic
     pulse_core_reset();
@@ -1139,10 +1271,15 @@ module beq_tb;
       core_reset_release();
       if (!smp_valid)
         report_error("no sample beat was waiting at the release of rst_n");
-      reg_raise(1'b1, ADDR_CMA_LEN, 16'h8000 + 16'(cut));
-      reg_complete(data, outcome);
-      if (outcome != ACCESS_DONE)
-        report_error("register write raised after rst_n was not a plain access");
+      if (cut % 2 == 0) begin
+        reg_raise(1'b1, ADDR_CMA_LEN, 16'h8000 + 16'(cut));
+        reg_complete(data, outcome);
+        if (outcome != ACCESS_DONE)
+          report_error("register write raised after rst_n was not a plain access");
+      end else begin
+        first_access($sformatf("rst_n cut %0d", cut));
+      end
+      check_revision_address($sformatf("after rst_n cut %0d", cut));
       repeat (200 + random_below(800)) @(negedge clk);
     end
     plain_idle_checks("after rst_n cuts");
@@ -1221,6 +1358,37 @@ module beq_tb;
     end
     $display("cfg_rst_n over a register write: %0d of 44 writes landed", landed);
 
+    // cfg_rst_n during a read
+    landed = 0;
+    for (int offset = 0; offset < 36; offset++) begin
+      where = $sformatf("cfg_rst_n %0.1f cycles into a read", offset / 2.0);
+      old_value = 16'(random_word());
+      if (old_value == shadow[ADDR_RADIUS1])
+        old_value = ~old_value;
+      reg_write(ADDR_PHASE2, old_value);
+      @(negedge cfg_clk);
+      reg_raise(1'b0, ADDR_PHASE2, 16'h0);
+      resetter_done = 1'b0;
+      fork
+        cfg_reset_after(offset * CFG_HALF_PS + random_below(CFG_HALF_PS));
+      join_none
+      reg_complete(data, outcome);
+      wait (resetter_done);
+      if (outcome == ACCESS_DONE) begin
+        landed++;
+        if (data !== old_value)
+          report_error($sformatf("%s returned 0x%04h, expected 0x%04h", where, data, old_value));
+      end
+
+      // first request after the release, to another address
+      reg_raise(1'b0, ADDR_RADIUS1, 16'h0);
+      reg_complete(data, outcome);
+      if (outcome != ACCESS_DONE || data !== shadow[ADDR_RADIUS1])
+        report_error($sformatf("%s, then RADIUS1 reads 0x%04h, expected 0x%04h", where, data, shadow[ADDR_RADIUS1]));
+    end
+    $display("cfg_rst_n over a register read: %0d of 36 reads acknowledged first", landed);
+    check_registers(1'b0, "after cfg_rst_n over reads");
+
     // cfg_rst_n between accesses
     for (int pulse = 0; pulse < 4; pulse++) begin
       repeat (random_below(400)) @(negedge clk);
@@ -1229,6 +1397,7 @@ module beq_tb;
       reg_complete(data, outcome);
       if (outcome != ACCESS_DONE)
         report_error("register write raised after cfg_rst_n was not acknowledged");
+      check_revision_address($sformatf("after cfg_rst_n pulse %0d", pulse));
     end
     plain_idle_checks("after cfg_rst_n pulses");
     check_registers(1'b1, "after cfg_rst_n pulses");
@@ -1253,15 +1422,55 @@ module beq_tb;
       reg_complete(data, outcome);
       if (kind == 2 && outcome == ACCESS_DONE && data !== shadow[ADDR_CMA_R])
         report_error($sformatf("CMA_R reads 0x%04h during traffic, expected 0x%04h", data, shadow[ADDR_CMA_R]));
-      if (reg_thread_on)
-        repeat (random_below(6)) @(negedge cfg_clk);
+      repeat (random_below(6))
+        if (reg_thread_on)
+          @(negedge cfg_clk);
     end
     reg_thread_running = 1'b0;
+  endtask
+
+  // Both resets in each cfg_clk cycle of an access. Whatever the access had reached, the register file holds
+  // its reset values afterwards, and the first access after the release sees them.
+  task automatic sweep_both_resets(input bit write);
+    logic [15:0] data;
+    int          outcome;
+    int          acked;
+    string       where;
+    acked = 0;
+    for (int offset = 0; offset < 18; offset++) begin
+      where = $sformatf("both resets %0d cfg_clk cycles into a %s", offset, write ? "write" : "read");
+      reg_write(ADDR_CMA_LEN, 16'h3000 + 16'(offset));
+      reg_write(ADDR_PHASE1, 16'(random_word()) | 16'h0001);
+      @(negedge cfg_clk);
+      reg_raise(write, write ? ADDR_PHASE1 : ADDR_CMA_LEN, 16'h4000 + 16'(offset));
+      resetter_done = 1'b0;
+      fork
+        both_resets_after(offset * 2 * CFG_HALF_PS + random_below(2 * CFG_HALF_PS));
+      join_none
+      reg_complete(data, outcome);
+      wait (resetter_done);
+      if (outcome != ACCESS_ABORTED)
+        acked++;
+      if (!write && outcome != ACCESS_ABORTED && data !== 16'h3000 + 16'(offset))
+        report_error($sformatf("%s returned 0x%04h, expected 0x%04h", where, data, 16'h3000 + 16'(offset)));
+
+      // first request after the release
+      reg_raise(1'b0, write ? ADDR_PHASE1 : ADDR_CMA_LEN, 16'h0);
+      reg_complete(data, outcome);
+      if (outcome != ACCESS_DONE || data !== reset_value(write ? ADDR_PHASE1 : ADDR_CMA_LEN))
+        report_error($sformatf("%s, then the first access reads 0x%04h, expected the reset value 0x%04h", where, data,
+                               reset_value(write ? ADDR_PHASE1 : ADDR_CMA_LEN)));
+      check_registers(1'b1, where);
+      check_revision_address(where);
+    end
+    $display("both resets over a register %s: %0d of 18 acknowledged first", write ? "write" : "read", acked);
   endtask
 
   task automatic test_reset_sweep();
     logic [15:0] data;
     int          outcome;
+    sweep_both_resets(1'b1);
+    sweep_both_resets(1'b0);
     plain_reference = 1'b1;
     start_feeder();
     for (int round = 0; round < 10; round++) begin
@@ -1291,6 +1500,8 @@ module beq_tb;
       if (data !== 16'h0000)
         report_error($sformatf("PHASE1 reads 0x%04h after both resets, a pending write was performed", data));
       check_registers(1'b0, $sformatf("after both resets, round %0d", round));
+      if (round % 3 == 0)
+        check_revision_address($sformatf("after both resets, round %0d", round));
       repeat (300 + random_below(600)) @(negedge clk);
       if (round % 3 == 1) begin
         plain_idle_checks($sformatf("both resets, round %0d", round));
@@ -1301,18 +1512,80 @@ module beq_tb;
   endtask
 
   // POWER-UP
+  // Runs with +verilator+rand+reset+2 start from random flop values. With +power_up=core_first or cfg_first the
+  // two resets act one after the other, each alone on its own domain's random state, and the first access
+  // comes in the first cfg_clk cycle after the second release.
   task automatic power_up();
+    logic [15:0] data;
+    int          outcome;
     #0.5;
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    core_resets++;
-    core_fall_edge = cfg_edges;
-    #0.01;
-    checking = 1'b1;
-    #((reset_ps - 510) / 1000.0);
-    wait_clk_low_phase();
-    cfg_rst_n = 1'b1;
-    core_reset_release();
+    case (power_up_order)
+      "core_first": begin
+        core_reset_assert();
+        #0.01;
+        checking = 1'b1;
+        #((reset_ps - 10) / 1000.0);
+        wait_clk_low_phase();
+        core_reset_release();
+        repeat (1 + random_below(6)) @(negedge cfg_clk);
+        pulse_cfg_reset();
+      end
+      "cfg_first": begin
+        cfg_reset_assert();
+        #0.01;
+        checking = 1'b1;
+        #((reset_ps - 10) / 1000.0);
+        cfg_rst_n = 1'b1;
+        repeat (1 + random_below(6)) @(negedge cfg_clk);
+        pulse_core_reset();
+      end
+      default: begin
+        rst_n = 1'b0;
+        cfg_rst_n = 1'b0;
+        core_known = 1'b1;
+        cfg_known = 1'b1;
+        core_resets++;
+        core_fall_edge = cfg_edges;
+        #0.01;
+        checking = 1'b1;
+        #((reset_ps - 510) / 1000.0);
+        wait_clk_low_phase();
+        cfg_rst_n = 1'b1;
+        core_reset_release();
+      end
+    endcase
+
+    // first access
+    reg_raise(1'b0, ADDR_TAPS, 16'h0);
+    reg_complete(data, outcome);
+    if (data != 16'd12 && data != 16'd16)
+      report_error($sformatf("TAPS reads %0d in the first access after power-up, expected 12 or 16", data));
+    else
+      ntaps = int'(data);
+
+    // A core reset alone leaves the bridge's random state live, so one pending access may be carried out.
+    if (power_up_order == "core_first")
+      adopt_power_up_registers();
+  endtask
+
+  task automatic adopt_power_up_registers();
+    logic [15:0] data;
+    int          changed;
+    changed = 0;
+    for (int addr = 0; addr < 64; addr++)
+      if (write_mask(6'(addr)) != 16'h0000) begin
+        reg_read(6'(addr), data);
+        if (data !== shadow[addr]) begin
+          changed++;
+          if ((data & ~write_mask(6'(addr))) != 16'h0000)
+            report_error($sformatf("address 0x%02h reads 0x%04h after power-up, outside its bits", addr, data));
+          reg_write(6'(addr), shadow[addr]);
+        end
+      end
+    if (changed > 1)
+      report_error($sformatf("%0d registers off their reset values after power-up, at most one access can be pending",
+                             changed));
+    $display("power-up with rst_n first: %0d registers written by a pending access", changed);
   endtask
 
   task automatic initialize();
@@ -1334,7 +1607,6 @@ module beq_tb;
 
   // MAIN
   initial begin : main
-    logic [15:0] taps;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case_name = test_name;
@@ -1344,6 +1616,8 @@ module beq_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.944;
     void'($value$plusargs("timeout_us=%d", timeout_us));
+    void'($value$plusargs("cases=%s", case_root));
+    void'($value$plusargs("power_up=%s", power_up_order));
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 32'h1;
@@ -1353,19 +1627,13 @@ module beq_tb;
     cfg_phase_ps = 1001 + 2 * random_below(13388);
     reset_ps = 32 * clk_half_ps > RESET_MIN_PS ? 32 * clk_half_ps : RESET_MIN_PS;
     initialize();
-    $display("beq_tb: test %s, seed %0d, clk %0.3f ns, cfg_clk 27.778 ns from %0.3f ns, resets %0.1f ns",
-             test_name, seed, period_ns, cfg_phase_ps / 1000.0, reset_ps / 1000.0);
+    $display("beq_tb: test %s, seed %0d, clk %0.3f ns, cfg_clk 27.778 ns from %0.3f ns, resets %0.1f ns, power-up %s",
+             test_name, seed, period_ns, cfg_phase_ps / 1000.0, reset_ps / 1000.0, power_up_order);
+    reg_idle_fields();
     clocks_running = 1'b1;
     power_up();
     generator_reset();
-    reg_idle_fields();
-
-    // tap count
-    reg_read(ADDR_TAPS, taps);
-    if (taps != 16'd12 && taps != 16'd16)
-      report_error($sformatf("TAPS reads %0d, expected 12 or 16", taps));
-    else
-      ntaps = int'(taps);
+    check_revision_address("after power-up");
 
     case (test_name)
       "workload":    run_case(case_name, 1'b1);
@@ -1373,6 +1641,10 @@ module beq_tb;
       "core_reset":  test_core_reset();
       "cfg_reset":   test_cfg_reset();
       "reset_sweep": test_reset_sweep();
+      "random": begin
+        run_case(case_name, 1'b0);
+        run_extra_cases();
+      end
       default:       run_case(case_name, 1'b0);
     endcase
 

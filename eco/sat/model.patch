@@ -1,8 +1,7 @@
 diff --git a/model/beq_model.py b/model/beq_model.py
-index 2796cf1..b5ef626 100644
 --- a/model/beq_model.py
 +++ b/model/beq_model.py
-@@ -11,6 +11,7 @@ ADDR_PHASE = (0x08, 0x09, 0x0A)
+@@ -11,6 +11,7 @@
  ADDR_DROPPED = 0x10
  ADDR_STATUS = 0x11
  ADDR_TAPS = 0x12
@@ -10,7 +9,7 @@ index 2796cf1..b5ef626 100644
  
  RESET_VALUES = {
      ADDR_MODE: 0,
-@@ -51,6 +52,7 @@ DROPPED_MAX = 0xFFFF
+@@ -51,6 +52,7 @@
  
  SoftSymbol = namedtuple("SoftSymbol", "first beam i q")
  SymbolDetail = namedtuple("SymbolDetail", "beam index count cma y d e step")
@@ -18,7 +17,7 @@ index 2796cf1..b5ef626 100644
  
  
  # ARITHMETIC
-@@ -167,6 +169,9 @@ class Equalizer:
+@@ -167,6 +169,9 @@
          self.beam = 0
          self.taps_r, self.taps_i = initial_taps(self.ntaps)
          self.count = 0
@@ -28,7 +27,7 @@ index 2796cf1..b5ef626 100644
          self._open_dwell()
  
      def _open_dwell(self):
-@@ -181,6 +186,9 @@ class Equalizer:
+@@ -181,6 +186,9 @@
          address &= 0x3F
          if address == ADDR_DROPPED:
              self.dropped = 0
@@ -38,7 +37,7 @@ index 2796cf1..b5ef626 100644
          elif address in WRITE_MASKS:
              self.registers[address] = data & WRITE_MASKS[address]
  
-@@ -192,6 +200,8 @@ class Equalizer:
+@@ -192,6 +200,8 @@
              return (int(self.active) << 8) | self.beam
          if address == ADDR_TAPS:
              return self.ntaps
@@ -47,7 +46,7 @@ index 2796cf1..b5ef626 100644
          return self.registers.get(address, 0)
  
      @property
-@@ -245,6 +255,13 @@ class Equalizer:
+@@ -245,6 +255,13 @@
              return []
          return [self._symbol()]
  
@@ -61,7 +60,7 @@ index 2796cf1..b5ef626 100644
      # SYMBOL
      def _symbol(self):
          ntaps = self.ntaps
-@@ -252,9 +269,18 @@ class Equalizer:
+@@ -252,9 +269,18 @@
          # Correction of symbol n-4 lands before the filter reads symbol n
          if len(self.pending) == 4:
              delta_r, delta_i = self.pending.popleft()
@@ -83,10 +82,9 @@ index 2796cf1..b5ef626 100644
          # Filter
          x_r = list(self.line_r)
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index ca01231..6ba78a3 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -5,6 +5,7 @@ import math
+@@ -5,6 +5,7 @@
  import random
  import re
  import sys
@@ -94,19 +92,20 @@ index ca01231..6ba78a3 100644
  from pathlib import Path
  
  import beq_model as bm
-@@ -18,6 +19,8 @@ RESET = 1 << 0
- CUT = 1 << 1
- TOGGLE = 1 << 2
- STALL = 1 << 3
+@@ -22,6 +23,9 @@
+ BOTH_START = 1 << 9    # with RESET, both resets together instead of rst_n alone
+ CFG_TRAFFIC = 1 << 10  # cfg_rst_n alone in traffic, over a read
+ BOTH_CUT = 1 << 11     # both resets together in traffic, which ends the phase as CUT does
 +CLEAR = 1 << 6
 +CFG_CUT = 1 << 7
++MEET = 1 << 12  # trials of a clear against a single clamp, timed by the bench
  GAP_EXACT = 0
  GAP_RANDOM = 1
  GAP_NONE = 2
-@@ -31,6 +34,10 @@ class Phase:
-         self.writes = []
+@@ -36,6 +40,10 @@
          self.beats = []
          self.scramble = rng  # random beam field on beats without dwl_start
+         self.cut_at = 0  # samples accepted before a reset in traffic, 0 for a random point
 +        self.clear_start = 0
 +        self.clear_count = 0
 +        self.expect_saturated = None
@@ -114,7 +113,7 @@ index ca01231..6ba78a3 100644
  
      @property
      def control_word(self):
-@@ -63,6 +70,11 @@ class Phase:
+@@ -68,6 +76,11 @@
          for i, q in samples:
              self.beats.append((False, self._field(beam), i, q))
  
@@ -126,7 +125,7 @@ index ca01231..6ba78a3 100644
  
  class Traffic:
      def __init__(self, rng, mode, phase_range=10.0, **link):
-@@ -383,6 +395,245 @@ def case_random(rng):
+@@ -425,6 +438,267 @@
      return phases
  
  
@@ -359,6 +358,27 @@ index ca01231..6ba78a3 100644
 +    return [first, cut, again, configuration, after]
 +
 +
++MEET_TRIALS = 80
++
++
++def case_saturation_meet(rng, ntaps):
++    prepare = Phase(RESET, GAP_NONE, rng)
++    loud_settings(prepare)
++    prepare.dwell(5, pair_dwell(ntaps, ntaps - 1, (511, 0), 150))
++    prepare.dwell(44, pair_dwell(ntaps, 0, (0, 511), 150))
++    prepare.expect_saturated = 0x0501
++
++    # Each trial is a clamp of beam 5, a clamp of beam 44 and a quiet dwell, each clamp in its dwell's last slot
++    meet = Phase(MEET, GAP_NONE, rng)
++    meet.expect_clamps = []
++    for _ in range(MEET_TRIALS):
++        meet.dwell(5, last_slot_dwell(ntaps, ntaps - 1, (511, 0)))
++        meet.dwell(44, last_slot_dwell(ntaps, 0, (0, 511)))
++        meet.dwell(30, [(0, 0)] * 8)
++        meet.expect_clamps += [last_slot_clamp(5, ntaps, ntaps - 1, 0), last_slot_clamp(44, ntaps, 0, 1)]
++    return [prepare, meet]
++
++
 +SATURATION_CASES = {
 +    "saturation_beams": case_saturation_beams,
 +    "saturation_boundary": case_saturation_boundary,
@@ -366,13 +386,14 @@ index ca01231..6ba78a3 100644
 +    "saturation_resets": case_saturation_resets,
 +    "saturation_real": case_saturation_real,
 +    "saturation_imaginary": case_saturation_imaginary,
++    "saturation_meet": case_saturation_meet,
 +}
 +
 +
  CASES = {
      "workload": case_workload,
      "short_dwells": case_short_dwells,
-@@ -397,6 +648,9 @@ CASES = {
+@@ -440,6 +714,9 @@
  
  
  # REFERENCE RUN
@@ -382,12 +403,12 @@ index ca01231..6ba78a3 100644
  def simulate(phases, ntaps, observer=None):
      equalizer = bm.Equalizer(ntaps)
      equalizer.observer = observer
-@@ -412,34 +666,73 @@ def simulate(phases, ntaps, observer=None):
-             raise ValueError("register writes inside an adapting dwell")
+@@ -456,10 +733,22 @@
          for address, data in phase.writes:
              equalizer.write(address, data)
-+        saturated_start = equalizer.read(bm.ADDR_SATURATED)
  
++        saturated_start = equalizer.read(bm.ADDR_SATURATED)
++
 +        # Each clamp goes with the beat index of its dwell's marker and the index of its slot's symbol
          symbols = []
 -        for start, beam, i, q in phase.beats:
@@ -406,8 +427,9 @@ index ca01231..6ba78a3 100644
 +        results.append(PhaseResult(symbols, equalizer.read(bm.ADDR_DROPPED), saturated_start,
 +                                   equalizer.read(bm.ADDR_SATURATED), clamps))
  
-         if phase.control & CUT and not (number + 1 < len(phases) and phases[number + 1].control & RESET):
+         if phase.control & (CUT | BOTH_CUT) and not (number + 1 < len(phases) and phases[number + 1].control & RESET):
              raise ValueError("a phase cut by reset must be followed by a reset")
+@@ -468,23 +757,51 @@
      return results
  
  
@@ -422,7 +444,7 @@ index ca01231..6ba78a3 100644
 +
 +        # The model cannot follow a clear in traffic, so the next phase clears again or resets
 +        following = phases[number + 1] if number + 1 < len(phases) else None
-+        if phase.control & CLEAR and following is not None and not (
++        if phase.control & (CLEAR | MEET) and following is not None and not (
 +                following.control & RESET or bm.ADDR_SATURATED in [address for address, _ in following.writes]):
 +            raise ValueError("%s clears in traffic, and the next phase neither resets nor clears" % label)
 +        if phase.control & CFG_CUT and (phase.control & CLEAR or not result.saturated_start & 1):
@@ -454,16 +476,16 @@ index ca01231..6ba78a3 100644
 -    for number, (phase, (symbols, dropped)) in enumerate(zip(phases, results)):
 +    for number, (phase, result) in enumerate(zip(phases, results)):
          stem = "p%d." % number
--        write_words(folder / (stem + "ctl"), header, [phase.control_word, 0], 2)
+-        write_words(folder / (stem + "ctl"), header, [phase.control_word, phase.cut_at], 2)
 +        if saturation:
 +            write_words(folder / (stem + "ctl"), header,
-+                        [phase.control_word, 0, phase.clear_start, phase.clear_count], 4)
++                        [phase.control_word, phase.cut_at, phase.clear_start, phase.clear_count], 4)
 +        else:
-+            write_words(folder / (stem + "ctl"), header, [phase.control_word, 0], 2)
++            write_words(folder / (stem + "ctl"), header, [phase.control_word, phase.cut_at], 2)
  
          writes = [(address & 0x3F) << 16 | (data & 0xFFFF) for address, data in phase.writes]
          write_words(folder / (stem + "cfg"), header, [len(writes)] + writes, 6)
-@@ -448,18 +741,30 @@ def write_case(folder, phases, results, header):
+@@ -493,18 +810,30 @@
                   for start, beam, i, q in phase.beats]
          write_words(folder / (stem + "smp"), header, [len(beats)] + beats, 7)
  
@@ -498,7 +520,7 @@ index ca01231..6ba78a3 100644
  
  
  def rtl_ntaps():
-@@ -474,10 +779,11 @@ def main():
+@@ -519,10 +848,11 @@
      parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
      parser.add_argument("--ntaps", type=int, choices=(12, 16), default=rtl_ntaps())
      parser.add_argument("--out", type=Path)
@@ -512,7 +534,7 @@ index ca01231..6ba78a3 100644
              parser.error("unknown case %s" % name)
  
      if arguments.out is None:
-@@ -487,14 +793,15 @@ def main():
+@@ -532,14 +862,15 @@
  
      header = "// generated by model/gen_cases.py, NTAPS %d" % arguments.ntaps
      total_samples = 0
@@ -534,10 +556,9 @@ index ca01231..6ba78a3 100644
  
  if __name__ == "__main__":
 diff --git a/model/test_model.py b/model/test_model.py
-index f6f920b..d9830fd 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -186,6 +186,63 @@ class Adaptation(unittest.TestCase):
+@@ -186,6 +186,63 @@
          self.assertEqual([(d.count, d.cma) for d in details], [(0xFFFE, True), (0xFFFF, False), (0xFFFF, False)])
  
  
