@@ -24,6 +24,9 @@ include density.mk
 include eco.mk
 include grade.mk
 include rev.mk
+include spares.mk
+include mutants.mk
+include ntaps16.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place clock route gds views signoff release-signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad check-scan-inverted-bad picture clean-flow FORCE
@@ -212,8 +215,9 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 
 # SIGN-OFF
 # Release 1.0 is signed off on its own layout, then release 1.1 on the layout of its ECO, then
-# release 2.0 on the grade's layout. Each is the whole sign-off run, the views and the own
-# checks on the final netlist. Every step runs, and the target fails if any of them failed.
+# release 2.0 on the grade's layout, then release 2.1 on the layout of its ECO. Each is the
+# whole sign-off run, the views and the own checks on the final netlist. Every step runs, and
+# the target fails if any of them failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SIGNOFF_FLAGS ?=
 
@@ -222,6 +226,7 @@ signoff:
 	$(MAKE) --no-print-directory release-signoff || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	$(MAKE) --no-print-directory rev-signoff || status=1; \
 	exit $$status
 
 release-signoff: $(FLOW_DIR)/final.gds

@@ -42,4 +42,5 @@ check-scan-flush-bad: $(FLOW_DIR)/07_detail_place.odb
 	else echo "scan flush check rejected the bad input, as it must"; fi
 
 ci: model-test eco-model-test signoff-function eco-function ci-flow equivalence signoff-early check-fourstate check-fourstate-bad \
-	check-scan-flush check-scan-flush-bad grade-function grade-ci-flow grade-equivalence grade-early
+	check-scan-flush check-scan-flush-bad grade-function grade-ci-flow grade-equivalence grade-early \
+	rev-model-test rev-function

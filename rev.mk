@@ -38,10 +38,13 @@ $(REV_DESIGN): $(REV_DIR)/sources.sha $(GRADE_DESIGN)
 	@echo "revision copy: $(REV_DIR)/src ($(words $(REV_PATCHES)) patches), clk at $(GRADE_PERIOD) ns"
 
 # SYNTHESIS OF THE PATCHED RTL
+# The second make synthesizes by the main rule, so this one is left out there.
 rev-synth: $(REV_NETLIST)
 
+ifneq ($(SYNTH_DIR),$(REV_SYNTH))
 $(REV_NETLIST): $(REV_DESIGN) FORCE
 	@$(MAKE) --no-print-directory synth DESIGN_JSON=$(REV_DESIGN) SYNTH_DIR=$(REV_SYNTH) SDC_FUNC=$(GRADE_SDC)/func.sdc
+endif
 
 # CHECKS OF THE PATCHED COPY
 rev-function: $(REV_DESIGN)
@@ -91,7 +94,9 @@ $(REV_FLOW)/final.gds: $(REV_FLOW)/final.def flow/merge_gds.py
 
 # SIGN-OFF OF RELEASE 2.1
 # The whole sign-off of the ECO's layout, its views from the sign-off's parasitics, and the
-# own checks on its final layout and netlist, with the grade's constraints and settings.
+# own checks on its final layout and netlist, with the grade's constraints and settings: the
+# clock report, utilization, model check, scan flush, four-state check, spare check, the proof
+# of the revision field and the slack of each unit.
 REV_VIEW_MAKE = $(GRADE_MAKE) VIEW_LAYOUT=$(REV_FLOW) VIEW_DIR=$(REV_VIEWS) SIGNOFF_CONFIG=$(REV_CONFIG) \
 	SCAN_CHAINS=$(REV_CHAINS) REPORT_DIR=$(REV_REPORTS)
 
@@ -107,6 +112,9 @@ rev-signoff: rev
 	SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(REV_FLOW)/final.v --chains $(REV_CHAINS) \
 		--work $(REV_REPORTS)/scan_flush || status=1; \
 	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py $(REV_FLOW)/final.v --work $(REV_REPORTS)/fourstate || status=1; \
+	$(MAKE) --no-print-directory spare-check spare-check-bad SPARE_DEF=$(REV_FLOW)/final.def SPARE_REPORTS=$(REV_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory rev-equivalence rev-equivalence-bad || status=1; \
+	$(MAKE) --no-print-directory rev-unit-slack || status=1; \
 	exit $$status
 
 rev-views: rev
@@ -130,6 +138,13 @@ rev-unit-slack:
 		UNIT_REPORT=$(REV_REPORTS)/unit_slack.txt openroad -exit -no_splash -threads $(THREADS) scripts/unit_slack.tcl \
 		> $(REV_REPORTS)/unit_slack.log 2>&1 || { tail -5 $(REV_REPORTS)/unit_slack.log; exit 1; }
 	@cat $(REV_REPORTS)/unit_slack.txt
+
+# STAMPS OF THE COPIES IN THE SYNTHESIS
+# The synthesis of this copy runs in a second make, which is given the grade's constraints as
+# SDC_FUNC and reaches both copies through the netlist's prerequisites. Their stamps and
+# recipes must still read the project's constraint file, or each run would rebuild them and
+# the grade's copy of it would be written from itself, empty.
+$(REV_DESIGN): override SDC_FUNC := constraints/func.sdc
 
 # KEPT TIE PAIRS
 # Synthesis keeps the revision wrapper as written, the open cell of every pair included, by

@@ -316,6 +316,11 @@ The register file is written and read through the four-phase port on ``cfg_clk``
      - 13:8, 0
      - 0
      - beam of the first clamp (bits 13:8) and tap-saturation flag (bit 0), read only, cleared by any write, from release 1.1
+   * - 0x14
+     - ``REVISION``
+     - 7:4, 3:0
+     - 0x0021
+     - release number, major (bits 7:4) and minor (bits 3:0), read only, from release 2.1
 
 Unused bits read as zero. When a write to ``DROPPED`` and a drop meet in one cycle, the counter reads 1 after them. A read of ``DROPPED``, ``STATUS`` or ``SATURATED`` returns a value that the register held during the access.
 
@@ -328,6 +333,13 @@ The flag is set when a tap write of the updater has at least one part clamped by
 
 The flag is set two ``clk`` cycles after the tap write. Any write to ``SATURATED`` clears the flag and the beam, whatever its data. ``rst_n`` clears both, and ``cfg_rst_n`` leaves them as they are. A set and a clear that reach the flag in the same cycle leave it set, with the beam of that set. A clamp written within two cycles before the clear is performed may or may not survive it, and that order is free. A clamp in a dwell whose marked sample is accepted after the acknowledge of the clear always sets the flag. A host that needs an exact value therefore clears the register while no sample is offered and every symbol has left.
 
+Revision
+~~~~~~~~
+
+``REVISION`` is present from release 2.1, which reads 0x0021. Releases 1.0, 1.1 and 2.0 read the address as zero, like any address not listed. Firmware tells the releases apart by two reads: a non-zero ``REVISION`` gives the release, and otherwise a ``SATURATED`` that can be set tells release 1.1 or 2.0 from release 1.0. Releases 1.1 and 2.0 have the same function and registers and differ only in the core clock that the chip gives them.
+
+The value is a constant. Writes are ignored, and neither reset changes it, so the first read after the release of ``rst_n``, of ``cfg_rst_n`` or of both returns 0x0021, with the acknowledge timing of any other read.
+
 Register port
 -------------
 
@@ -338,7 +350,7 @@ The port is a four-phase handshake on ``cfg_clk``:
 3. The host lowers ``reg_req``. ``reg_ack`` stays high until the first ``cfg_clk`` edge that sees ``reg_req`` low, and then falls.
 4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
-A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes five or six ``cfg_clk`` cycles from request to acknowledge. In release 2.0, whose core clock is 160 MHz, it takes four to six: the core raises its acknowledge level four core cycles (25.0 ns) after it sees the synchronized request, and in about 44% of phases against ``cfg_clk`` the synchronizer then catches that level one edge sooner. Each access is performed exactly once, and the handshake is the same in every release.
+A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes five or six ``cfg_clk`` cycles from request to acknowledge. In releases 2.0 and 2.1, whose core clock is 160 MHz, it takes four to six: the core raises its acknowledge level four core cycles (25.0 ns) after it sees the synchronized request, and in about 44% of phases against ``cfg_clk`` the synchronizer then catches that level one edge sooner. Each access is performed exactly once, and the handshake is the same in every release.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
