@@ -39,6 +39,26 @@ beq_160,setup_slack_ns,0.065557
 beq_160,synth_cells,32632
 beq_160,timed_endpoints,13217
 beq_160,wire_length_um,2.31641e+06
+beq_rev,bench_boundary_in_cycles,11
+beq_rev,bench_boundary_out_cycles,11
+beq_rev,bench_dwell_cycles,32000
+beq_rev,bench_dwell_end_ns,614212
+beq_rev,bench_dwell_start_ns,414212
+beq_rev,bench_dwell_symbols,4000
+beq_rev,cell_area_um2,555078
+beq_rev,core_area_um2,1.76476e+06
+beq_rev,cycles_per_symbol,8
+beq_rev,die_area_um2,1.82399e+06
+beq_rev,excepted_endpoints,1208
+beq_rev,exceptions,28
+beq_rev,hold_slack_ns,0.069336
+beq_rev,max_delays_ns,6.25
+beq_rev,period_ns,6.25
+beq_rev,power_mw,33.5322
+beq_rev,setup_slack_ns,0.06592
+beq_rev,synth_cells,32422
+beq_rev,timed_endpoints,13217
+beq_rev,wire_length_um,2.32721e+06
 beq_sat,bench_boundary_in_cycles,11
 beq_sat,bench_boundary_out_cycles,11
 beq_sat,bench_dwell_cycles,32000
