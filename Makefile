@@ -26,7 +26,7 @@ include grade.mk
 include rev.mk
 include spares.mk
 include mutants.mk
-include ntaps16.mk
+include saturation.mk
 
 .DEFAULT_GOAL := all
 .PHONY: all synth floorplan place clock route gds views signoff release-signoff pin-table pin-table-bad utilization utilization-bad clock-report clock-report-bad timing ci ci-flow equivalence size check-floorplan check-floorplan-bad check-scan-inverted-bad picture clean-flow FORCE

@@ -111,15 +111,16 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      plain_label++;
      plain_count = 0;
    endtask
-@@ -886,6 +912,196 @@
+@@ -886,6 +912,197 @@
      expect_settled(ADDR_STATUS, {7'b0, ref_in_dwell, 2'b0, ref_beam}, {label, ", STATUS"});
    endtask
  
 +  // SET AND CLEAR IN ONE CYCLE
 +  // The phase holds trials of three dwells: beam A, beam B and a quiet beam, where A and B clamp once each, in
 +  // their last slot. Each trial sets the flag from A while idle, then clears it a swept number of cfg_clk cycles
-+  // after B's marker is taken, with B shifted by up to three clk cycles, so that some clear meets B's set in the
-+  // cycle in which it reaches the flag. The flag then ends clear, or set with beam B, never with beam A.
++  // after B's marker is taken, with B shifted by up to four clk cycles, more than a cfg_clk period at 160 MHz, so
++  // that some clear meets B's set in the cycle in which it reaches the flag. The flag then ends clear, or set with
++  // beam B, never with beam A.
 +  task automatic wait_phase_symbols(input int count, input string label);
 +    last_progress = cycle;
 +    watch_progress = 1'b1;
@@ -150,9 +151,9 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
 +    set_count = 0;
 +    clear_count = 0;
 +    for (int trial = 0; trial < trials; trial++) begin
-+      offset = trial / 4;
++      offset = trial / 5;
 +      where = $sformatf("%s trial %0d, clear %0d cfg_clk cycles after the marker, shift %0d", label, trial, offset,
-+                        trial % 4);
++                        trial % 5);
 +      beam_a = sample_memory[markers[3 * trial]][25:20];
 +      beam_b = sample_memory[markers[3 * trial + 1]][25:20];
 +
@@ -164,7 +165,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
 +      expect_register(ADDR_SATURATED, {2'b0, beam_a, 8'h01}, {where, ", flag from the first beam"});
 +
 +      // clear against beam B
-+      repeat (trial % 4) @(negedge clk);
++      repeat (trial % 5) @(negedge clk);
 +      last_b = phase_symbols_delivered + (markers[3 * trial + 2] - markers[3 * trial + 1]) / 2;
 +      taken = phase_beats_accepted;
 +      for (int index = markers[3 * trial + 1]; index < markers[3 * trial + 3]; index++)
@@ -308,7 +309,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // A read is in flight when cfg_rst_n falls, and the next one is raised in the first cycle after its release.
    task automatic cfg_reset_in_phase(input int at_beats, input string label);
      logic [5:0]  addr;
-@@ -910,6 +1126,112 @@
+@@ -910,6 +1127,112 @@
      cfg_case_running = 1'b0;
    endtask
  
@@ -421,7 +422,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // CASE FILES
    function automatic string case_file(input string name, input int phase, input string kind);
      return $sformatf("%s/%s/p%0d.%s", case_root, name, phase, kind);
-@@ -932,10 +1254,19 @@
+@@ -932,10 +1255,19 @@
      int          cut_at;
      string       label;
      logic [15:0] status;
@@ -441,7 +442,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      read_count(case_file(name, phase, "stat"), dropped);
      cfg_memory[0] = 32'hFFFF_FFFF;
      $readmemh(case_file(name, phase, "cfg"), cfg_memory);
-@@ -946,10 +1277,20 @@
+@@ -946,10 +1278,20 @@
      symbol_memory[0] = 32'hFFFF_FFFF;
      $readmemh(case_file(name, phase, "sym"), symbol_memory);
      symbols = int'(symbol_memory[0]);
@@ -463,7 +464,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      // reset and configuration
      if (ctl[0] && !last_phase_cut) begin
        if (ctl[9]) begin
-@@ -959,6 +1300,8 @@
+@@ -959,6 +1301,8 @@
        end else begin
          pulse_core_reset();
        end
@@ -472,7 +473,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      end
      if (ctl[8]) begin
        pulse_cfg_reset();
-@@ -967,9 +1310,11 @@
+@@ -967,9 +1311,11 @@
      last_phase_cut = 1'b0;
      for (int index = 1; index <= writes; index++)
        reg_write(cfg_memory[index][21:16], cfg_memory[index][15:0]);
@@ -485,7 +486,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      ready_mode = ctl[3] ? READY_STALL : ctl[2] ? READY_TOGGLE : READY_HIGH;
      smp_ready_low_cycles = 0;
      measuring = measure;
-@@ -981,10 +1326,29 @@
+@@ -981,10 +1327,29 @@
        dwell_first_time[dwell] = 0.0;
      end
      phase_beats_accepted = 0;
@@ -517,7 +518,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
  
      if (ctl[10]) begin
        cut_at = header_memory[1] != 0 ? int'(header_memory[1]) : beats / 3 + random_below(beats / 3 + 1);
-@@ -1008,6 +1372,8 @@
+@@ -1008,6 +1373,8 @@
        else
          pulse_core_reset();
        first_access({label, ", after the cut"});
@@ -526,7 +527,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        last_phase_cut = 1'b1;
        measuring = 1'b0;
        return;
-@@ -1015,10 +1381,21 @@
+@@ -1015,10 +1382,21 @@
  
      wait_drained(label, beats);
      measuring = 1'b0;
@@ -549,7 +550,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      $display("%s: %0d samples, %0d symbols, DROPPED %0d", label, beats, symbols, dropped);
    endtask
  
-@@ -1042,6 +1419,7 @@
+@@ -1042,6 +1420,7 @@
    endtask
  
    task automatic run_case(input string name, input bit measure);
@@ -557,7 +558,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      int phases;
      int measured;
      int most;
-@@ -1066,6 +1444,12 @@
+@@ -1066,6 +1445,12 @@
  
      plain_reference = 1'b0;
      last_phase_cut = 1'b0;
@@ -570,7 +571,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      for (int phase = 0; phase < phases; phase++)
        run_phase(name, phase, phase == measured);
      if (measure)
-@@ -1175,6 +1559,18 @@
+@@ -1175,6 +1560,18 @@
      expect_register(ADDR_STATUS, 16'h0105, "STATUS on beam 5");
    endtask
  
@@ -589,7 +590,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // CORE RESET TEST
    task automatic sweep_core_reset(input bit write);
      logic [15:0] old_value;
-@@ -1641,6 +2037,7 @@
+@@ -1641,6 +2038,7 @@
        "core_reset":  test_core_reset();
        "cfg_reset":   test_cfg_reset();
        "reset_sweep": test_reset_sweep();
