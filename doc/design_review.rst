@@ -184,3 +184,28 @@ The plan of the 160 MHz grade (*Plan of Neemuch-BEQ*, section Release 2.0) was r
      - No RTL change. The interface states four to six cycles for release 2.0.
      - the locked bench at the grade's period (``+period_ns=6.25`` from the grade's design file), runs 20, 21 and 23
 
+
+Release 2.1 review
+------------------
+
+The plan of the revision register and the spare cells (*Plan of Neemuch-BEQ*, section Release 2.1) was reviewed before its first change. A read and a write of 0x14, resets of either domain and of both during such a read, the crossings, the timing of the new read-data terms, the spare count, the utilization, insertion, IR drop, the cell ceiling, fill removal and scan were worked through and showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-1
+     - serious
+     - A spare flop with its clock tied low may be an unclocked register to the timer, and the fallback named only the nearest leaf net. In release 2.0's tree a gate buffer hangs on a tap's input about 0.6 ns ahead of that tap's registers, so a spare flop there arrives near 1.24 ns against 2.141 ns for the latest register (skew about 0.9 ns), and a ninth load on a leaf held at eight sinks breaks the fanout limit of eight.
+     - The fallback takes release 1.1's rule: a leaf that reaches ``clk`` through no clock gate, drives only flops and has fewer than eight loads, accepted only when the clock report passes. It was not needed: with the clock tied low the sign-off's clocks, constrained and electrical checks pass, so every spare flop keeps its tied clock.
+     - run 25: the whole sign-off of ``beq_rev`` (clocks, constrained, electrical) and the clock report on its final layout; the spare check counts 57 flop clocks on a tie
+   * - R-2
+     - serious
+     - A change through a cluster 150 um away pays the wire both ways, 0.6 to 1.2 ns in all, so an enable gated on the updater's write (+0.066 to +0.26 ns) would miss setup by up to a nanosecond.
+     - The plan and the integration notes state the class of path that spares serve (at least about 1.5 ns of slack at 6.25 ns) and the units whose paths cannot take a metal fix at 6.25 ns whatever the density.
+     - run 25: the spare check's largest distance (134.6 um) and the slack of each unit at 6.25 ns with the sign-off's slow extraction

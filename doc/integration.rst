@@ -330,6 +330,38 @@ Different for the chip: the Liberty models (written at 6.25 ns), the SPEF, the S
 
 The LEF has the same 129 pins as that of release 1.0, in the same order with the same direction, use, layers and shapes, and the same size. Only the antenna figures and the obstructions differ.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with a read-only ``REVISION`` register at 0x14, which reads 0x0021, and spare cells for later metal-only changes (*Interface of Neemuch-BEQ*, section Revision). It was made as an ECO on the final database of release 2.0, with no cell of release 2.0 moved, removed or resized and the clock tree kept (*Plan of Neemuch-BEQ*, section Release 2.1). ``make rev-views`` builds its views into ``build/eco/rev/views/`` from the ECO's final database and its sign-off's extraction.
+
+The same for the chip: the outline, pins, supply pins and straps, the port budgets, the SDC, the clock insertion delay and skew, and the register map of release 2.0 with 0x14 added. A floorplan built for release 1.0 or 2.0 takes release 2.1 at 160 MHz.
+
+Different for the chip: the netlists (995 cells more, no flop added to a chain), the GDS, the Liberty models and the SPEF. Power on the workload is 33.53 mW (run 25).
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+57 clusters stand on a staggered grid over the standard-cell area, rows 130 um apart and points 260 um apart along a row, every other row shifted by half a step. Every standard cell lies within 134.6 um (Manhattan) of a cluster's centre, and a cluster's cells lie within 75 um of it (run 25). Each cluster ``NN`` holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Names
+   * - two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``
+     - ``spare_NN_nand2_0`` and ``_1``, ``spare_NN_nor2_0`` and ``_1``, ``spare_NN_inv_0`` and ``_1``
+   * - one each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+     - ``spare_NN_a21oi_0`` and so on
+   * - one scan flop ``sg13g2_sdfrbp_1``
+     - ``spare_NN_sdfrbp_0``
+   * - one ``sg13g2_tiehi`` and three ``sg13g2_tielo``
+     - ``spare_NN_tiehi_0`` on net ``spare_NN_hi_0``, ``spare_NN_tielo_0`` to ``_2`` on nets ``spare_NN_lo_0`` to ``_2``
+
+Every spare input is on one of its cluster's tie nets (reset inactive, scan enable low, clock low), and every spare output is open. A metal change takes a spare by cutting the input wires it needs from the tie net, wiring those inputs and the output to the changed logic, and leaving the rest tied. A used flop takes its clock from a leaf net that reaches ``clk`` through no clock gate, drives only flops and has fewer than eight loads, so that it arrives with the other flops and the leaf stays within the fanout limit of eight. It takes its ``RESET_B`` from the synchronized core reset if it needs one. It can join a scan chain through its ``SCD`` and ``SCE`` pins. A bit of ``REVISION`` changes by moving the bit net's via from ``u_regs.u_revision.g_bit[B].u_high`` to ``u_low`` or back.
+
+A change through a cluster costs 0.6 to 1.2 ns at the slow corner, the wire both ways and the spare's own delay. At 6.25 ns this serves paths with at least about 1.5 ns of slack: the bridge's core side, the delay line, the ports, and most of the register file and the dwell sequencer (run 25 gives each unit's worst slack). The data paths of the filter, the updater, the tap register, the error unit, the tap bank and both buffers, the register file's ring thresholds and the sequencer's count resets have less, and cannot take a metal fix at 160 MHz, however close a cluster is.
+
 Known limits
 ------------
 

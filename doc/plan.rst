@@ -758,7 +758,7 @@ The count is 57 x 13 = 741 spares, 1.84% of release 2.0's 40,173 placed cells, a
 Which paths spares serve
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A change through a spare pays the wire both ways. In the kit's slow Liberty a ``nand2_1`` into 32 fF (about 150 um of wire) takes about 0.25 ns with a sharp input, and a slow input or a weaker cell doubles that, so a change through a cluster 150 um away adds 0.6 to 1.2 ns to its path (review finding R-2). Spares therefore serve paths with at least about 1.5 ns of slack at 6.25 ns: the register file, the bridge's core side, the dwell sequencer, the tap-bank controller and the error unit's mode control. The filter products, the tap accumulate and the SRAM read paths have tenths of a nanosecond and cannot take a metal fix at this clock, however dense the spares. The slack of each unit on the final layout is in the run record of release 2.1.
+A change through a spare pays the wire both ways. In the kit's slow Liberty a ``nand2_1`` into 32 fF (about 150 um of wire) takes about 0.25 ns with a sharp input, and a slow input or a weaker cell doubles that, so a change through a cluster 150 um away adds 0.6 to 1.2 ns to its path (review finding R-2). Spares therefore serve paths with at least about 1.5 ns of slack at 6.25 ns: the register file, the bridge's core side, the dwell sequencer, the tap-bank controller and the error unit's mode control. The filter products, the tap accumulate and the SRAM read paths have tenths of a nanosecond and cannot take a metal fix at this clock, however dense the spares. On the final layout (run 25) the bridge, the delay line, the ports and most endpoints of the register file and the sequencer have that slack. The register file's ring thresholds (79 endpoints, down to 0.52 ns) and the sequencer's count resets (17, down to 1.18 ns) do not. The tap-bank controller and the error unit share their units with SRAM reads and CORDIC stages of under 0.3 ns, so the report per unit cannot show their control paths apart, and a change there is checked path by path.
 
 ECO targets
 ~~~~~~~~~~~

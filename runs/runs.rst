@@ -222,3 +222,21 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - layouts of runs 12, 18 and 21, byte for byte
+   * - `24 <24_bench_items.rst>`_ bench: resets alone, together and in each cycle of a transfer, cases that place resets, set and clear of ``SATURATED`` in one cycle with a probe, the grade's round-term mutant killed, mutant proofs, NTAPS 16
+     - c3023d7 to 5b65667
+     - bench, coverage, mutants of four releases
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `25 <25_release_2_1.rst>`_ release 2.1: ECO of the revision register and 57 spare clusters on release 2.0's routed database, whole sign-off of ``beq_rev`` recorded
+     - a230ba7 (on final DEF 7e34fd3b)
+     - SIGNOFF PASS
+     - +0.066 signed off
+     - 0.00
+     - +0.069 (fast), +0.262 (slow)
+     - 0
+     - 0
+     - 41,168 cells, 58.51%

@@ -1,34 +1,35 @@
 # Neemuch-BEQ
 
-Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. It takes T/2 complex samples from timing recovery, filters them with a complex FIR of NTAPS taps (12 as built), adapts the taps blindly by constant modulus and then decision-directed LMS with a QPSK, 8PSK, 16APSK or 32APSK slicer, and hands 12-bit soft symbols to the APSK demapper at one symbol every eight cycles. Each of 64 beams keeps its own tap set, which is saved to SRAM at the end of its dwell and restored at its next visit. The block is a flat hard macro on IHP SG13G2 with seven SRAM macros, closed at 144 MHz at the slow corner, and in a second grade at 160 MHz.
+Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. It takes T/2 complex samples from timing recovery, filters them with a complex FIR of NTAPS taps (12 as built), adapts the taps blindly by constant modulus and then decision-directed LMS with a QPSK, 8PSK, 16APSK or 32APSK slicer, and hands 12-bit soft symbols to the APSK demapper at one symbol every eight cycles. Each of 64 beams keeps its own tap set, which is saved to SRAM at the end of its dwell and restored at its next visit. The block is a flat hard macro on IHP SG13G2 with seven SRAM macros, closed at 144 MHz at the slow corner, and in a second grade at 160 MHz, which release 2.1 extends with a revision register and spare cells.
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** in three releases. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
+The design is **signed off** in four releases. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
 
 ## Targets and results
 
-Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record.
+Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record. Release 2.1 figures are from the recorded whole sign-off of run 25 (commit a230ba7), and run 26 (`make signoff` of all four releases from a clean checkout of commit 5b65667) rebuilt the same four layouts and matched the record. Coverage and mutants of all four columns changed with the bench of run 24, and the row gives both.
 
-| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) |
-|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 | 6.25 ns: +0.066 ns, TNS 0; placed with ideal clocks +0.26 ns |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast | +0.069 ns |
-| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast |
-| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast | 0.402 ns slow, 0.309 ns fast |
-| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns | met (sign-off slack and clocks) |
-| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 57.81% final |
-| Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) | the same as release 1.0, with the same pins (frozen check) |
-| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | 0.0998% worst rail (VSS, 1.20 mV) |
-| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) |
-| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 40,180 in the final DEF without fill and decap |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches | 100% lines, 99.7% branches | 100% lines, 99.7% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 (one survivor new, in the step select) |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same | clean |
-| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 2 ps (bar 10 ps) |
-| ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO |
+| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) | Release 2.1, ECO (run 25) |
+|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 | 6.25 ns: +0.066 ns, TNS 0; placed with ideal clocks +0.26 ns | 6.25 ns: +0.066 ns, TNS 0 |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast | +0.262 ns slow, +0.069 ns fast | +0.262 ns slow, +0.069 ns fast |
+| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast (clock tree of release 2.0 kept) |
+| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast | 0.402 ns slow, 0.309 ns fast | 0.402 ns slow, 0.308 ns fast |
+| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns | met (sign-off slack and clocks) | met (sign-off slack and clocks) |
+| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 57.81% final | 58.51% final, spares included |
+| Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) | the same as release 1.0, with the same pins (frozen check) | the same as release 2.0 (frozen check) |
+| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | 0.0998% worst rail (VSS, 1.20 mV) | 0.0998% worst rail (VSS, 1.20 mV) |
+| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) |
+| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 40,180 in the final DEF without fill and decap | 32,422 at synthesis of the patched RTL; 41,168 placed, of them 995 added by the ECO (741 spares, 228 spare ties, 26 of the register) |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches; 99.43% with the bench of run 24 | 100% lines, 99.7% branches; 99.72% with run 24's bench | 100% lines, 99.7% branches; 99.73% with run 24's bench | 100% lines, 99.73% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the same with run 24's bench | 28 of 30, 20 of 20; the same with run 24's bench | 28 of 30, 20 of 20 (one survivor new, in the step select); 29 of 30 with run 24's bench, which kills it | 29 of 30, 20 of 20 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same | clean | clean |
+| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 2 ps (bar 10 ps) | every arc within 1 ps (bar 10 ps) |
+| ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO | not an ECO of release 1.0 |
+| ECO held to release 2.0 (goals of `beq_rev`) | at most 1,000 cells added; none removed, resized or moved; at most 600 nets rerouted | | | | 987 added, 0 removed, resized or moved, 509 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 57 spare flops, whose clocks are tied low |
 
-Power on the sustained workload is 26.92 mW at the typical corner in release 1.0, 26.99 mW in release 1.1 and 33.52 mW at 160 MHz in release 2.0. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. In release 2.0 it is the read of the tap-bank SRAM `u_bank.u_bank2` into its capture flops (+0.066 ns), a path whose budget the plan puts at about 0.1 ns (run 21). Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
+Power on the sustained workload is 26.92 mW at the typical corner in release 1.0, 26.99 mW in release 1.1, 33.52 mW at 160 MHz in release 2.0 and 33.53 mW in release 2.1. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. In releases 2.0 and 2.1 it is the read of the tap-bank SRAM `u_bank.u_bank2` into its capture flops (+0.066 ns), a path whose budget the plan puts at about 0.1 ns (runs 21 and 25). Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
 
 ## Release 1.0
 
@@ -62,22 +63,33 @@ Release 2.0 is the commit that completes this section with run 23. Its patches, 
 
 What is signed off is the flat macro `beq` at 160 MHz with the function of release 1.1, against every limit of `signoff/beq_160.limits.toml`, with the frozen table holding the outline, ports, pins and pin order of release 1.0. The placed grade meets 6.25 ns with ideal clocks (+0.26 ns) before the tree is built, and the designed clock structure keeps insertion under 2.2 ns at the slow corner. The views are the same set of files as release 1.0's, built by `make grade-views` into `build/grade/160/views/`, and the LEF's pins equal release 1.0's.
 
-Open at the release, each with its reason: the items of release 1.1, but the late output arcs, which are now traced to the model writer and are pessimistic by at most 5.2 ps (run 22). One more mutant survives, in the round term of the grade's step select (patch 4), and no test was added because the bench is locked. The extra saturation cases (a set and a clear of 0x13 in one cycle, resets during a write to 0x13, both resets together with the flag set, NTAPS 16) were not added. The sign-off setup slack of +0.066 ns is the thinnest of the three releases. None of them is a limit of the specification, and the pending list is empty.
+Open at the release, each with its reason: the items of release 1.1, but the late output arcs, which are now traced to the model writer and are pessimistic by at most 5.2 ps (run 22). One more mutant survives, in the round term of the grade's step select (patch 4), and no test was added because the bench is locked. The extra saturation cases (a set and a clear of 0x13 in one cycle, resets during a write to 0x13, both resets together with the flag set, NTAPS 16) were not added. Both were closed after the release, once the bench was unlocked (run 24). The sign-off setup slack of +0.066 ns is the thinnest of the three releases. None of them is a limit of the specification, and the pending list is empty.
+
+## Release 2.1
+
+Release 2.1 is release 2.0 with a read-only `REVISION` register at 0x14, which reads 0x0021 (releases 1.0, 1.1 and 2.0 read zero there), and 57 clusters of spare cells for later metal-only changes. Each bit of `REVISION` comes from its own pair of tie cells, so a later release can change it by metal alone. The change is an ECO on the final database of release 2.0: the patches of `eco/rev/` go onto a copy after those of eco/sat/ and grade/160/, and `eco/rev/eco.tcl` places the register's 26 cells and the 969 spare and tie cells in place of fill and routes them incrementally. No cell of release 2.0 moves, and the clock tree, pins and outline stay (*Plan of Neemuch-BEQ*, section Release 2.1; *Integration of Neemuch-BEQ*, section Release 2.1). `make rev` builds the layout into `build/eco/rev/flow/`, `make rev-views` its views, and `make rev-signoff` its whole sign-off with the own scripts, the spare check, the proof of the revision field and the slack of each unit.
+
+![Release 2.1: the spare clusters and the revision register, in red](runs/layout_rev.png)
+
+What is signed off is the flat macro `beq` at 160 MHz with the function of release 2.0 and `REVISION`, against every limit of `signoff/beq_160.limits.toml`, with the ECO held to release 2.0 by the frozen table and goals of `signoff/beq_rev.toml`. The whole sign-off passed and was recorded in run 25 (commit a230ba7). RELEASE21_RUNS
+
+Every standard cell lies within 134.6 um of a cluster (the target is 150 um), and the spares make 1.84% of release 2.0's cells. A change through a spare costs 0.6 to 1.2 ns at the slow corner, so at 6.25 ns spares serve the bridge, the delay line, the ports and most of the register file and sequencer. The data paths of the filter, updater, tap register, error unit, tap bank and buffers cannot take a metal fix at this clock (run 25). The spare flops keep their clocks tied low, which the sign-off's clock, constraint and electrical checks accept, so none joined the clock tree.
 
 ## Status
 
-Closed in release 2.0: the 160 MHz grade with its timing patches, its designed clock structure, setup repair at placement and repair at the sign-off's RC corners; its whole sign-off, views and release sign-off; `make signoff` of all three releases; the traced late output arcs of the models. Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
+Closed in release 2.1: `REVISION` in the specification, model, bench and RTL as patches, with tie pairs that synthesis keeps and a proof that holds their value (and refutes a bit on the wrong tie); 57 spare clusters with their own check on the final layout; the ECO on release 2.0's routed database with its frozen table and goals; its whole sign-off, views and release sign-off; `make signoff` of all four releases. Closed in the bench since release 2.0 (run 24): each reset alone at its minimum length in mid-traffic and from a random start, both together, in each cycle of a register transfer, each with an access in the first cycle after it; cases that place resets; a set and a clear of `SATURATED` in one cycle, shown by a probe run at both clocks; resets over a write to 0x13 and both resets with the flag set; the saturation test at NTAPS 16; the grade's round-term mutant, now killed at the symbol port. Closed in release 2.0: the 160 MHz grade with its timing patches, its designed clock structure, setup repair at placement and repair at the sign-off's RC corners; its whole sign-off, views and release sign-off; `make signoff` of all three releases; the traced late output arcs of the models. Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
 
 Known limits, each written down where it is measured:
 
 - The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so fast-corner hold at the macro pins and the fast models rest on a neighbouring corner.
 - The sign-off run does not check density. The kit's density deck, run once on the final GDS, finds 12 of its 37 rules missed, all of them minimums, because the block has no fill (run 08, *Integration of Neemuch-BEQ*, section Density).
 - 249 of 9,705 RTL compare points rest on random cycles instead of a proof (run 12), and 253 of 9,729 in release 1.1 (run 16).
-- Two mutants survive the bench, and no input that shows either at a port is known (runs 05 and 12).
+- Two mutants survive the bench, and no input that shows either at a port is known (runs 05, 12 and 24). The equivalence proof of `u_bank.init_load` with `~restore_q` stuck at 1 against the RTL ended undecided after 1,481 s, and that of `u_smp.in_valid_q` without its reset PROOF_README (run 24).
 - The models of run 12 asked 39 ps more hold on `smp_valid` than the flat timing. The cause was the timer that writes the models, which took two inputs of one gate carrying one signal as switching together. The models now time each input on its own, and the bar is 10 ps, derived from what still parts the two sides (run 15). That derivation was made after the mended table had been seen. The late output arcs are up to 5.2 ps pessimistic, because the model writer thins each output table's load points and raises the late table by a constant (run 22).
-- In release 1.1, no set and clear of `SATURATED` is shown to meet in one cycle, and the bench allows every outcome that the specification leaves free. Resets during a write to 0x13 and both resets together with the flag set are not tested, and the saturation cases run at NTAPS 12 only.
+- A set and a clear of `SATURATED` meet in one cycle in only one of the 80 trials of each release, seen by the probe run outside sign-off, and the bench alone cannot tell that trial from the others (run 24). The saturation test at NTAPS 16 is a run of its own (`make eco-ntaps16`), outside sign-off.
 - The IR figure rests on the assumed TopMetal2 strap pitch of the integration notes.
-- In release 2.0 a third mutant survives, the round term of `u_lms.g_tap[0].round_r` stuck at 0, and 252 of 10,254 RTL compare points rest on random cycles (run 21).
+- In release 2.0, 252 of 10,254 RTL compare points rest on random cycles (run 21), and 255 of 10,254 in release 2.1 (run 25).
+- In release 2.1, the spares can serve only paths with about 1.5 ns of slack at 6.25 ns, and the register file's ring thresholds and the sequencer's count resets are below that (run 25).
 
 ## Using it
 
@@ -85,13 +97,13 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad cases, halos too wide for the layout and a scan chain that arrives inverted); the equivalence check of the placed netlist; the early sign-off on the placed DEF; the four-state and scan flush checks with their bad inputs; and for the grade of release 2.0 the lock, design, bench, coverage and mutant checks on its copy, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off.
+It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad cases, halos too wide for the layout and a scan chain that arrives inverted); the equivalence check of the placed netlist; the early sign-off on the placed DEF; the four-state and scan flush checks with their bad inputs; and for the grade of release 2.0 the lock, design, bench, coverage and mutant checks on its copy, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off; for release 2.1 the model self-test and the lock, design, bench, coverage and mutant checks on its copy; and the saturation probe on releases 1.1, 2.0 and 2.1 with its bad copy. The layout of release 2.1 needs the routed grade, so CI does not build it.
 
-Other targets: `make eco` (the ECO of release 1.1 on the final database of release 1.0, in `build/eco/sat/`), `make eco-views`, `make eco-signoff` (release 1.1 alone; `ECO_SIGNOFF_FLAGS` is passed to its sign-off run), `make release-signoff` (release 1.0 alone), `make eco-cases` (all cases, written by the patched generator), `make synth`, `make place`, `make route`, `make gds`, `make views` (the hand-off views in `build/views/`), `make grade`, `make grade-views`, `make grade-signoff` (release 2.0 alone; `GRADE_SIGNOFF_FLAGS` is passed to its sign-off run), `make grade-classes` (path classes at 6.25 ns), `make signoff` (for each of the three releases the whole sign-off, then the views from its parasitics and the own scripts on the final layout; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run of release 1.0), `make model-check`, `make density` (the kit's density deck on the final GDS, a record and not a check), `make pin-table`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
+Other targets: `make eco` (the ECO of release 1.1 on the final database of release 1.0, in `build/eco/sat/`), `make eco-views`, `make eco-signoff` (release 1.1 alone; `ECO_SIGNOFF_FLAGS` is passed to its sign-off run), `make release-signoff` (release 1.0 alone), `make eco-cases` (all cases, written by the patched generator), `make synth`, `make place`, `make route`, `make gds`, `make views` (the hand-off views in `build/views/`), `make grade`, `make grade-views`, `make grade-signoff` (release 2.0 alone; `GRADE_SIGNOFF_FLAGS` is passed to its sign-off run), `make grade-classes` (path classes at 6.25 ns), `make rev` (the ECO of release 2.1 on the grade's final database, in `build/eco/rev/`), `make rev-views`, `make rev-signoff` (release 2.1 alone; `REV_SIGNOFF_FLAGS` is passed to its sign-off run), `make spare-check` and `make spare-check-bad`, `make rev-equivalence` and `make rev-equivalence-bad` (the revision field's proof and its wrong-tie copy), `make rev-unit-slack`, `make rev-picture`, `make mutant-proofs` and `make mutant-proofs-bad` (equivalence proofs of the surviving mutants, about half an hour each), `make mutant-cases`, `make saturation-probe`, `make eco-ntaps16`, `make signoff` (for each of the four releases the whole sign-off, then the views from its parasitics and the own scripts on the final layout; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run of release 1.0), `make model-check`, `make density` (the kit's density deck on the final GDS, a record and not a check), `make pin-table`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
 
 ## Tools
 
-The project needs the machine's `signoff` command, which is its sign-off, and the IHP SG13G2 kit under `PDK_ROOT`. Synthesis, layout, simulation and equivalence run on the tools that `tools/README.rst` lists, with their versions and the steps each one runs. Verilator, OpenROAD and KLayout are also used (the bench, the floorplan check, clock report, model check and pictures, the GDS merge and the density deck). Python 3 runs the model.
+The project needs the machine's `signoff` command, which is its sign-off, and the IHP SG13G2 kit under `PDK_ROOT`. Synthesis, layout, simulation and equivalence run on the tools that `tools/README.rst` lists, with their versions and the steps each one runs. Verilator, OpenROAD, KLayout and Yosys are also used (the bench, the floorplan check, clock report, model check, unit slack and pictures, the GDS merge and the density deck, and the gate mapping of a mutated copy in the mutant proofs). Python 3 runs the model.
 
 ## Layout of the repository
 
@@ -100,13 +112,14 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `rtl/` | the Verilog, one module per file, top `beq` |
 | `tb/` | the top-level testbench, the four-state bench and the scan flush bench |
 | `model/` | the reference model, the case generator and the sine-table generator |
-| `tests/cases/` | test vectors written by `model/gen_cases.py`, the saturation cases by its patched copy |
+| `tests/cases/` | test vectors written by `model/gen_cases.py`, the saturation cases by its patched copy, the mutant case by `model/gen_mutant_cases.py` |
 | `constraints/` | SDC for the functional and shift modes, and the flow's copy |
 | `flow/` | the layout scripts, one per stage, and the flow settings |
 | `scripts/` | the project's own checks and the layout picture |
 | `tools/` | tool command lines, the synthesis script and their README |
-| `eco/sat/` | the patches of release 1.1, the net finder and the ECO script |
+| `eco/sat/` | the patches of release 1.1, the net finder, the ECO script and the probe on the saturation flag |
 | `grade/160/` | the timing patches of release 2.0, the 160 MHz grade |
-| `signoff/` | the locked limits, the sign-off configurations of the three releases and the pending list |
+| `eco/rev/` | the patches of release 2.1 (revision register), the netlist copier of its proofs and the ECO script with the spare grid |
+| `signoff/` | the locked limits, the sign-off configurations of the four releases and the pending list |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
 | `runs/` | the table of runs and a record of each decisive one |
