@@ -1,7 +1,8 @@
 # MUTANT PROOFS
-# Survivors of the bench that no legal input shows at a port are proven equal to the RTL. Each
-# release's RTL is copied with its patches, the mutant is applied to a second copy, and the
-# equivalence check compares the two from one arbitrary start state after both resets.
+# Survivors of the bench that no legal input shows at a port are put to an equivalence proof
+# against the RTL. Each release's RTL is copied with its patches, the mutant is applied to a
+# second copy, and the equivalence check compares the two from one arbitrary start state
+# after both resets. An undecided proof fails the target like a difference.
 MUTANT_DIR := build/mutants/proofs
 MUTANT_EQUAL := init_load in_valid_q
 MUTANT_RELEASES := 1.0 1.1 2.0
@@ -25,10 +26,10 @@ endef
 define mutant_run
 python3 scripts/mutate_rtl.py $(2) $(MUTANT_DIR)/$(1)/rtl $(MUTANT_DIR)/$(1)/$(2)/rtl && \
 $(MUTANT_CHECK) $(MUTANT_DIR)/$(1)/rtl $(MUTANT_DIR)/$(1)/$(2)/rtl $(MUTANT_DIR)/$(1)/$(2)/proof $(THREADS) \
-	scripts/sram_models.v $(MUTANT_FILES)
+	scripts/sram_models.v $(SDC_FUNC) $(MUTANT_FILES)
 endef
 
-# Every survivor that has no case must be proven equal in every release that contains it.
+# Every survivor that has no case, in every release that contains it
 mutant-proofs:
 	@status=0; \
 	$(foreach release,$(MUTANT_RELEASES),$(call mutant_release,$(release)) || exit 1; \
