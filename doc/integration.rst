@@ -339,6 +339,8 @@ The same for the chip: the outline, pins, supply pins and straps, the port budge
 
 Different for the chip: the netlists (995 cells more, no flop added to a chain), the GDS, the Liberty models and the SPEF. Power on the workload is 33.53 mW (run 25).
 
+The LEF has release 2.0's 129 pins in the same order, with the same direction, use, layers and shapes, the same size and the same obstructions. It differs from release 2.0's in two lines only, the partial metal antenna figures of ``sym_q[6]`` on Metal3 (2.103 to 1.911 um2 of area), whose net the incremental route of the ECO rewired (run 26).
+
 Spare clusters
 ~~~~~~~~~~~~~~
 

@@ -51,7 +51,7 @@ Sign-off builds NTAPS 12. ``make eco-ntaps16`` copies release 1.1's patched sour
 Coverage and mutants
 --------------------
 
-Before: the release runs (12, 16 and 21). After: CI at commit a230ba7, which adds the new tests and the extra case, and run 26 at commit 5b65667.
+Before: the release runs (12, 16 and 21). After: CI at commits a230ba7 and effb2d0 and run 26 at commit 5b65667, which gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -84,7 +84,25 @@ Before: the release runs (12, 16 and 21). After: CI at commit a230ba7, which add
 
 The round term of ``u_lms.g_tap[0].round_r`` is now killed in releases 2.0 and 2.1. Two survivors stay listed:
 
-- ``u_bank.init_load`` with ``~restore_q`` stuck at 1 (drawn in releases 1.0 and 1.1). On a restore the initial set is loaded at step 6 and overwritten by the three restored words in steps 6 to 8, before the filter reads the taps. ``make mutant-proofs`` ran the equivalence check of the mutated RTL against the RTL of release 1.0 from one arbitrary start after both resets, and it ended undecided (exit 2, budget used up at 1,481 s on 4 threads). No case shows it and no proof holds it.
-- ``u_smp.in_valid_q`` without its reset (drawn in every release). The register loads the accept signal on every ``clk`` edge, and the specification asks for each reset to last 16 ``clk`` periods with the clock running, so it is cleared before the reset ends. PROOF_IN_VALID_Q
+- ``u_bank.init_load`` with ``~restore_q`` stuck at 1 (drawn in releases 1.0 and 1.1). On a restore the initial set is loaded at step 6 and overwritten by the three restored words in steps 6 to 8, before the filter reads the taps.
+- ``u_smp.in_valid_q`` without its reset (drawn in every release). The register loads the accept signal on every ``clk`` edge, and the specification asks for each reset to last 16 ``clk`` periods with the clock running, so it is cleared before the reset ends.
 
-The proof setup was seen to find a real difference: the mutant of ``u_hist.out_valid_q`` stuck at 1, which the bench kills, came out not equal (exit 1, at ``sym_valid``) in ``make mutant-proofs-bad``.
+No case shows either at a port, and no proof holds either. ``make mutant-proofs`` compares the mutated RTL with the RTL of release 1.0 in the equivalence checker's reset mode: both start in one arbitrary state with their registers coupled, are held in both resets for 16 ``clk`` cycles with both clocks running, and must agree at every output afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - ``init_load``
+     - ``in_valid_q``
+   * - both versions as word-level references, the mutated one mapped to gates (commit a909e8f)
+     - undecided, budget used up at 1,481 s
+     - undecided at 1,401 s. The two references named their registers differently, so 3,084 registers had no partner and the coupling held nothing
+   * - both versions synthesized by the project's script, which keeps every register's RTL name, and the SRAMs as boxes
+     - not run
+     - different at ``u_smp.u_odd.u_sram.A_DIN[26]``, a pin of a macro that is not enabled, which a box comparison counts and the function does not
+   * - the same with functional models of the SRAMs (the script now in tools/)
+     - not run
+     - undecided, budget used up at 1,263 s, no relation between the registers found
+
+The last setup was seen to find a real difference. The mutant of ``u_hist.out_valid_q`` stuck at 1, which the bench kills, came out not equal in ``make mutant-proofs-bad`` (exit 1, at ``sym_valid``).

@@ -240,3 +240,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 41,168 cells, 58.51%
+   * - `26 <26_four_releases.rst>`_ ``make signoff`` of releases 1.0, 1.1, 2.0 and 2.1 from a clean checkout, against the record; LEF of release 2.1 against 2.0; CI
+     - 5b65667; CI at a230ba7 and effb2d0
+     - SIGNOFF PASS, four releases
+     - +0.343, +0.342, +0.066, +0.066
+     - 0.00
+     - +0.055 (fast), +0.055 (fast), +0.069, +0.069
+     - 0
+     - 0
+     - layouts of runs 12, 18, 21 and 25, byte for byte
