@@ -249,3 +249,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - layouts of runs 12, 18, 21 and 25, byte for byte
+   * - `27 <27_release_2_1.rst>`_ release sign-off of ``beq_rev`` with the release bars
+     - effb2d0 (final DEF 2302faac)
+     - SIGNOFF PASS, release bars
+     - +0.066
+     - 0.00
+     - +0.069
+     - 0
+     - 0
+     - 41,168 cells, 58.51%

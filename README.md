@@ -71,7 +71,9 @@ Release 2.1 is release 2.0 with a read-only `REVISION` register at 0x14, which r
 
 ![Release 2.1: the spare clusters and the revision register, in red](runs/layout_rev.png)
 
-What is signed off is the flat macro `beq` at 160 MHz with the function of release 2.0 and `REVISION`, against every limit of `signoff/beq_160.limits.toml`, with the ECO held to release 2.0 by the frozen table and goals of `signoff/beq_rev.toml`. The whole sign-off passed and was recorded in run 25 (commit a230ba7). RELEASE21_RUNS
+What is signed off is the flat macro `beq` at 160 MHz with the function of release 2.0 and `REVISION`, against every limit of `signoff/beq_160.limits.toml`, with the ECO held to release 2.0 by the frozen table and goals of `signoff/beq_rev.toml`. The whole sign-off passed and was recorded in run 25 (commit a230ba7). Release 2.1 is the commit that completes this section with runs 26 and 27. From a clean checkout of commit 5b65667, `make signoff` rebuilt releases 1.0, 1.1 and 2.0 byte for byte and signed them off, then built the ECO and signed off `beq_rev`, all four with SIGNOFF PASS, the recorded figures matched, and every own script passing on the four layouts (run 26). The release sign-off, `signoff run signoff/beq_rev.toml --release`, passed on the same layout with nothing open (run 27). The commits since 5b65667 change the mutant proof script, records and documents, none of which changes what `make signoff` builds or runs.
+
+The views are the same set of files as release 2.0's, built by `make rev-views` into `build/eco/rev/views/` from the ECO's sign-off extraction. The LEF equals release 2.0's (and so release 1.0's pins) but for the two antenna figures of `sym_q[6]`, whose net the ECO's incremental route rewired (run 26).
 
 Every standard cell lies within 134.6 um of a cluster (the target is 150 um), and the spares make 1.84% of release 2.0's cells. A change through a spare costs 0.6 to 1.2 ns at the slow corner, so at 6.25 ns spares serve the bridge, the delay line, the ports and most of the register file and sequencer. The data paths of the filter, updater, tap register, error unit, tap bank and buffers cannot take a metal fix at this clock (run 25). The spare flops keep their clocks tied low, which the sign-off's clock, constraint and electrical checks accept, so none joined the clock tree.
 
@@ -84,7 +86,7 @@ Known limits, each written down where it is measured:
 - The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so fast-corner hold at the macro pins and the fast models rest on a neighbouring corner.
 - The sign-off run does not check density. The kit's density deck, run once on the final GDS, finds 12 of its 37 rules missed, all of them minimums, because the block has no fill (run 08, *Integration of Neemuch-BEQ*, section Density).
 - 249 of 9,705 RTL compare points rest on random cycles instead of a proof (run 12), and 253 of 9,729 in release 1.1 (run 16).
-- Two mutants survive the bench, and no input that shows either at a port is known (runs 05, 12 and 24). The equivalence proof of `u_bank.init_load` with `~restore_q` stuck at 1 against the RTL ended undecided after 1,481 s, and that of `u_smp.in_valid_q` without its reset PROOF_README (run 24).
+- Two mutants survive the bench, and no input that shows either at a port is known (runs 05, 12 and 24). Equivalence proofs of each mutated RTL against the RTL ended undecided, `u_bank.init_load` with `~restore_q` stuck at 1 after 1,481 s and `u_smp.in_valid_q` without its reset in two setups after 1,401 and 1,263 s (run 24).
 - The models of run 12 asked 39 ps more hold on `smp_valid` than the flat timing. The cause was the timer that writes the models, which took two inputs of one gate carrying one signal as switching together. The models now time each input on its own, and the bar is 10 ps, derived from what still parts the two sides (run 15). That derivation was made after the mended table had been seen. The late output arcs are up to 5.2 ps pessimistic, because the model writer thins each output table's load points and raises the late table by a constant (run 22).
 - A set and a clear of `SATURATED` meet in one cycle in only one of the 80 trials of each release, seen by the probe run outside sign-off, and the bench alone cannot tell that trial from the others (run 24). The saturation test at NTAPS 16 is a run of its own (`make eco-ntaps16`), outside sign-off.
 - The IR figure rests on the assumed TopMetal2 strap pitch of the integration notes.
