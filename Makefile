@@ -24,6 +24,7 @@ include density.mk
 include eco.mk
 include grade.mk
 include rev.mk
+include adapt.mk
 include spares.mk
 include mutants.mk
 include saturation.mk

@@ -1,0 +1,201 @@
+include = "signoff/beq_160.limits.toml"
+design = "build/eco/adapt/design.json"
+patience = 3
+
+# RELEASE 2.2
+# The adaptation mode in STATUS is a metal-only ECO on the final database of release 2.1. The
+# design is the copy of release 2.1 with the patches of eco/adapt/, and the synthesized netlist
+# is that of the patched RTL.
+[files]
+synth = "build/eco/adapt/synth/beq.v"
+def = "build/eco/adapt/flow/final.def"
+gds = "build/eco/adapt/flow/final.gds"
+
+# FROZEN AGAINST RELEASE 2.1
+# Every cell and fill cell keeps its place, so the base masks of release 2.1 serve. The layers
+# that the rewired nets do not need are held too (Neemuch-BEQ plan, section Release 2.2).
+[frozen]
+start = "build/eco/rev/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["TopVia1", "TopMetal1"]
+
+# ECO TARGETS
+# Derived in the plan, section Release 2.2: no cell added, removed, resized or moved, and the
+# nets that the change cuts and joins with room for the neighbours that the router reroutes.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 100
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["build/grade/160/constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/grade/160/constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# KIT VIEWS
+# The flow reads the kit's technology and cell LEF, whose TopVia1 rule differs in name from the
+# flow platform's copy, so sign-off reads the same two files.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+# CELL LIBRARIES
+# The flow and the views time with the kit's cell Liberty (revision 0.1.4). Without these entries
+# sign-off would read the flow platform's older copy (0.1.3), whose tables give the worst setup
+# path about 0.19 ns more slack, so that the signed-off timing and the models would differ.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
+# PORTS OUTSIDE THEIR LOCKED MODES
+# Scan ports are idle in functional mode, and functional ports keep their budgets during shift.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "dwl_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "sym_*"
+modes = ["shift"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 13.9]
+output_ns = [0.0, 13.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# POWER
+# The sustained workload gives the activity, over the measured dwell. The supply enters where
+# the chip's TopMetal2 straps cross the block's TopMetal1 straps: one strap of each net every
+# 400 um, the VSS strap 20 um north of its VDD strap, and the outer pair 142.43 um inside the
+# north and south core edges (Integration of Neemuch-BEQ, section Supply).
+[power]
+workload = "test=workload"
+from_ns = "dwell_start_ns"
+to_ns = "dwell_end_ns"
+sources.VDD = [
+    ["TopMetal1", 66.78, 153.77], ["TopMetal1", 142.38, 153.77], ["TopMetal1", 217.98, 153.77], ["TopMetal1", 293.58, 153.77], ["TopMetal1", 369.18, 153.77], ["TopMetal1", 444.78, 153.77], ["TopMetal1", 520.38, 153.77], ["TopMetal1", 595.98, 153.77], ["TopMetal1", 671.58, 153.77], ["TopMetal1", 747.18, 153.77], ["TopMetal1", 822.78, 153.77], ["TopMetal1", 898.38, 153.77], ["TopMetal1", 973.98, 153.77], ["TopMetal1", 1049.58, 153.77], ["TopMetal1", 1125.18, 153.77], ["TopMetal1", 1200.78, 153.77], ["TopMetal1", 1276.38, 153.77], ["TopMetal1", 1351.98, 153.77], ["TopMetal1", 1427.58, 153.77], ["TopMetal1", 1503.18, 153.77], ["TopMetal1", 1578.78, 153.77],
+    ["TopMetal1", 66.78, 553.77], ["TopMetal1", 142.38, 553.77], ["TopMetal1", 217.98, 553.77], ["TopMetal1", 293.58, 553.77], ["TopMetal1", 369.18, 553.77], ["TopMetal1", 444.78, 553.77], ["TopMetal1", 520.38, 553.77], ["TopMetal1", 595.98, 553.77], ["TopMetal1", 671.58, 553.77], ["TopMetal1", 747.18, 553.77], ["TopMetal1", 822.78, 553.77], ["TopMetal1", 898.38, 553.77], ["TopMetal1", 973.98, 553.77], ["TopMetal1", 1049.58, 553.77], ["TopMetal1", 1125.18, 553.77], ["TopMetal1", 1200.78, 553.77], ["TopMetal1", 1276.38, 553.77], ["TopMetal1", 1351.98, 553.77], ["TopMetal1", 1427.58, 553.77], ["TopMetal1", 1503.18, 553.77], ["TopMetal1", 1578.78, 553.77],
+    ["TopMetal1", 66.78, 953.77], ["TopMetal1", 142.38, 953.77], ["TopMetal1", 217.98, 953.77], ["TopMetal1", 293.58, 953.77], ["TopMetal1", 369.18, 953.77], ["TopMetal1", 444.78, 953.77], ["TopMetal1", 520.38, 953.77], ["TopMetal1", 595.98, 953.77], ["TopMetal1", 671.58, 953.77], ["TopMetal1", 747.18, 953.77], ["TopMetal1", 822.78, 953.77], ["TopMetal1", 898.38, 953.77], ["TopMetal1", 973.98, 953.77], ["TopMetal1", 1049.58, 953.77], ["TopMetal1", 1125.18, 953.77], ["TopMetal1", 1200.78, 953.77], ["TopMetal1", 1276.38, 953.77], ["TopMetal1", 1351.98, 953.77], ["TopMetal1", 1427.58, 953.77], ["TopMetal1", 1503.18, 953.77], ["TopMetal1", 1578.78, 953.77],
+]
+sources.VSS = [
+    ["TopMetal1", 28.98, 173.77], ["TopMetal1", 104.58, 173.77], ["TopMetal1", 180.18, 173.77], ["TopMetal1", 255.78, 173.77], ["TopMetal1", 331.38, 173.77], ["TopMetal1", 406.98, 173.77], ["TopMetal1", 482.58, 173.77], ["TopMetal1", 558.18, 173.77], ["TopMetal1", 633.78, 173.77], ["TopMetal1", 709.38, 173.77], ["TopMetal1", 784.98, 173.77], ["TopMetal1", 860.58, 173.77], ["TopMetal1", 936.18, 173.77], ["TopMetal1", 1011.78, 173.77], ["TopMetal1", 1087.38, 173.77], ["TopMetal1", 1162.98, 173.77], ["TopMetal1", 1238.58, 173.77], ["TopMetal1", 1314.18, 173.77], ["TopMetal1", 1389.78, 173.77], ["TopMetal1", 1465.38, 173.77], ["TopMetal1", 1540.98, 173.77], ["TopMetal1", 1616.58, 173.77],
+    ["TopMetal1", 28.98, 573.77], ["TopMetal1", 104.58, 573.77], ["TopMetal1", 180.18, 573.77], ["TopMetal1", 255.78, 573.77], ["TopMetal1", 331.38, 573.77], ["TopMetal1", 406.98, 573.77], ["TopMetal1", 482.58, 573.77], ["TopMetal1", 558.18, 573.77], ["TopMetal1", 633.78, 573.77], ["TopMetal1", 709.38, 573.77], ["TopMetal1", 784.98, 573.77], ["TopMetal1", 860.58, 573.77], ["TopMetal1", 936.18, 573.77], ["TopMetal1", 1011.78, 573.77], ["TopMetal1", 1087.38, 573.77], ["TopMetal1", 1162.98, 573.77], ["TopMetal1", 1238.58, 573.77], ["TopMetal1", 1314.18, 573.77], ["TopMetal1", 1389.78, 573.77], ["TopMetal1", 1465.38, 573.77], ["TopMetal1", 1540.98, 573.77], ["TopMetal1", 1616.58, 573.77],
+    ["TopMetal1", 28.98, 973.77], ["TopMetal1", 104.58, 973.77], ["TopMetal1", 180.18, 973.77], ["TopMetal1", 255.78, 973.77], ["TopMetal1", 331.38, 973.77], ["TopMetal1", 406.98, 973.77], ["TopMetal1", 482.58, 973.77], ["TopMetal1", 558.18, 973.77], ["TopMetal1", 633.78, 973.77], ["TopMetal1", 709.38, 973.77], ["TopMetal1", 784.98, 973.77], ["TopMetal1", 860.58, 973.77], ["TopMetal1", 936.18, 973.77], ["TopMetal1", 1011.78, 973.77], ["TopMetal1", 1087.38, 973.77], ["TopMetal1", 1162.98, 973.77], ["TopMetal1", 1238.58, 973.77], ["TopMetal1", 1314.18, 973.77], ["TopMetal1", 1389.78, 973.77], ["TopMetal1", 1465.38, 973.77], ["TopMetal1", 1540.98, 973.77], ["TopMetal1", 1616.58, 973.77],
+]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_level_q"]
+reason = "request level of the four-phase register port, configuration clock to core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.ack_level_q"]
+reason = "acknowledge level of the register port, core clock to configuration clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_we_q", "u_bridge.held_addr_q", "u_bridge.held_wdata_q"]
+reason = "held access, loaded only when a request starts and read by the core on the rising edge of the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_rdata_q"]
+reason = "core read data, written before the acknowledge level rises and captured on the configuration side on the synchronized acknowledge"
+
+# The core reset's level into the bridge is data to a synchronizer, so it is taken before the
+# reset entry claims every path from rst_n.
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_bridge.u_core_rst_sync.stage1_q"]
+reason = "core reset level into the configuration clock, where it blocks a rising acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "scan shift bypasses the reset synchronizers so that the resets are driven from the ports"
