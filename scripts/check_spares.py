@@ -28,6 +28,12 @@ SKIPPED_SECTIONS = {"VIAS", "NONDEFAULTRULES", "SPECIALNETS", "BLOCKAGES", "REGI
                     "PROPERTYDEFINITIONS", "SCANCHAINS", "STYLES", "PINPROPERTIES", "SLOTS"}
 ROTATED = {"E", "W", "FE", "FW"}
 
+# Limit after a metal change. Every grid point has eight neighbours 260 um away (Manhattan):
+# two along its row, two in the same column two rows off and four diagonal. A cell beside a
+# cluster that has lost its last spare of a type therefore finds that type within 260 um, and
+# the 20 um for spread and macro offsets that the full-mix limit of 150 um carries is kept.
+USED_GRID_LIMIT = 280.0
+
 
 class Undecided(Exception):
     pass
@@ -263,6 +269,55 @@ def check_mix(spares, ties, failures):
                 failures.append(f"FAIL cluster {cluster} holds no {kind}")
 
 
+# USED SPARES
+# One line per used spare, INSTANCE PIN=NET ..., naming every pin that the change connected.
+def read_used(path):
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            name, pins = words[0], {}
+            for word in words[1:]:
+                pin, _, net = word.partition("=")
+                if not pin or not net or pin in pins:
+                    raise Undecided(f"{path} line {number}: unparsed connection '{word}'")
+                pins[pin] = net
+            if not pins:
+                raise Undecided(f"{path} line {number}: {name} lists no pin")
+            if name in used:
+                raise Undecided(f"{path} line {number}: {name} is listed twice")
+            used[name] = pins
+    return used
+
+
+def check_used_names(layout, cells, used, failures):
+    for name, pins in sorted(used.items()):
+        match = SPARE_NAME.fullmatch(name)
+        if not match or match[2] not in KINDS:
+            failures.append(f"FAIL used {name} is no spare gate or flop")
+        elif name not in layout.components:
+            failures.append(f"FAIL used spare {name} is not in the layout")
+        else:
+            master = layout.components[name][0]
+            signals = inputs_of(cells[master]) + outputs_of(cells[master]) if master in cells else []
+            for pin in sorted(set(pins) - set(signals)):
+                failures.append(f"FAIL used spare {name} has no pin {pin}")
+
+
+# Net names are compared without the escapes that DEF puts before brackets.
+def plain(net):
+    return net.replace("\\", "")
+
+
+def check_listed(name, direction, pin, net, listed, failures):
+    if net is None:
+        failures.append(f"FAIL {name} {direction} {pin} is on no net, {listed} listed")
+    elif plain(net) != plain(listed):
+        failures.append(f"FAIL {name} {direction} {pin} is on net {net}, {listed} listed")
+
+
 # CONNECTIONS
 class Nets:
     def __init__(self, layout, cells):
@@ -331,8 +386,9 @@ def clock_gate_above(nets, net):
     return f"its clock path loops at net {net}"
 
 
-def check_connections(layout, cells, spares, ties, clock_leaf, failures, notes):
+def check_connections(layout, cells, spares, ties, clock_leaf, used, failures, notes):
     nets = Nets(layout, cells)
+    listed_pins = 0
     ties_by_name = {name: (cluster, kind) for cluster in ties for kind in ties[cluster] for name in ties[cluster][kind].values()}
     inputs = outputs = 0
     clocks = {"tielo": 0, "clock leaf": 0}
@@ -346,7 +402,12 @@ def check_connections(layout, cells, spares, ties, clock_leaf, failures, notes):
                 if master not in cells:
                     failures.append(f"FAIL {name}: {master} is not in the cell LEF")
                     continue
+                listed = used.get(name, {})
                 for pin in inputs_of(cells[master]):
+                    if pin in listed:
+                        listed_pins += 1
+                        check_listed(name, "input", pin, nets.of_pin.get((name, pin)), listed[pin], failures)
+                        continue
                     inputs += 1
                     required = FLOP_TIES.get(pin) if kind == "sdfrbp" else None
                     net = nets.of_pin.get((name, pin))
@@ -376,8 +437,12 @@ def check_connections(layout, cells, spares, ties, clock_leaf, failures, notes):
                     hint = " (a clock leaf is accepted only with --clock-leaf)" if pin == "CLK" and not clock_leaf else ""
                     failures.append(f"FAIL {name} input {pin} is on net {net}, driven by {driven}, not by a tie cell of cluster {cluster}{hint}")
                 for pin in outputs_of(cells[master]):
-                    outputs += 1
                     net = nets.of_pin.get((name, pin))
+                    if pin in listed:
+                        listed_pins += 1
+                        check_listed(name, "output", pin, net, listed[pin], failures)
+                        continue
+                    outputs += 1
                     if net is not None and len(layout.nets[net]) > 1:
                         others = [f"{component} {other}" for component, other in layout.nets[net] if (component, other) != (name, pin)]
                         failures.append(f"FAIL {name} output {pin} drives net {net} ({', '.join(others[:3])})")
@@ -400,6 +465,8 @@ def check_connections(layout, cells, spares, ties, clock_leaf, failures, notes):
             if strangers:
                 failures.append(f"FAIL {name} also drives pins that are no spares ({', '.join(strangers[:3])})")
 
+    if used:
+        notes.append(f"Used: {len(used)} spares, {listed_pins} listed pins checked against their nets")
     notes.append(f"Inputs: {inputs} spare inputs checked against the ties of their own cluster")
     notes.append(f"Flop clocks: {clocks['tielo']} on a tielo, {clocks['clock leaf']} on a clock leaf"
                  + (f" ({', '.join(sorted(leaves)[:4])}{' ...' if len(leaves) > 4 else ''})" if leaves else ""))
@@ -480,6 +547,34 @@ def check_distance(layout, cells, centres, limit, failures, notes):
         failures.append(f"FAIL largest distance {distance:.1f} um from {name} to cluster {cluster} is over {limit:g} um")
 
 
+# Cells are taken in row order and start from the spare nearest the previous cell, so most of
+# them are settled by one distance.
+def check_used_grid(layout, cells, spares, used, limit, failures, notes):
+    counted, _ = measured_cells(layout, cells)
+    points = sorted(((centre(layout, cells, name), name) for name in counted), key=lambda point: (point[0][1], point[0][0]))
+    notes.append(f"Used grid: largest distance from a standard cell to the nearest unused spare of each type, limit {limit:g} um")
+    notes.append(f"  {'Type':<8}{'Unused':>7}{'Largest (um)':>14}  {'Cell':<16}Spare")
+    for kind in KINDS:
+        targets = [(centre(layout, cells, name), name) for cluster in sorted(spares) for name in spares[cluster][kind].values()
+                   if name not in used and layout.components[name][0] in cells]
+        if not targets:
+            failures.append(f"FAIL no unused {kind} is left")
+            continue
+        worst = (-1.0, None, None)
+        hint = targets[0]
+        for (x, y), name in points:
+            if abs(x - hint[0][0]) + abs(y - hint[0][1]) <= worst[0]:
+                continue
+            distance, hint = min(((abs(x - target[0][0]) + abs(y - target[0][1]), target) for target in targets),
+                                 key=lambda item: item[0])
+            if distance > worst[0]:
+                worst = (distance, name, hint[1])
+        distance, name, spare = worst
+        notes.append(f"  {kind:<8}{len(targets):>7}{distance:>14.1f}  {name:<16}{spare}")
+        if distance > limit:
+            failures.append(f"FAIL largest distance {distance:.1f} um from {name} to an unused {kind} ({spare}) is over {limit:g} um")
+
+
 # REPORT
 # The report file holds a row for every cluster, the printed report only the rows off the mix.
 def mix_table(layout, spares, ties, centres, clock_of):
@@ -515,10 +610,14 @@ def analyse(arguments, cells):
     if not spares and not ties:
         raise Undecided("no spare cluster in the layout")
     check_mix(spares, ties, failures)
-    clock_of = check_connections(layout, cells, spares, ties, arguments.clock_leaf, failures, notes)
+    used = read_used(arguments.used) if arguments.used else {}
+    check_used_names(layout, cells, used, failures)
+    clock_of = check_connections(layout, cells, spares, ties, arguments.clock_leaf, used, failures, notes)
     centres = cluster_centres(layout, cells, spares, ties)
     notes.append(spread(layout, cells, spares, centres))
     check_distance(layout, cells, centres, arguments.max_distance, failures, notes)
+    if arguments.used:
+        check_used_grid(layout, cells, spares, used, arguments.used_distance, failures, notes)
     tables = mix_table(layout, spares, ties, centres, clock_of)
     counts = (len(set(spares) | set(ties)), sum(len(names) for cluster in spares.values() for names in cluster.values()),
               sum(len(names) for cluster in ties.values() for names in cluster.values()))
@@ -527,7 +626,29 @@ def analyse(arguments, cells):
 
 # BAD COPIES
 # The copies change the DEF text as little as possible: one connection, or the component
-# statements and connections of one cluster with the component count put right.
+# statements and connections of one cluster with the component count put right. The copy of
+# the used list names for one input the net of another listed pin.
+def write_bad_used(arguments, cells):
+    layout = read_def(arguments.def_file)
+    used = read_used(arguments.used)
+    inputs = [(name, pin) for name, pins in used.items() if name in layout.components
+              for pin in pins if pin in inputs_of(cells.get(layout.components[name][0], {"pins": {}}))]
+    if not inputs:
+        raise Undecided(f"{arguments.used} lists no spare input")
+    name, pin = inputs[0]
+    wrong = next((net for pins in used.values() for net in pins.values() if plain(net) != plain(used[name][pin])), None)
+    if wrong is None:
+        raise Undecided(f"{arguments.used} lists one net only")
+    lines = []
+    for line in Path(arguments.used).read_text().splitlines():
+        words = line.split()
+        if words and words[0] == name:
+            line = " ".join(words[:1] + [f"{pin}={wrong}" if word.partition("=")[0] == pin else word for word in words[1:]])
+        lines.append(line)
+    Path(arguments.bad_used).write_text("\n".join(lines) + "\n")
+    print(f"bad copy {arguments.bad_used}: input {pin} of {name} listed on {wrong}, not {used[name][pin]}")
+
+
 def write_bad_copy(arguments, cells):
     layout = read_def(arguments.def_file)
     failures = []
@@ -535,14 +656,19 @@ def write_bad_copy(arguments, cells):
     if not spares:
         raise Undecided("no spare cluster in the layout")
     nets = Nets(layout, cells)
+    used = read_used(arguments.used) if arguments.used else {}
 
-    if arguments.bad_copy == "input":
+    if arguments.bad_copy in ("input", "unwired"):
         candidates = ((spares[cluster][kind][number], pin) for cluster in sorted(spares) for kind in KINDS
                       for number in sorted(spares[cluster][kind])
                       for pin in inputs_of(cells.get(layout.components[spares[cluster][kind][number]][0], {"pins": {}})))
+        if arguments.bad_copy == "input":
+            candidates = (candidate for candidate in candidates if candidate[1] not in used.get(candidate[0], {}))
+        else:
+            candidates = (candidate for candidate in candidates if candidate[1] in used.get(candidate[0], {}))
         target = next((candidate for candidate in candidates if candidate in nets.of_pin), None)
         if target is None:
-            raise Undecided("no spare input on a net")
+            raise Undecided("no " + ("spare input" if arguments.bad_copy == "input" else "listed input of a used spare") + " on a net")
         pattern = re.compile(r"\(\s*" + re.escape(target[0]) + r"\s+" + re.escape(target[1]) + r"\s*\)[ \t]?")
         summary = f"input {target[1]} of {target[0]} taken off net {nets.of_pin[target]}"
         prefix = None
@@ -592,21 +718,31 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--clock-leaf", action="store_true")
     parser.add_argument("--max-distance", type=float, default=150.0)
-    parser.add_argument("--bad-copy", choices=("input", "cluster"))
+    parser.add_argument("--used")
+    parser.add_argument("--used-distance", type=float, default=USED_GRID_LIMIT)
+    parser.add_argument("--bad-copy", choices=("input", "cluster", "unwired", "wrong-net"))
     parser.add_argument("--bad-def")
+    parser.add_argument("--bad-used")
     arguments = parser.parse_args()
 
-    lines = [f"Spare cells of {arguments.def_file}", ""]
+    lines = [f"Spare cells of {arguments.def_file}" + (f" with the used spares of {arguments.used}" if arguments.used else ""), ""]
     printed = None
     status = 1
     try:
-        for path in (arguments.def_file, arguments.lef):
+        for path in (arguments.def_file, arguments.lef) + ((arguments.used,) if arguments.used else ()):
             if not Path(path).is_file():
                 raise Undecided(f"missing file {path}")
         cells = read_cells(arguments.lef)
         missing = [master for master in [m for m, _ in KINDS.values()] + list(TIES.values()) if master not in cells]
         if missing:
             raise Undecided(f"the cell LEF lacks {', '.join(missing)}")
+        if arguments.bad_copy in ("unwired", "wrong-net") and not arguments.used:
+            raise Undecided(f"--bad-copy {arguments.bad_copy} needs --used")
+        if arguments.bad_copy == "wrong-net":
+            if not arguments.bad_used:
+                raise Undecided("--bad-copy wrong-net needs --bad-used")
+            write_bad_used(arguments, cells)
+            return 0
         if arguments.bad_copy:
             if not arguments.bad_def:
                 raise Undecided("--bad-copy needs --bad-def")
