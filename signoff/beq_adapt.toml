@@ -13,15 +13,17 @@ gds = "build/eco/adapt/flow/final.gds"
 
 # FROZEN AGAINST RELEASE 2.1
 # Every cell and fill cell keeps its place, so the base masks of release 2.1 serve. The layers
-# that the rewired nets do not need are held too (Neemuch-BEQ plan, section Release 2.2).
+# that the rewired nets do not need are held too: TopVia1 and TopMetal1 carry the supply grid,
+# and TopVia2 and TopMetal2 belong to the chip (Neemuch-BEQ plan, section Release 2.2).
 [frozen]
 start = "build/eco/rev/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # ECO TARGETS
 # Derived in the plan, section Release 2.2: no cell added, removed, resized or moved, and the
-# nets that the change cuts and joins with room for the neighbours that the router reroutes.
+# 23 nets that the change cuts and joins with as many again for neighbours that the router
+# may move.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -40,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 100
+max = 46
 
 # MODES
 [[mode]]
