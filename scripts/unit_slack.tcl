@@ -47,3 +47,27 @@ foreach {unit value} [lsort -stride 2 -index {1 1} -real -decreasing $units] {
     puts $channel [format "%-14s %9d %9.3f %12d  %s" $unit $count $worst $thin $worst_end]
 }
 close $channel
+
+# NAMED ENDPOINTS AND NETS
+# The worst setup path to each pin of UNIT_ENDPOINTS and through each net of UNIT_THROUGH.
+proc path_line {channel label paths} {
+    if {![llength $paths]} { error "no timing path for $label" }
+    set path [lindex $paths 0]
+    puts $channel [format "%-40s %9.3f  %s -> %s" $label [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+set endpoints [expr {[info exists ::env(UNIT_ENDPOINTS)] ? $::env(UNIT_ENDPOINTS) : {}}]
+set nets [expr {[info exists ::env(UNIT_THROUGH)] ? $::env(UNIT_THROUGH) : {}}]
+if {[llength $endpoints] || [llength $nets]} {
+    set channel [open $report a]
+    puts $channel ""
+    puts $channel [format "%-40s %9s  %s" "endpoint or net" "worst ns" "path"]
+    foreach pin $endpoints {
+        path_line $channel $pin [find_timing_paths -path_delay max -to [get_pins $pin]]
+    }
+    foreach net $nets {
+        path_line $channel "through $net" [find_timing_paths -path_delay max -through [get_nets $net]]
+    }
+    close $channel
+}

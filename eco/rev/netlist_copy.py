@@ -33,6 +33,9 @@ def tie_output(text, bit, side):
     name = re.escape("\\" + PAIR.format(bit=bit, side=side))
     match = re.search(name + r"\s+\(\s*\." + OUTPUT_PIN[side] + r"\s*\(\s*([^()]*?)\s*\)", text)
     if not match:
+        # A layout leaves the open cell of a pair without any pin.
+        match = re.search(name + r"\s+\(()\s*\)", text)
+    if not match:
         sys.exit(f"no tie cell {PAIR.format(bit=bit, side=side)} with its output pin")
     net = match.group(1)
     if net.startswith("\\"):
@@ -73,7 +76,9 @@ def wrong_tie(text, bit):
         target_net = f"wrong_tie_{bit}"
     edits = [(load.start(), load.end(), target_net.strip() + (" " if target_net.startswith("\\") else "")) for load in found[source]]
     if not target_match.group(1).strip():
-        edits.append((target_match.start(1), target_match.end(1), target_net))
+        pin = "." + OUTPUT_PIN[target]
+        value = target_net if pin in target_match.group(0) else f"{pin}({target_net})"
+        edits.append((target_match.start(1), target_match.end(1), value))
     for start, end, value in sorted(edits, reverse=True):
         text = text[:start] + value + text[end:]
     if target_net == f"wrong_tie_{bit}":
