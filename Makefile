@@ -26,6 +26,7 @@ include grade.mk
 include rev.mk
 include adapt.mk
 include spares.mk
+include masks.mk
 include mutants.mk
 include saturation.mk
 
@@ -216,7 +217,7 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 
 # SIGN-OFF
 # Release 1.0 is signed off on its own layout, then release 1.1 on the layout of its ECO, then
-# release 2.0 on the grade's layout, then release 2.1 on the layout of its ECO. Each is the
+# release 2.0 on the grade's layout, then releases 2.1 and 2.2 on the layouts of their ECOs. Each is the
 # whole sign-off run, the views and the own checks on the final netlist. Every step runs, and
 # the target fails if any of them failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
@@ -228,6 +229,7 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory rev-signoff || status=1; \
+	$(MAKE) --no-print-directory adapt-signoff || status=1; \
 	exit $$status
 
 release-signoff: $(FLOW_DIR)/final.gds

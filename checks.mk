@@ -43,4 +43,4 @@ check-scan-flush-bad: $(FLOW_DIR)/07_detail_place.odb
 
 ci: model-test eco-model-test signoff-function eco-function ci-flow equivalence signoff-early check-fourstate check-fourstate-bad \
 	check-scan-flush check-scan-flush-bad grade-function grade-ci-flow grade-equivalence grade-early \
-	rev-model-test rev-function saturation-probe saturation-probe-bad
+	rev-model-test rev-function adapt-model-test adapt-function saturation-probe saturation-probe-bad
