@@ -773,3 +773,84 @@ Build
 * The changed nets lose their wires and are routed again incrementally, and the GDS is merged as for release 2.0.
 * The ECO stops if the routed timing fails at either corner, since any repair would move or resize cells of release 2.0. The first round met both corners (nominal extraction: +0.021 ns setup at the slow corner, as release 2.0, and +0.098 ns hold at the fast one), so the script holds no repair round.
 * A short script of our own checks the spares on the final layout: the mix of each cluster, the tie of every input, that no spare drives anything, the fanout of each tie, and the largest distance from a standard cell to its nearest cluster.
+
+Release 2.2: adaptation mode in STATUS
+--------------------------------------
+
+Release 2.2 adds the read-only bit ``DD`` to ``STATUS`` (bit 9) and reads ``REVISION`` as 0x0022 (*Interface of Neemuch-BEQ*, section Registers). Firmware needs the bit because the count that decides a beam's mode is saved and restored with its taps, and the symbols of a dwell depend on the samples accepted and dropped, so it cannot rebuild the count from what it reads. The release is a metal-only ECO on the final database of release 2.1. No cell is added, removed, moved or resized, fill included, so the base masks of release 2.1 serve it. Function, clock tree, scan chains, pins and abstract of release 2.1 stay, and releases 1.0 to 2.1 rebuild byte for byte. The RTL, model and bench changes are patches in eco/adapt/, which make applies after those of eco/sat/, grade/160/ and eco/rev/ to a copy under build/eco/adapt/.
+
+Logic
+~~~~~
+
+The bit is the sequencer's existing comparison ``count >= CMA_LEN``, the term that the filter's mode register ``u_fir.mode_q`` takes at each slot start. In the netlist it is the one net that enters the mode register's input multiplexer on the side selected by ``u_seq.pop_two``. The ECO script finds it that way, from the mode register backwards, so it needs no net name from synthesis.
+
+The read-data register ``u_regs.rdata_q[9]`` has no enable in the kit, so its data input is sampled in every cycle, and bit 9 of every register read 0 in release 2.1. A ``mux2`` therefore goes ahead of its data input and selects the comparison in a cycle with a valid access to 0x11, and the old input in every other cycle (review finding M-3). In a cycle with a valid access to 0x11 the old input carries bit 9 of ``STATUS``, which is 0, so the multiplexer changes only that read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare
+     - Cluster
+   * - valid, address bit 4 and bit 0 high (active low)
+     - ``nand3``
+     - 50
+   * - address bits 5 and 3 low
+     - ``nor2``
+     - 50
+   * - address bits 2 and 1 low
+     - ``nor2``
+     - 50
+   * - either pair not low (active low)
+     - ``nand2``
+     - 50
+   * - select: valid access to 0x11
+     - ``nor2``
+     - 43
+   * - branch of the comparison
+     - ``buf_4``
+     - 18
+   * - read-data input of bit 9
+     - ``mux2``
+     - 43
+
+The script picks every spare by query, in the order of the table's dependencies: the ``mux2`` nearest to the middle of the flop and the old input's driver, each decode gate nearest to the middle of the registers or gates that it reads, and the ``buf_4`` from the cluster nearest to the comparison's driver (review finding M-4). The decode reads the nearest copy of each address bit and of the valid with room for one more load, as in release 2.1. Cluster 50 stands about 60 um from the bridge's address registers, cluster 43 about 110 um from the read-data register, and cluster 18 about 100 um from the comparison, 780 um (Manhattan) south-east of the register file.
+
+Bits 0 and 1 of ``REVISION`` move to the other cell of their tie pairs (0x21 to 0x22), a via and a short wire each.
+
+Timing
+~~~~~~
+
+The buffer keeps the long run off the comparison net, so the mode register sees one more input pin and about 100 um of wire. On release 2.1's sign-off extraction the mode register had 1.40 ns of setup slack, and we allow 0.3 ns for the branch. The new path into ``rdata_q[9]`` is the comparison's arrival plus the buffer, the long run and the multiplexer. The comparison leaves the sequencer about 3.7 ns after the clock edge, so the new path has about 0.9 ns, not the 1.5 ns that a change through spares was planned to keep (section Release 2.1, Which paths spares serve). No metal change can do better, because the comparison itself has only 1.4 ns at its own register. The old read path of bit 9 passes the multiplexer and the detour to cluster 43 and back, about 0.6 ns, which its 0.85 ns in release 2.1 can pay. The decode paths start on registers and have over 3 ns.
+
+Nets cut and joined
+~~~~~~~~~~~~~~~~~~~
+
+The ECO changes 23 nets:
+
+* the 7 outputs of the used spares, all new;
+* 7 register nets that gain a decode input (the valid and address bits 0 to 5);
+* the comparison, which gains the buffer, and the old data input of bit 9, which moves from the flop to the multiplexer;
+* 5 tie nets of clusters 18, 43 and 50 that lose the inputs of the used spares;
+* the 2 bit nets of ``REVISION``.
+
+The incremental router reroutes these nets. Release 2.1's ECO moved about one neighbour per changed net (509 nets for 261), so the goal on nets rerouted is 46, the 23 nets and as many again.
+
+Layers
+~~~~~~
+
+The spares' pins are on Metal1 and every changed net leaves them by Via1, so the change needs Via1 and Metal2 at least. The long runs need a horizontal and a vertical layer above the crowded Metal2, and the antenna rule must be met without a diode, so the top layer of a run must end near its gate. The global routes of the changed nets are therefore kept to Metal2 to Metal4. The detailed router may leave a guide by one layer, and on the routed change four nets reach Metal5 and Via4. The change thus needs Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1 stays, since the Via1 cuts land inside the pins. TopVia1 and TopMetal1 carry the supply grid and are held, and TopVia2 and TopMetal2 belong to the chip. The frozen table of the sign-off configuration holds these four layers, the base layers (every cell and fill cell in its place), ports, pins, pin order, outline and clock tree.
+
+The incremental router can move neighbouring wires on any layer. Where it moves one on a held layer, the held nets are fixed as special wires in a scratch session from the DEF, the changed nets are routed there, and their wiring is spliced into the patched DEF. On this change the router moved no neighbour, so that step is not needed.
+
+Spares after use
+~~~~~~~~~~~~~~~~
+
+The spare check reads the list of used spares that the ECO writes. Used spares must be connected as listed with their other inputs still tied, and every other spare as in release 2.1. For each spare type the check reports the largest distance from a standard cell to the nearest unused spare of that type. Every grid point has eight neighbours exactly 260 um away (Manhattan): two along its row, two in its column two rows off, and four diagonally. A cell is farthest from a type when it sits at a cluster that has lost its last spare of that type, and it then reaches that type at the next cluster, 260 um away. With release 2.1's 20 um for the spread of a cluster and for points moved off the macros, the limit after use is 280 um. The 150 um target stays release 2.1's figure for the full mix. The limit allows one used cluster per type in an area. On release 2.1, taking out the only ``buf_4`` of each cluster in turn gave at most 257.8 um, while two clusters close together (00 and 06, 132 um apart at the west edge) both without a ``buf_4`` would read 288.5 um.
+
+Build
+~~~~~
+
+* The patched RTL is synthesized with release 2.1's script and hook, so the tie pairs stay. Sign-off proves the ECO's final netlist equal to it register by register. Our own proof of the revision field runs on the ECO's final netlist and is seen to fail on a copy with bit 1 on the wrong tie of its pair.
+* The ECO connects, disconnects and routes only. It stops if the routed timing fails at either corner, since any repair would add or resize a cell.
+* A short script compares the GDS of releases 2.1 and 2.2 layer by layer and lists the layers that differ, which are the masks that release 2.2 needs. It fails when a base layer differs, and is seen to fail on a copy of release 2.1's GDS with one cell moved 2 um.
