@@ -839,7 +839,7 @@ The incremental router reroutes these nets. Release 2.1's ECO moved about one ne
 Layers
 ~~~~~~
 
-The spares' pins are on Metal1 and every changed net leaves them by Via1, so the change needs Via1 and Metal2 at least. The long runs need a horizontal and a vertical layer above the crowded Metal2, and the antenna rule must be met without a diode, so the top layer of a run must end near its gate. The global routes of the changed nets are therefore kept to Metal2 to Metal4. The detailed router may leave a guide by one layer, and on the routed change four nets reach Metal5 and Via4. The change thus needs Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1 stays, since the Via1 cuts land inside the pins. TopVia1 and TopMetal1 carry the supply grid and are held, and TopVia2 and TopMetal2 belong to the chip. The frozen table of the sign-off configuration holds these four layers, the base layers (every cell and fill cell in its place), ports, pins, pin order, outline and clock tree.
+The spares' pins are on Metal1 and every changed net leaves them by Via1, so the change needs Via1 and Metal2 at least. The long runs need a horizontal and a vertical layer above the crowded Metal2, and the antenna rule must be met without a diode, so the top layer of a run must end near its gate. The global routes of the changed nets are therefore kept to Metal2 to Metal4. The detailed router does not keep to its guides' layers: on the routed change four nets reach Metal5 and Via4, and a trial with the guides kept to Metal3 reached Metal5 as well. A lower top layer for the detailed router is no remedy, because it routes anew every net that has wire above that layer (4,656 nets in a trial). The change thus needs Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Metal1 stays, since the Via1 cuts land inside the pins. TopVia1 and TopMetal1 carry the supply grid and are held, and TopVia2 and TopMetal2 belong to the chip. The frozen table of the sign-off configuration holds these four layers, the base layers (every cell and fill cell in its place), ports, pins, pin order, outline and clock tree.
 
 The incremental router can move neighbouring wires on any layer. Where it moves one on a held layer, the held nets are fixed as special wires in a scratch session from the DEF, the changed nets are routed there, and their wiring is spliced into the patched DEF. On this change the router moved no neighbour, so that step is not needed.
 

@@ -166,10 +166,10 @@ proc wire_spare {inst pins} {
 }
 
 # LAYERS OF THE CHANGE
-# The changed nets get their global routes on Metal2 to Metal4. The detailed router can leave
-# a guide by one layer, so the change stays off TopVia1 and TopMetal1, which carry the supply
-# grid. It keeps the design's top layer, because a lower one would route anew every net that
-# has wire above it.
+# The changed nets get their global routes on Metal2 to Metal4, to keep them off TopVia1 and
+# TopMetal1, which carry the supply grid. The detailed router keeps the design's top layer,
+# because a lower one would route anew every net that has wire above it. It does not keep to
+# the guides' layers, so the frozen check of sign-off holds the top layers.
 set eco_top_layer Metal4
 set_routing_layers -signal $min_routing_layer-$eco_top_layer
 global_route -start_incremental
