@@ -15,7 +15,7 @@ ADAPT_REPORTS := $(ADAPT_DIR)/reports
 ADAPT_CHAINS := $(ADAPT_FLOW)/reports/scan_chains.txt
 ADAPT_SIGNOFF_FLAGS ?=
 
-.PHONY: adapt-sources adapt-synth adapt-function adapt-model-test
+.PHONY: adapt-sources adapt-synth adapt-function adapt-model-test adapt-cases
 
 # PATCHED COPY
 adapt-sources: $(ADAPT_DESIGN)
@@ -50,6 +50,13 @@ adapt-function: $(ADAPT_DESIGN)
 
 adapt-model-test: $(ADAPT_DESIGN)
 	python3 $(ADAPT_DIR)/src/model/test_model.py
+
+# The cases of the mode bit, written by the patched generator into tests/cases. Only the bench
+# of this copy plays them, and the generator writes every other case as before.
+ADAPT_CASES := adapt_switch adapt_limits adapt_sweep
+
+adapt-cases: $(ADAPT_DESIGN)
+	python3 $(ADAPT_DIR)/src/model/gen_cases.py --out tests/cases $(ADAPT_CASES)
 
 # STAMPS OF THE COPIES IN THE SYNTHESIS
 # As for release 2.1, the stamps and recipes of the copies read the project's constraint file.
