@@ -303,9 +303,9 @@ The register file is written and read through the four-phase port on ``cfg_clk``
      - samples dropped (read only, saturating at 0xFFFF, cleared by any write)
    * - 0x11
      - ``STATUS``
-     - 8, 5:0
+     - 9, 8, 5:0
      - 0
-     - current-beam flag (bit 8) and current beam (bits 5:0), read only
+     - adaptation mode ``DD`` (bit 9, from release 2.2), current-beam flag (bit 8) and current beam (bits 5:0), read only
    * - 0x12
      - ``TAPS``
      - 4:0
@@ -319,8 +319,8 @@ The register file is written and read through the four-phase port on ``cfg_clk``
    * - 0x14
      - ``REVISION``
      - 7:4, 3:0
-     - 0x0021
-     - release number, major (bits 7:4) and minor (bits 3:0), read only, from release 2.1
+     - 0x0022
+     - release number, major (bits 7:4) and minor (bits 3:0), read only, from release 2.1 (0x0021 there)
 
 Unused bits read as zero. When a write to ``DROPPED`` and a drop meet in one cycle, the counter reads 1 after them. A read of ``DROPPED``, ``STATUS`` or ``SATURATED`` returns a value that the register held during the access.
 
@@ -333,12 +333,39 @@ The flag is set when a tap write of the updater has at least one part clamped by
 
 The flag is set two ``clk`` cycles after the tap write. Any write to ``SATURATED`` clears the flag and the beam, whatever its data. ``rst_n`` clears both, and ``cfg_rst_n`` leaves them as they are. A set and a clear that reach the flag in the same cycle leave it set, with the beam of that set. A clamp written within two cycles before the clear is performed may or may not survive it, and that order is free. A clamp in a dwell whose marked sample is accepted after the acknowledge of the clear always sets the flag. A host that needs an exact value therefore clears the register while no sample is offered and every symbol has left.
 
+Adaptation mode
+~~~~~~~~~~~~~~~
+
+Bit 9 of ``STATUS`` (``DD``) is present from release 2.2 and reads 0 in earlier releases. It is 1 while the count of the current beam (see `Mode`_) has reached ``CMA_LEN``, so that a symbol started now would use DD error, and 0 while the count is below it. The count grows as each symbol enters the filter, a few cycles before its soft symbol leaves. A write of ``CMA_LEN`` moves the bit at once, without traffic, so every read after the write's acknowledge compares with the new value. Outside a dwell boundary it is therefore the mode of the beam in bits 5:0.
+
+At a boundary the new beam's count is loaded from the tap bank later than the beam number. With T the ``clk`` cycle in which the boundary is decided (the marked sample reaches the engine), bits 8 and 5:0 give the new beam from cycle T+1, while bit 9 gives the old beam's mode in the eight cycles T+1 to T+8 and the new beam's from T+9. A read whose value is taken in that window returns the new beam with the old beam's mode. The window is the same for a beam restored from the tap bank and for one not visited since ``rst_n`` (count 0), and a boundary onto the same beam changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bit 9 reads
+   * - bit 8 is 0 (no dwell since ``rst_n``)
+     - 1 only if ``CMA_LEN`` is 0, because the count is 0
+   * - ``CMA_LEN`` of 0
+     - 1 at all times, before the first dwell too
+   * - ``CMA_LEN`` of 0xFFFF
+     - 1 only once the current beam's count has saturated at 65,535, after 65,535 symbols of that beam since ``rst_n``, and then for every later read of that beam
+   * - after ``rst_n`` alone
+     - 0, since every count is cleared and ``CMA_LEN`` returns to 0x0400 (1 at once if ``CMA_LEN`` is then written 0)
+   * - after ``cfg_rst_n`` alone
+     - as before the reset, since the count and ``CMA_LEN`` are untouched
+   * - after both resets
+     - 0, as after ``rst_n`` alone
+
+Firmware takes ``DD`` only from a read whose beam (bits 5:0, with bit 8 set) equals that of its previous read. Two reads are at least 17 ``clk`` cycles apart, so the previous read has already seen the new beam, in T+1 or later, and the later read lies past T+8. The rule needs more than eight cycles, and the figure of 17 holds with margin: each read takes its value a fixed number of ``clk`` cycles after the core sees its request, give or take one cycle of synchronizer phase, and the next request is taken only after the previous acknowledge has fallen, at least five ``cfg_clk`` periods after the previous request (four to the acknowledge in `Register port`_ and one for it to fall). Two reads are therefore at least 5 x 27.778 ns less one ``clk`` cycle apart, which is 21 cycles at 6.25 ns. The bench's runs at 6.25 ns never placed two accesses closer than 27 cycles. The rule can fail only when the block leaves the beam and comes back to it between the two reads, which needs a dwell of a few samples in between.
+
 Revision
 ~~~~~~~~
 
-``REVISION`` is present from release 2.1, which reads 0x0021. Releases 1.0, 1.1 and 2.0 read the address as zero, like any address not listed. Firmware tells the releases apart by two reads: a non-zero ``REVISION`` gives the release, and otherwise a ``SATURATED`` that can be set tells release 1.1 or 2.0 from release 1.0. Releases 1.1 and 2.0 have the same function and registers and differ only in the core clock that the chip gives them.
+``REVISION`` is present from release 2.1, which reads 0x0021, and release 2.2 reads 0x0022. Releases 1.0, 1.1 and 2.0 read the address as zero, like any address not listed. Firmware tells the releases apart by two reads: a non-zero ``REVISION`` gives the release (0x0021 or 0x0022), and otherwise a ``SATURATED`` that can be set tells release 1.1 or 2.0 from release 1.0. Releases 1.1 and 2.0 have the same function and registers and differ only in the core clock that the chip gives them. Releases 2.1 and 2.2 differ only in ``REVISION`` and in bit 9 of ``STATUS``.
 
-The value is a constant. Writes are ignored, and neither reset changes it, so the first read after the release of ``rst_n``, of ``cfg_rst_n`` or of both returns 0x0021, with the acknowledge timing of any other read.
+The value is a constant. Writes are ignored, and neither reset changes it, so the first read after the release of ``rst_n``, of ``cfg_rst_n`` or of both returns the release's value (0x0022 in release 2.2), with the acknowledge timing of any other read.
 
 Register port
 -------------
