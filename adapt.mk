@@ -15,7 +15,7 @@ ADAPT_REPORTS := $(ADAPT_DIR)/reports
 ADAPT_CHAINS := $(ADAPT_FLOW)/reports/scan_chains.txt
 ADAPT_SIGNOFF_FLAGS ?=
 
-.PHONY: adapt-sources adapt-synth adapt-function adapt-model-test adapt-cases
+.PHONY: adapt-sources adapt-synth adapt-function adapt-model-test adapt-cases adapt-simulator
 
 # PATCHED COPY
 adapt-sources: $(ADAPT_DESIGN)
@@ -57,6 +57,26 @@ ADAPT_CASES := adapt_switch adapt_limits adapt_sweep
 
 adapt-cases: $(ADAPT_DESIGN)
 	python3 $(ADAPT_DIR)/src/model/gen_cases.py --out tests/cases $(ADAPT_CASES)
+
+# BENCH OF THE COPY IN THE SIMULATOR
+# Sign-off runs the bench in Verilator. This target runs each of the copy's bench runs in the
+# project's simulator too, with the copy's clock period, and fails unless every run passes.
+ADAPT_SIMULATOR := $(ADAPT_DIR)/simulator
+
+adapt-simulator: $(ADAPT_DESIGN)
+	@mkdir -p $(ADAPT_SIMULATOR)
+	@{ echo "+define+FUNCTIONAL"; \
+		python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(ADAPT_DESIGN); \
+		for model in $(NTAPS16_MODELS); do echo $$model; done; \
+		for cells in $(NTAPS16_CELLS); do echo "-v $$cells"; done; } > $(ADAPT_SIMULATOR)/files.f
+	@period=$$(python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' $(ADAPT_DESIGN)); \
+	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(ADAPT_DESIGN) > $(ADAPT_SIMULATOR)/runs.txt; \
+	status=0; number=0; while read -r plusargs; do \
+		number=$$((number + 1)); log=$(ADAPT_SIMULATOR)/run$$number.log; \
+		$(SIM_BENCH) $(ADAPT_SIMULATOR)/files.f $$plusargs +period_ns=$$period < /dev/null > $$log 2>&1; \
+		last=$$(grep -E "^BENCH (PASS|FAIL)" $$log | tail -1); echo "$$plusargs: $${last:-no verdict}"; \
+		[ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log || status=1; \
+	done < $(ADAPT_SIMULATOR)/runs.txt; exit $$status
 
 # STAMPS OF THE COPIES IN THE SYNTHESIS
 # As for release 2.1, the stamps and recipes of the copies read the project's constraint file.
