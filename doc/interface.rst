@@ -358,7 +358,7 @@ At a boundary the new beam's count is loaded from the tap bank later than the be
    * - after both resets
      - 0, as after ``rst_n`` alone
 
-Firmware takes ``DD`` only from a read whose beam (bits 5:0, with bit 8 set) equals that of its previous read. Two reads are at least 17 ``clk`` cycles apart, so the previous read has already seen the new beam, in T+1 or later, and the later read lies past T+8. The rule needs more than eight cycles, and the figure of 17 holds with margin: each read takes its value a fixed number of ``clk`` cycles after the core sees its request, give or take one cycle of synchronizer phase, and the next request is taken only after the previous acknowledge has fallen, at least five ``cfg_clk`` periods after the previous request (four to the acknowledge in `Register port`_ and one for it to fall). Two reads are therefore at least 5 x 27.778 ns less one ``clk`` cycle apart, which is 21 cycles at 6.25 ns. The bench's runs at 6.25 ns never placed two accesses closer than 27 cycles. The rule can fail only when the block leaves the beam and comes back to it between the two reads, which needs a dwell of a few samples in between.
+Firmware takes ``DD`` only from a read whose beam (bits 5:0, with bit 8 set) equals that of its previous read. Two reads are at least 17 ``clk`` cycles apart, so the previous read has already seen the new beam, in T+1 or later, and the later read lies past T+8. The rule needs more than eight cycles, and the figure of 17 holds with margin: each read takes its value a fixed number of ``clk`` cycles after the core sees its request, give or take one cycle of synchronizer phase, and the next request is taken only after the previous acknowledge has fallen, at least five ``cfg_clk`` periods after the previous request (four to the acknowledge in `Register port`_ and one for it to fall). Two reads are therefore at least 5 x 27.778 ns less one ``clk`` cycle apart, which is 21 cycles at 6.25 ns. The rule can fail only when the block leaves the beam and comes back to it between the two reads, which needs a dwell of a few samples in between.
 
 Revision
 ~~~~~~~~
