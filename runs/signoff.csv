@@ -39,6 +39,26 @@ beq_160,setup_slack_ns,0.065557
 beq_160,synth_cells,32632
 beq_160,timed_endpoints,13217
 beq_160,wire_length_um,2.31641e+06
+beq_adapt,bench_boundary_in_cycles,11
+beq_adapt,bench_boundary_out_cycles,11
+beq_adapt,bench_dwell_cycles,32000
+beq_adapt,bench_dwell_end_ns,614212
+beq_adapt,bench_dwell_start_ns,414212
+beq_adapt,bench_dwell_symbols,4000
+beq_adapt,cell_area_um2,555078
+beq_adapt,core_area_um2,1.76476e+06
+beq_adapt,cycles_per_symbol,8
+beq_adapt,die_area_um2,1.82399e+06
+beq_adapt,excepted_endpoints,1208
+beq_adapt,exceptions,28
+beq_adapt,hold_slack_ns,0.069336
+beq_adapt,max_delays_ns,6.25
+beq_adapt,period_ns,6.25
+beq_adapt,power_mw,33.5332
+beq_adapt,setup_slack_ns,0.06592
+beq_adapt,synth_cells,32339
+beq_adapt,timed_endpoints,13217
+beq_adapt,wire_length_um,2.32927e+06
 beq_rev,bench_boundary_in_cycles,11
 beq_rev,bench_boundary_out_cycles,11
 beq_rev,bench_dwell_cycles,32000
