@@ -364,6 +364,27 @@ Every spare input is on one of its cluster's tie nets (reset inactive, scan enab
 
 A change through a cluster costs 0.6 to 1.2 ns at the slow corner, the wire both ways and the spare's own delay. At 6.25 ns this serves paths with at least about 1.5 ns of slack: the bridge's core side, the delay line, the ports, and most of the register file and the dwell sequencer (run 25 gives each unit's worst slack). The data paths of the filter, the updater, the tap register, the error unit, the tap bank and both buffers, the register file's ring thresholds and the sequencer's count resets have less, and cannot take a metal fix at 160 MHz, however close a cluster is.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the adaptation mode ``DD`` in bit 9 of ``STATUS`` and ``REVISION`` reading 0x0022 (*Interface of Neemuch-BEQ*, section Adaptation mode). ``DD`` reads 1 when the count of the current beam has reached ``CMA_LEN``, so that a symbol started now would use decision-directed error. At a dwell boundary the beam number changes eight ``clk`` cycles before the bit follows the new beam, so firmware takes ``DD`` only from a read whose beam equals that of its previous read.
+
+The release was made as a metal-only ECO on the final database of release 2.1 (*Plan of Neemuch-BEQ*, section Release 2.2). It rewires seven spare cells of clusters 18, 43 and 50 and moves bits 0 and 1 of ``REVISION`` to the other tie of their pairs. No cell is added, removed, moved or resized, fill included. ``make adapt-views`` builds its views into ``build/eco/adapt/views/`` from the ECO's final database and its sign-off's extraction.
+
+Masks
+~~~~~
+
+The base layers of release 2.1 serve release 2.2 unchanged: every layer below Metal1, Metal1 itself, TopVia1 and TopMetal1 are the same, layer for layer, in both GDS files. Eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (run 28).
+
+The same for the chip: the outline, pins, supply pins and straps, the port budgets, the SDC, the clock tree with its insertion delay and skew, the scan chains, and the register map of release 2.1 with bit 9 of ``STATUS`` added. A floorplan built for release 2.1 takes release 2.2 at 160 MHz.
+
+Different for the chip: the netlists (the same cells, 23 nets changed), the GDS in the eight metal and via masks above, the Liberty models and the SPEF.
+
+Spares after the change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The used spares are listed, with the nets that each one joins, in ``build/eco/adapt/flow/reports/spares_used.txt``, and every other spare stays as in release 2.1. Clusters 43 and 50 lose their full mix, so a later change finds each spare type within 280 um (Manhattan) of every standard cell rather than 150 um. A change through such a spare pays up to twice the wire of one through a full cluster nearby.
+
 Known limits
 ------------
 
