@@ -258,3 +258,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 41,168 cells, 58.51%
+   * - `28 <28_release_2_2.rst>`_ release 2.2: metal-only ECO of the mode bit through seven spares on release 2.1's routed database, whole sign-off of ``beq_adapt`` recorded, bench, coverage and mutants of its copy, masks
+     - 35105e5 (on final DEF 2302faac)
+     - SIGNOFF OPEN (two goals, ``tool:``)
+     - +0.066 signed off
+     - 0.00
+     - +0.069 (fast), +0.262 (slow)
+     - 0
+     - 0
+     - 41,168 cells, 58.51%, 23 nets rerouted, 8 masks

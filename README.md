@@ -1,35 +1,36 @@
 # Neemuch-BEQ
 
-Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. It takes T/2 complex samples from timing recovery, filters them with a complex FIR of NTAPS taps (12 as built), adapts the taps blindly by constant modulus and then decision-directed LMS with a QPSK, 8PSK, 16APSK or 32APSK slicer, and hands 12-bit soft symbols to the APSK demapper at one symbol every eight cycles. Each of 64 beams keeps its own tap set, which is saved to SRAM at the end of its dwell and restored at its next visit. The block is a flat hard macro on IHP SG13G2 with seven SRAM macros, closed at 144 MHz at the slow corner, and in a second grade at 160 MHz, which release 2.1 extends with a revision register and spare cells.
+Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator. It takes T/2 complex samples from timing recovery, filters them with a complex FIR of NTAPS taps (12 as built), adapts the taps blindly by constant modulus and then decision-directed LMS with a QPSK, 8PSK, 16APSK or 32APSK slicer, and hands 12-bit soft symbols to the APSK demapper at one symbol every eight cycles. Each of 64 beams keeps its own tap set, which is saved to SRAM at the end of its dwell and restored at its next visit. The block is a flat hard macro on IHP SG13G2 with seven SRAM macros, closed at 144 MHz at the slow corner, and in a second grade at 160 MHz, which release 2.1 extends with a revision register and spare cells and release 2.2 with the adaptation mode in `STATUS`, a metal-only change through those spares.
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** in four releases. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
+The design is **signed off** in four releases, and a fifth is built and open. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). Release 2.2 adds the adaptation-mode bit `DD` to `STATUS` as a metal-only ECO on release 2.1's final database, `beq_adapt` (run 28). Every check of `beq_adapt` passes but two goals of its ECO, cells added and removed, which the sign-off command counts wrongly for a metal-only change and which stand open in `signoff/pending` with a `tool:` reason, so release 2.2 is **not signed off**. The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
 
 ## Targets and results
 
-Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record. Release 2.1 figures are from the recorded whole sign-off of run 25 (commit a230ba7), and run 26 (`make signoff` of all four releases from a clean checkout of commit 5b65667) rebuilt the same four layouts and matched the record. Coverage and mutants of all four columns changed with the bench of run 24, and the row gives both.
+Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record. Release 2.1 figures are from the recorded whole sign-off of run 25 (commit a230ba7), and run 26 (`make signoff` of all four releases from a clean checkout of commit 5b65667) rebuilt the same four layouts and matched the record. Coverage and mutants of the first four columns changed with the bench of run 24, and the row gives both. Release 2.2 figures are from its recorded whole sign-off (run 28, commit 35105e5).
 
-| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) | Release 2.1, ECO (run 25) |
-|---|---|---|---|---|---|
-| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 | 6.25 ns: +0.066 ns, TNS 0; placed with ideal clocks +0.26 ns | 6.25 ns: +0.066 ns, TNS 0 |
-| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast | +0.262 ns slow, +0.069 ns fast | +0.262 ns slow, +0.069 ns fast |
-| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast (clock tree of release 2.0 kept) |
-| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast | 0.402 ns slow, 0.309 ns fast | 0.402 ns slow, 0.308 ns fast |
-| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns | met (sign-off slack and clocks) | met (sign-off slack and clocks) |
-| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 57.81% final | 58.51% final, spares included |
-| Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) | the same as release 1.0, with the same pins (frozen check) | the same as release 2.0 (frozen check) |
-| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | 0.0998% worst rail (VSS, 1.20 mV) | 0.0998% worst rail (VSS, 1.20 mV) |
-| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) |
-| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 40,180 in the final DEF without fill and decap | 32,422 at synthesis of the patched RTL; 41,168 placed, of them 995 added by the ECO (741 spares, 228 spare ties, 26 of the register) |
-| Coverage | 90% of lines and branches | 100% lines, 99.4% branches; 99.43% with the bench of run 24 | 100% lines, 99.7% branches; 99.72% with run 24's bench | 100% lines, 99.7% branches; 99.73% with run 24's bench | 100% lines, 99.73% branches |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the same with run 24's bench | 28 of 30, 20 of 20; the same with run 24's bench | 28 of 30, 20 of 20 (one survivor new, in the step select); 29 of 30 with run 24's bench, which kills it | 29 of 30, 20 of 20 |
-| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same | clean | clean |
-| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 2 ps (bar 10 ps) | every arc within 1 ps (bar 10 ps) |
-| ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO | not an ECO of release 1.0 |
-| ECO held to release 2.0 (goals of `beq_rev`) | at most 1,000 cells added; none removed, resized or moved; at most 600 nets rerouted | | | | 987 added, 0 removed, resized or moved, 509 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 57 spare flops, whose clocks are tied low |
+| Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) | Release 2.1, ECO (run 25) | Release 2.2, metal ECO (run 28) |
+|---|---|---|---|---|---|---|
+| Core clock, slow corner, 5% OCV | 6.944 ns, setup uncertainty 0.21 ns | setup slack +0.343 ns, TNS 0 | +0.342 ns, TNS 0 | 6.25 ns: +0.066 ns, TNS 0; placed with ideal clocks +0.26 ns | 6.25 ns: +0.066 ns, TNS 0 | 6.25 ns: +0.066 ns, TNS 0; new path into `rdata_q[9]` +0.919 ns, mode register +1.191 ns (+1.397 ns in 2.1) |
+| Hold, slow and fast corners | 50 ps uncertainty | +0.269 ns slow, +0.055 ns fast | +0.267 ns slow, +0.055 ns fast | +0.262 ns slow, +0.069 ns fast | +0.262 ns slow, +0.069 ns fast | +0.262 ns slow, +0.069 ns fast |
+| Clock insertion delay | at most 2.7 ns to every flop and SRAM clock pin | 1.873 to 2.578 ns slow, 0.769 to 1.130 ns fast (clock report) | 1.873 to 2.582 ns slow, 0.769 to 1.130 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast (clock tree of release 2.0 kept) | 1.538 to 2.141 ns slow, 0.659 to 1.067 ns fast (clock tree of release 2.1 kept) |
+| Clock skew | within 0.6 ns | 0.468 ns slow, 0.255 ns fast (clock report) | 0.472 ns slow, 0.256 ns fast | 0.402 ns slow, 0.309 ns fast | 0.402 ns slow, 0.308 ns fast | 0.402 ns slow, 0.308 ns fast |
+| Port budgets | samples 2.8 ns, dwell 3.8 ns, symbols 3.1 ns, register port 13.9 ns | met in both modes at every corner; port registers within 0.114 ns of the mean clock arrival | met; within 0.115 ns | met (sign-off slack and clocks) | met (sign-off slack and clocks) | met (sign-off slack and clocks) |
+| Starting utilization | 52% | 53.6% placed (d5a70dd, run 02), 55.60% final (standard cells with scan flops and macros over the core) | 55.65% final | 57.81% final | 58.51% final, spares included | 58.51% final, no cell added |
+| Outline | 3:2, wide east-west; die area at most 1,823,986 um2 (frozen at RTL freeze) | core 1,626.72 x 1,084.86 um (1.499); die 1,823,985 um2 | the same (frozen check) | the same as release 1.0, with the same pins (frozen check) | the same as release 2.0 (frozen check) | the same as release 2.1 (frozen check) |
+| Static IR drop | within 2.5% per rail | 0.0736% worst rail (VDD, 0.88 mV), with the chip's TopMetal2 straps assumed at 400 um | 0.0737% | 0.0998% worst rail (VSS, 1.20 mV) | 0.0998% worst rail (VSS, 1.20 mV) | 0.0998% worst rail (VSS, 1.20 mV) |
+| Throughput | 8.0 cycles a symbol over at least 4,000 symbols | 4,000 symbols in 32,000 cycles (8.0), bench run test=workload | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) | 4,000 in 32,000 (8.0) |
+| Cells | at most 64,000 (the ceiling of the limits); about 32,000 planned | 31,027 at synthesis, 36,914 placed with tree and repair | 31,309 at synthesis of the patched RTL; 36,954 placed (40 added by the ECO) | 32,632 at synthesis; 40,180 in the final DEF without fill and decap | 32,422 at synthesis of the patched RTL; 41,168 placed, of them 995 added by the ECO (741 spares, 228 spare ties, 26 of the register) | 32,339 at synthesis of the patched RTL; 41,168 placed, none added (7 spares rewired) |
+| Coverage | 90% of lines and branches | 100% lines, 99.4% branches; 99.43% with the bench of run 24 | 100% lines, 99.7% branches; 99.72% with run 24's bench | 100% lines, 99.7% branches; 99.73% with run 24's bench | 100% lines, 99.73% branches | 100% lines, 99.73% branches |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20; the same with run 24's bench | 28 of 30, 20 of 20; the same with run 24's bench | 28 of 30, 20 of 20 (one survivor new, in the step select); 29 of 30 with run 24's bench, which kills it | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| DRC, LVS, antennas | clean | 0 markers, LVS clean, no antenna violation | the same | clean | clean | clean |
+| Liberty models against flat timing | within a few tens of ps | every arc within 5 ps with the models rebuilt in run 16 (bar 10 ps, run 15); 39 ps on one hold arc in the views of run 12 | every arc within 5 ps | every arc within 2 ps (bar 10 ps) | every arc within 1 ps (bar 10 ps) | every arc within 2 ps (bar 10 ps) |
+| ECO held to release 1.0 (goals of `beq_sat`) | at most 60 cells added; none removed, resized or moved; at most 160 nets rerouted | | 40 added, 0 removed, resized or moved, 140 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 8 flops on its leaves | not an ECO | not an ECO of release 1.0 | not an ECO of release 1.0 |
+| ECO held to release 2.0 (goals of `beq_rev`) | at most 1,000 cells added; none removed, resized or moved; at most 600 nets rerouted | | | | 987 added, 0 removed, resized or moved, 509 nets rerouted; ports, pins, pin order, outline, placement and clock tree kept but for the 57 spare flops, whose clocks are tied low | not an ECO of release 2.0 |
+| ECO held to release 2.1 (goals of `beq_adapt`) | no cell added, removed, resized or moved; at most 46 nets rerouted; base layers and TopVia1 to TopMetal2 unchanged | | | | | 0 resized or moved, 23 nets rerouted, base layers and held layers unchanged (frozen check, mask compare); the command counts 2 added and 2 removed, the two tie pairs of `REVISION` bits 0 and 1, open with a `tool:` reason |
 
-Power on the sustained workload is 26.92 mW at the typical corner in release 1.0, 26.99 mW in release 1.1, 33.52 mW at 160 MHz in release 2.0 and 33.53 mW in release 2.1. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. In releases 2.0 and 2.1 it is the read of the tap-bank SRAM `u_bank.u_bank2` into its capture flops (+0.066 ns), a path whose budget the plan puts at about 0.1 ns (runs 21 and 25). Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
+Power on the sustained workload is 26.92 mW at the typical corner in release 1.0, 26.99 mW in release 1.1, 33.52 mW at 160 MHz in release 2.0, and 33.53 mW in releases 2.1 and 2.2. The thinnest setup path runs from the tap register into the filter's products (+0.343 ns), with the tap update close behind. In releases 2.0 to 2.2 it is the read of the tap-bank SRAM `u_bank.u_bank2` into its capture flops (+0.066 ns), a path whose budget the plan puts at about 0.1 ns (runs 21 and 25). Sign-off times with the kit's cell Liberty, as the flow and the views do (run 12). The GDS holds no metal fill and misses the kit's minimum density on Activ, Metal1 to Metal5 and the top metals (run 08), which the chip's fill must make up.
 
 ## Release 1.0
 
@@ -77,9 +78,21 @@ The views are the same set of files as release 2.0's, built by `make rev-views` 
 
 Every standard cell lies within 134.6 um of a cluster (the target is 150 um), and the spares make 1.84% of release 2.0's cells. A change through a spare costs 0.6 to 1.2 ns at the slow corner, so at 6.25 ns spares serve the bridge, the delay line, the ports and most of the register file and sequencer. The data paths of the filter, updater, tap register, error unit, tap bank and buffers cannot take a metal fix at this clock (run 25). The spare flops keep their clocks tied low, which the sign-off's clock, constraint and electrical checks accept, so none joined the clock tree.
 
+## Release 2.2
+
+Release 2.2 is release 2.1 with the adaptation mode `DD` in bit 9 of `STATUS`: 1 when the current beam's symbol count has reached `CMA_LEN`, so that firmware can see which beams have left constant-modulus adaptation. `REVISION` reads 0x0022. At a dwell boundary the bit follows the new beam eight `clk` cycles after the beam number, so firmware takes it only from a read whose beam equals that of its previous read (*Interface of Neemuch-BEQ*, section Adaptation mode). The change is a metal-only ECO on the final database of release 2.1: the patches of `eco/adapt/` go onto a copy after those of releases 1.1 to 2.1, and `eco/adapt/eco.tcl` rewires seven spares of clusters 18, 43 and 50, moves bits 0 and 1 of `REVISION` to the other ties of their pairs, and routes the 23 changed nets incrementally. No cell is added, removed, moved or resized, fill included (*Plan of Neemuch-BEQ*, section Release 2.2; *Integration of Neemuch-BEQ*, section Release 2.2). `make adapt` builds the layout into `build/eco/adapt/flow/`, `make adapt-views` its views, and `make adapt-signoff` its whole sign-off with the own scripts.
+
+![Release 2.2: the used spares and the moved revision ties, in red](runs/layout_adapt.png)
+
+The base masks of release 2.1 serve release 2.2. Eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every layer below Metal1, Metal1 itself, TopVia1 and TopMetal1 are the same in both GDS files, by our own layer-by-layer compare and by the sign-off's frozen table (run 28). The LEF and both SDC files are byte for byte those of release 2.1.
+
+The whole sign-off of `beq_adapt` was recorded in run 28 (commit 35105e5). Every check passed but the goals on cells added and removed, which read 2 and 2 where no cell was added or removed: the command counts a cell only while one of its pins is on a net, so moving a `REVISION` bit to the other tie of its pair reads as one tie added and one removed. Both rows stand in `signoff/pending` with a `tool:` reason, and the frozen check's base-layer item and the mask compare stand in for them. The verdict is therefore SIGNOFF OPEN, and release 2.2 is not signed off, although every limit of the specification is met.
+
+The new path from the sequencer's comparison into `rdata_q[9]` has +0.919 ns at 6.25 ns, below the 1.5 ns that a change through spares was planned to keep, because the comparison itself reaches the filter's mode register with only 1.4 ns to spare. The branch buffer cost that register 0.21 ns (+1.191 ns left), and the old read of bit 9 lost 0.59 ns to the multiplexer and its detour (+0.258 ns left). After the change each spare type lies within 235.2 um of every standard cell, against the limit of 280 um for a used grid (run 28).
+
 ## Status
 
-Closed in release 2.1: `REVISION` in the specification, model, bench and RTL as patches, with tie pairs that synthesis keeps and a proof that holds their value (and refutes a bit on the wrong tie); 57 spare clusters with their own check on the final layout; the ECO on release 2.0's routed database with its frozen table and goals; its whole sign-off, views and release sign-off; `make signoff` of all four releases. Closed in the bench since release 2.0 (run 24): each reset alone at its minimum length in mid-traffic and from a random start, both together, in each cycle of a register transfer, each with an access in the first cycle after it; cases that place resets; a set and a clear of `SATURATED` in one cycle, shown by a probe run at both clocks; resets over a write to 0x13 and both resets with the flag set; the saturation test at NTAPS 16; the grade's round-term mutant, now killed at the symbol port. Closed in release 2.0: the 160 MHz grade with its timing patches, its designed clock structure, setup repair at placement and repair at the sign-off's RC corners; its whole sign-off, views and release sign-off; `make signoff` of all three releases; the traced late output arcs of the models. Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
+Closed in release 2.2: `DD` and `REVISION` 0x0022 in the specification, model, bench and RTL as patches, with cases across the mode switch, a revisit, `CMA_LEN` at 0 and 0xFFFF, each reset, and sweeps of a boundary read in every cycle; the metal-only ECO through seven spares with its frozen table, held layers and goals; its whole sign-off and views; the spare check after use and the mask compare, each with its bad inputs. Closed in release 2.1: `REVISION` in the specification, model, bench and RTL as patches, with tie pairs that synthesis keeps and a proof that holds their value (and refutes a bit on the wrong tie); 57 spare clusters with their own check on the final layout; the ECO on release 2.0's routed database with its frozen table and goals; its whole sign-off, views and release sign-off; `make signoff` of all four releases. Closed in the bench since release 2.0 (run 24): each reset alone at its minimum length in mid-traffic and from a random start, both together, in each cycle of a register transfer, each with an access in the first cycle after it; cases that place resets; a set and a clear of `SATURATED` in one cycle, shown by a probe run at both clocks; resets over a write to 0x13 and both resets with the flag set; the saturation test at NTAPS 16; the grade's round-term mutant, now killed at the symbol port. Closed in release 2.0: the 160 MHz grade with its timing patches, its designed clock structure, setup repair at placement and repair at the sign-off's RC corners; its whole sign-off, views and release sign-off; `make signoff` of all three releases; the traced late output arcs of the models. Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
 
 Known limits, each written down where it is measured:
 
@@ -92,6 +105,9 @@ Known limits, each written down where it is measured:
 - The IR figure rests on the assumed TopMetal2 strap pitch of the integration notes.
 - In release 2.0, 252 of 10,254 RTL compare points rest on random cycles (run 21), and 255 of 10,254 in release 2.1 (run 25).
 - In release 2.1, the spares can serve only paths with about 1.5 ns of slack at 6.25 ns, and the register file's ring thresholds and the sequencer's count resets are below that (run 25).
+- Release 2.2 is not signed off: the sign-off command counts the two tie pairs of `REVISION` as two cells added and two removed, which stand open as `tool:` rows in `signoff/pending`, so its release run cannot pass with nothing open (run 28).
+- In release 2.2, the new path into `rdata_q[9]` keeps 0.92 ns of setup slack, not the planned 1.5 ns, and the read of bit 9 0.26 ns. The change needs eight masks, Metal5 and Via4 among them, because the detailed router left the Metal4 guides on four nets (run 28).
+- A second mutant draw on release 2.2's copy, outside sign-off, left four survivors in older logic that no test answers yet (run 28).
 
 ## Using it
 
@@ -99,9 +115,9 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad cases, halos too wide for the layout and a scan chain that arrives inverted); the equivalence check of the placed netlist; the early sign-off on the placed DEF; the four-state and scan flush checks with their bad inputs; and for the grade of release 2.0 the lock, design, bench, coverage and mutant checks on its copy, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off; for release 2.1 the model self-test and the lock, design, bench, coverage and mutant checks on its copy; and the saturation probe on releases 1.1, 2.0 and 2.1 with its bad copy. The layout of release 2.1 needs the routed grade, so CI does not build it.
+It runs the model self-test; the sign-off command's lock, design, bench, coverage and mutant checks on the RTL, for release 1.0 and for the patched copy of release 1.1 (with its model self-test); synthesis and the flow through detailed placement with the floorplan check (and its deliberately bad cases, halos too wide for the layout and a scan chain that arrives inverted); the equivalence check of the placed netlist; the early sign-off on the placed DEF; the four-state and scan flush checks with their bad inputs; and for the grade of release 2.0 the lock, design, bench, coverage and mutant checks on its copy, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off; for releases 2.1 and 2.2 the model self-test and the lock, design, bench, coverage and mutant checks on their copies (the four patched copies side by side); and the saturation probe on releases 1.1, 2.0 and 2.1 with its bad copy. The layouts of releases 2.1 and 2.2 need the routed grade, so CI does not build them.
 
-Other targets: `make eco` (the ECO of release 1.1 on the final database of release 1.0, in `build/eco/sat/`), `make eco-views`, `make eco-signoff` (release 1.1 alone; `ECO_SIGNOFF_FLAGS` is passed to its sign-off run), `make release-signoff` (release 1.0 alone), `make eco-cases` (all cases, written by the patched generator), `make synth`, `make place`, `make route`, `make gds`, `make views` (the hand-off views in `build/views/`), `make grade`, `make grade-views`, `make grade-signoff` (release 2.0 alone; `GRADE_SIGNOFF_FLAGS` is passed to its sign-off run), `make grade-classes` (path classes at 6.25 ns), `make rev` (the ECO of release 2.1 on the grade's final database, in `build/eco/rev/`), `make rev-views`, `make rev-signoff` (release 2.1 alone; `REV_SIGNOFF_FLAGS` is passed to its sign-off run), `make spare-check` and `make spare-check-bad`, `make rev-equivalence` and `make rev-equivalence-bad` (the revision field's proof and its wrong-tie copy), `make rev-unit-slack`, `make rev-picture`, `make mutant-proofs` and `make mutant-proofs-bad` (equivalence proofs of the surviving mutants, about half an hour each), `make mutant-cases`, `make saturation-probe`, `make eco-ntaps16`, `make signoff` (for each of the four releases the whole sign-off, then the views from its parasitics and the own scripts on the final layout; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run of release 1.0), `make model-check`, `make density` (the kit's density deck on the final GDS, a record and not a check), `make pin-table`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
+Other targets: `make eco` (the ECO of release 1.1 on the final database of release 1.0, in `build/eco/sat/`), `make eco-views`, `make eco-signoff` (release 1.1 alone; `ECO_SIGNOFF_FLAGS` is passed to its sign-off run), `make release-signoff` (release 1.0 alone), `make eco-cases` (all cases, written by the patched generator), `make synth`, `make place`, `make route`, `make gds`, `make views` (the hand-off views in `build/views/`), `make grade`, `make grade-views`, `make grade-signoff` (release 2.0 alone; `GRADE_SIGNOFF_FLAGS` is passed to its sign-off run), `make grade-classes` (path classes at 6.25 ns), `make rev` (the ECO of release 2.1 on the grade's final database, in `build/eco/rev/`), `make rev-views`, `make rev-signoff` (release 2.1 alone; `REV_SIGNOFF_FLAGS` is passed to its sign-off run), `make spare-check` and `make spare-check-bad`, `make rev-equivalence` and `make rev-equivalence-bad` (the revision field's proof and its wrong-tie copy), `make rev-unit-slack`, `make rev-picture`, `make adapt` (the metal-only ECO of release 2.2 on release 2.1's final database, in `build/eco/adapt/`), `make adapt-views`, `make adapt-signoff` (release 2.2 alone; `ADAPT_SIGNOFF_FLAGS` is passed to its sign-off run), `make adapt-equivalence` and `make adapt-equivalence-bad`, `make adapt-unit-slack`, `make adapt-masks` (the mask compare and its moved-cell copy), `make spare-check-adapt` and `make spare-check-adapt-bad`, `make adapt-cases`, `make adapt-simulator`, `make adapt-picture`, `make mutant-proofs` and `make mutant-proofs-bad` (equivalence proofs of the surviving mutants, about half an hour each), `make mutant-cases`, `make saturation-probe`, `make eco-ntaps16`, `make signoff` (for each of the five releases the whole sign-off, then the views from its parasitics and the own scripts on the final layout; `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off run of release 1.0), `make model-check`, `make density` (the kit's density deck on the final GDS, a record and not a check), `make pin-table`, `make timing`, `make picture`, `make check-floorplan`. Each layout stage saves its database under `build/flow/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count into its own folder.
 
 ## Tools
 
@@ -114,7 +130,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `rtl/` | the Verilog, one module per file, top `beq` |
 | `tb/` | the top-level testbench, the four-state bench and the scan flush bench |
 | `model/` | the reference model, the case generator and the sine-table generator |
-| `tests/cases/` | test vectors written by `model/gen_cases.py`, the saturation cases by its patched copy, the mutant case by `model/gen_mutant_cases.py` |
+| `tests/cases/` | test vectors written by `model/gen_cases.py`, the saturation and adaptation-mode cases by its patched copies, the mutant case by `model/gen_mutant_cases.py` |
 | `constraints/` | SDC for the functional and shift modes, and the flow's copy |
 | `flow/` | the layout scripts, one per stage, and the flow settings |
 | `scripts/` | the project's own checks and the layout picture |
@@ -122,6 +138,7 @@ The project needs the machine's `signoff` command, which is its sign-off, and th
 | `eco/sat/` | the patches of release 1.1, the net finder, the ECO script and the probe on the saturation flag |
 | `grade/160/` | the timing patches of release 2.0, the 160 MHz grade |
 | `eco/rev/` | the patches of release 2.1 (revision register), the netlist copier of its proofs and the ECO script with the spare grid |
-| `signoff/` | the locked limits, the sign-off configurations of the four releases and the pending list |
+| `eco/adapt/` | the patches of release 2.2 (`DD` and `REVISION` 0x0022) and its metal-only ECO script |
+| `signoff/` | the locked limits, the sign-off configurations of the five releases and the pending list |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
 | `runs/` | the table of runs and a record of each decisive one |
