@@ -229,19 +229,19 @@ The plan of the mode bit and the metal-only change (*Plan of Neemuch-BEQ*, secti
      - serious
      - A boundary from a beam in decision-directed mode to a beam on its first visit is decided in cycle T. ``STATUS`` bits 5:0 give the new beam from T+1, but the count holds the old beam's value until the restored count is loaded, so a read in T+1 to T+8 returns the new beam with the old beam's ``DD``. A host polling every 27 to 36 ``clk`` cycles lands its first read of a new beam in that window 22 to 30% of the time. The plan had said that the bit gives the next symbol's mode.
      - The interface states the window, what bit 9 reads while bit 8 is 0, and the firmware rule: take ``DD`` only from a read whose beam equals the previous read's.
-     - the bench case that reads ``STATUS`` in each cycle of a boundary, from a decision-directed beam to a new beam and from a beam in constant-modulus mode to a decision-directed one, against the model
+     - run 28: the two sweeps of the bench that read ``STATUS`` in 24 consecutive cycles of a boundary, from a decision-directed beam to a first-visit beam and from a beam in constant-modulus mode to a decision-directed one, each with exactly eight reads of the new beam with the old mode
    * - M-2
      - minor
      - The spare check measured the distance to the nearest cluster with the full mix. The first used gate takes its cluster out of that measure, the next clusters on the staggered grid are about 260 um away, and the check would fail near 250 um on every later ``make signoff``.
      - The check reports, for each spare type, the largest distance to the nearest unused spare of that type, against 280 um for a used grid, derived in the plan. 150 um stays release 2.1's figure for the full mix.
-     - the spare check on the layout of release 2.2 with its list of used spares, and on its bad copies
+     - run 28: the spare check on the layout of release 2.2 with its list of used spares (largest distance 235.2 um, ``nand3``) and on its four bad copies
    * - M-3
      - minor
      - The data input of ``rdata_q[9]`` is sampled in every cycle. With an address-only select, a completed ``STATUS`` read leaves the address at 0x11, the count later reaches ``CMA_LEN`` with no access, and the rewired register sets while the patched RTL holds it.
      - The select includes the access valid (``u_bridge.acc_valid_q``).
-     - the sign-off's equivalence check of ``beq_adapt``
+     - run 28: the sign-off's equivalence check of ``beq_adapt``
    * - M-4
      - minor
      - A branch buffer picked at the middle of the pins that it joins leaves half of a 300 um run unbuffered on the comparison, which adds 0.25 to 0.5 ns to the filter's mode path into ``u_fir.mode_q``, a unit with 142 endpoints under 1.5 ns.
      - The buffer is taken from the cluster nearest the comparison's driver, and the mode register's slack is recorded before and after the ECO with its margin.
-     - the ECO's run record: slack of the mode register and of the new path, before and after
+     - run 28: the mode register from +1.397 to +1.191 ns, the new path +0.919 ns, with the sign-off's slow extraction of both releases
