@@ -378,7 +378,9 @@ The base layers of release 2.1 serve release 2.2 unchanged: every layer below Me
 
 The same for the chip: the outline, pins, supply pins and straps, the port budgets, the SDC, the clock tree with its insertion delay and skew, the scan chains, and the register map of release 2.1 with bit 9 of ``STATUS`` added. A floorplan built for release 2.1 takes release 2.2 at 160 MHz.
 
-Different for the chip: the netlists (the same cells, 23 nets changed), the GDS in the eight metal and via masks above, the Liberty models and the SPEF.
+Different for the chip: the netlists (the same cells, 23 nets changed), the GDS in the eight metal and via masks above, the Liberty models and the SPEF. Power on the workload is 33.53 mW, as in release 2.1 (run 28).
+
+The LEF and both SDC files are byte for byte those of release 2.1 (run 28), so an abstract or a floorplan made for release 2.1 serves unchanged.
 
 Spares after the change
 ~~~~~~~~~~~~~~~~~~~~~~~
