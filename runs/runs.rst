@@ -267,3 +267,21 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 41,168 cells, 58.51%, 23 nets rerouted, 8 masks
+   * - `29 <29_five_releases.rst>`_ ``make signoff`` of releases 1.0 to 2.2 from a clean checkout, against the record; CI with the copies side by side
+     - 0849a09; CI at 35105e5 and 0849a09
+     - SIGNOFF PASS four releases, OPEN ``beq_adapt`` (two goals, ``tool:``)
+     - +0.343, +0.342, +0.066, +0.066, +0.066
+     - 0.00
+     - +0.055 (fast), +0.055 (fast), +0.069, +0.069, +0.069
+     - 0
+     - 0
+     - layouts of runs 12, 18, 21, 25 and 28, byte for byte
+   * - `30 <30_release_2_2.rst>`_ release sign-off of ``beq_adapt`` with the release bars
+     - c1b939b (final DEF 05704459)
+     - SIGNOFF FAIL, release bars (two goals, ``tool:``)
+     - +0.066
+     - 0.00
+     - +0.069
+     - 0
+     - 0
+     - 41,168 cells, 58.51%

@@ -4,11 +4,11 @@ Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** in four releases, and a fifth is built and open. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). Release 2.2 adds the adaptation-mode bit `DD` to `STATUS` as a metal-only ECO on release 2.1's final database, `beq_adapt` (run 28). Every check of `beq_adapt` passes but two goals of its ECO, cells added and removed, which the sign-off command counts wrongly for a metal-only change and which stand open in `signoff/pending` with a `tool:` reason, so release 2.2 is **not signed off**. The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
+The design is **signed off** in four releases, and a fifth is built and open. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). Release 2.2 adds the adaptation-mode bit `DD` to `STATUS` as a metal-only ECO on release 2.1's final database, `beq_adapt` (runs 28 to 30). Every check of `beq_adapt` passes but two goals of its ECO, cells added and removed, which the sign-off command counts wrongly for a metal-only change and which stand open in `signoff/pending` with a `tool:` reason, so release 2.2 is **not signed off**. The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
 
 ## Targets and results
 
-Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record. Release 2.1 figures are from the recorded whole sign-off of run 25 (commit a230ba7), and run 26 (`make signoff` of all four releases from a clean checkout of commit 5b65667) rebuilt the same four layouts and matched the record. Coverage and mutants of the first four columns changed with the bench of run 24, and the row gives both. Release 2.2 figures are from its recorded whole sign-off (run 28, commit 35105e5).
+Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record. Release 2.1 figures are from the recorded whole sign-off of run 25 (commit a230ba7), and run 26 (`make signoff` of all four releases from a clean checkout of commit 5b65667) rebuilt the same four layouts and matched the record. Coverage and mutants of the first four columns changed with the bench of run 24, and the row gives both. Release 2.2 figures are from its recorded whole sign-off (run 28, commit 35105e5), and run 29 (`make signoff` of all five releases from a clean checkout of commit 0849a09) rebuilt the five layouts byte for byte and matched the record of each.
 
 | Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) | Release 2.1, ECO (run 25) | Release 2.2, metal ECO (run 28) |
 |---|---|---|---|---|---|---|
@@ -86,7 +86,7 @@ Release 2.2 is release 2.1 with the adaptation mode `DD` in bit 9 of `STATUS`: 1
 
 The base masks of release 2.1 serve release 2.2. Eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5. Every layer below Metal1, Metal1 itself, TopVia1 and TopMetal1 are the same in both GDS files, by our own layer-by-layer compare and by the sign-off's frozen table (run 28). The LEF and both SDC files are byte for byte those of release 2.1.
 
-The whole sign-off of `beq_adapt` was recorded in run 28 (commit 35105e5). Every check passed but the goals on cells added and removed, which read 2 and 2 where no cell was added or removed: the command counts a cell only while one of its pins is on a net, so moving a `REVISION` bit to the other tie of its pair reads as one tie added and one removed. Both rows stand in `signoff/pending` with a `tool:` reason, and the frozen check's base-layer item and the mask compare stand in for them. The verdict is therefore SIGNOFF OPEN, and release 2.2 is not signed off, although every limit of the specification is met.
+The whole sign-off of `beq_adapt` was recorded in run 28 (commit 35105e5). Every check passed but the goals on cells added and removed, which read 2 and 2 where no cell was added or removed: the command counts a cell only while one of its pins is on a net, so moving a `REVISION` bit to the other tie of its pair reads as one tie added and one removed. Both rows stand in `signoff/pending` with a `tool:` reason, and the frozen check's base-layer item and the mask compare stand in for them. The verdict is therefore SIGNOFF OPEN, and release 2.2 is not signed off, although every limit of the specification is met. From a clean checkout of commit 0849a09, `make signoff` rebuilt releases 1.0 to 2.1 byte for byte and signed them off, then built the ECO of release 2.2 with the same final DEF as run 28, and every record check and every own script passed on the five layouts, with `beq_adapt` open on the same two goals (run 29). The release sign-off, `signoff run signoff/beq_adapt.toml --release`, failed on those two goals alone, since the release bars accept nothing open (run 30). The commits since 0849a09 change records, documents and the tools' README, none of which changes what `make signoff` builds or runs.
 
 The new path from the sequencer's comparison into `rdata_q[9]` has +0.919 ns at 6.25 ns, below the 1.5 ns that a change through spares was planned to keep, because the comparison itself reaches the filter's mode register with only 1.4 ns to spare. The branch buffer cost that register 0.21 ns (+1.191 ns left), and the old read of bit 9 lost 0.59 ns to the multiplexer and its detour (+0.258 ns left). After the change each spare type lies within 235.2 um of every standard cell, against the limit of 280 um for a used grid (run 28).
 
