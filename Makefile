@@ -25,6 +25,7 @@ include eco.mk
 include grade.mk
 include rev.mk
 include adapt.mk
+include lp.mk
 include spares.mk
 include masks.mk
 include mutants.mk
