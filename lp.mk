@@ -62,3 +62,79 @@ $(LP_NETLIST): $(LP_SYNTH)/hook.sha
 $(LP_SYNTH)/hook.sha: FORCE
 	@$(call stamp,$@,$(REV_SYNTH_HOOK),)
 	@if [ $@ -nt $(LP_NETLIST) ]; then rm -f $(LP_SYNTH)/inputs.sha; fi
+
+# FLOW OF RELEASE 3.0
+# The project's stages in release 3.0's own folders, with the grade's settings and then its
+# own. Detailed placement also places the spare clusters and the revision tie pairs. The pins
+# are copied from release 1.0's layout, as for the grade.
+LP_SETTINGS := lp/settings.tcl
+LP_START := $(LP_DESIGN) $(FLOW_DIR)/04_grid.odb
+LP_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(LP_DESIGN) SYNTH_DIR=$(LP_SYNTH) FLOW_DIR=$(LP_FLOW) \
+	SDC_FUNC=$(GRADE_SDC)/func.sdc SDC_SHIFT=$(GRADE_SDC)/shift.sdc SDC_FLOW=$(GRADE_SDC)/flow.sdc \
+	FLOW_OVERRIDE=$(LP_SETTINGS) FLOW_EXTRA="$(GRADE_SETTINGS) $(LP_SETTINGS)" \
+	SCRIPT_07_detail_place=lp/detail_place.tcl SCRIPT_08_clock_tree=flow/clock_trunk.tcl EXTRA_STAGES=12_max_rc \
+	SCRIPT_03_pins=flow/pins_copy.tcl EXTRA_03_pins=$(GRADE_PIN_SOURCE) \
+	SIGNOFF_CONFIG=$(LP_CONFIG) VIEW_DIR=$(LP_VIEWS) REPORT_DIR=$(LP_REPORTS) SCAN_CHAINS=$(LP_CHAINS) \
+	EQ_DIR=$(shell mkdir -p build && realpath build)/$(LP)/flow/equivalence
+
+.PHONY: lp lp-place lp-clock lp-route lp-timing lp-picture lp-ci-flow lp-equivalence lp-early
+
+lp: $(LP_START)
+	@$(LP_MAKE) gds
+
+lp-place: $(LP_START)
+	@$(LP_MAKE) place
+
+lp-clock: $(LP_START)
+	@$(LP_MAKE) clock
+
+lp-route: $(LP_START)
+	@$(LP_MAKE) route
+
+lp-timing: $(LP_START)
+	@$(LP_MAKE) timing
+
+lp-picture: lp
+	@$(LP_MAKE) picture
+
+lp-ci-flow: $(LP_START)
+	@$(LP_MAKE) place check-floorplan
+
+lp-equivalence: $(LP_START)
+	@$(LP_MAKE) equivalence
+
+lp-early: $(LP_START)
+	@$(LP_MAKE) place
+	signoff run $(LP_CONFIG) --early $(LP_FLOW)/07_detail_place.def -j $(THREADS) --out $(SIGNOFF_OUT)/$(LP)_early
+
+# POWER BY UNIT
+# The sign-off's per-instance power table, read against the final layout: by group, by unit
+# with the clocking of its flops, by macro with its accesses, and by clock gate.
+# $(1): sign-off folder, $(2): final DEF, $(3): report, $(4): table
+define power_by_unit
+python3 scripts/power_by_unit.py $(if $(4),$(4),$(1)/power/instances.tsv) --def $(2) --lef $(filter-out %tech.lef,$(KIT_LEFS)) \
+	--activity $(1)/activity/activity.tcl --report $(3) \
+	--total-mw $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' $(1)/report.json)
+endef
+
+.PHONY: power-by-unit-2-2 power-by-unit-bad lp-power-by-unit
+
+power-by-unit-2-2:
+	@mkdir -p $(ADAPT_REPORTS)
+	@$(call power_by_unit,$(SIGNOFF_OUT)/beq_$(ADAPT),$(ADAPT_FLOW)/final.def,$(ADAPT_REPORTS)/power_by_unit.txt)
+
+lp-power-by-unit:
+	@mkdir -p $(LP_REPORTS)
+	@$(call power_by_unit,$(SIGNOFF_OUT)/beq_$(LP),$(LP_FLOW)/final.def,$(LP_REPORTS)/power_by_unit.txt)
+
+# Two bad copies of release 2.2's table must fail: one without the line of a flop, one with a
+# line cut short.
+POWER_BAD := $(ADAPT_REPORTS)/power_bad
+power-by-unit-bad:
+	@mkdir -p $(POWER_BAD)
+	@grep -v '^u_err\.valid_q\[1\]' $(SIGNOFF_OUT)/beq_$(ADAPT)/power/instances.tsv > $(POWER_BAD)/missing.tsv
+	@awk -F'\t' 'NR == 100 { print $$1 "\t" $$2 "\t" $$3; next } { print }' $(SIGNOFF_OUT)/beq_$(ADAPT)/power/instances.tsv > $(POWER_BAD)/cut.tsv
+	@for table in missing cut; do \
+		if $(call power_by_unit,$(SIGNOFF_OUT)/beq_$(ADAPT),$(ADAPT_FLOW)/final.def,$(POWER_BAD)/$$table.txt,$(POWER_BAD)/$$table.tsv) > $(POWER_BAD)/$$table.log 2>&1; \
+		then echo "power by unit passed the $$table table"; exit 1; fi; \
+		echo "$$table table: $$(tail -1 $(POWER_BAD)/$$table.log)"; done

@@ -285,3 +285,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 41,168 cells, 58.51%
+   * - `31 <31_power_breakdown.rst>`_ power breakdown of release 2.2 by group, unit and macro
+     - 0849a09 (final DEF 05704459)
+     - sign-off power check (run 29)
+     -
+     -
+     -
+     -
+     -
+     - 33.53 mW: clock network 8.31, flops 12.42, logic 11.88, macros 0.92
