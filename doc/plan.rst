@@ -854,3 +854,208 @@ Build
 * The patched RTL is synthesized with release 2.1's script and hook, so the tie pairs stay. Sign-off proves the ECO's final netlist equal to it register by register. Our own proof of the revision field runs on the ECO's final netlist and is seen to fail on a copy with bit 1 on the wrong tie of its pair.
 * The ECO connects, disconnects and routes only. It stops if the routed timing fails at either corner, since any repair would add or resize a cell.
 * A short script compares the GDS of releases 2.1 and 2.2 layer by layer and lists the layers that differ, which are the masks that release 2.2 needs. It fails when a base layer differs, and is seen to fail on a copy of release 2.1's GDS with one cell moved 2 um.
+
+Release 3.0: power recovery of the 160 MHz grade
+------------------------------------------------
+
+Release 3.0 is a new implementation of release 2.2's function at 6.25 ns that draws at most 28.5 mW on the sustained workload, 15% under the 33.53 mW of release 2.2 (run 28), with every other target of the grade kept. It is a drop-in on release 1.0's outline, pins, pin order and supply straps, but it needs new base masks, so it carries its own spare clusters and revision field, and ``REVISION`` reads 0x0030. The RTL, model and bench changes are patches in lp/, which make applies after those of eco/sat/, grade/160/, eco/rev/ and eco/adapt/ to a copy under build/lp/. The flow is the grade's with the settings of lp/settings.tcl added, and releases 1.0 to 2.2 rebuild byte for byte.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power check on release 2.2 (run 31 reads the figures of run 29, whose layout is run 28's) gives 33.53 mW at the typical corner over the measured dwell. By group and kind, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Cells
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - clock network
+     - 802
+     - 4.99
+     - 3.32
+     - 0.00
+     - 8.31
+   * - flops
+     - 2,971
+     - 11.66
+     - 0.76
+     - 0.00
+     - 12.42
+   * - logic
+     - 35,302
+     - 3.60
+     - 8.28
+     - 0.01
+     - 11.88
+   * - macros
+     - 7
+     - 0.92
+     - 0.01
+     - 0.00
+     - 0.92
+
+The flops take more than the logic. A flop whose clock runs on every edge draws 6.0 to 7.0 uW whatever its data does, while one behind a gate that opens one cycle in eight draws about 2.5 uW. The kit has no enable flop, so a register that loads once a symbol, once a dwell or on a register write holds its value through a multiplexer and still takes every edge. The per-instance table, read against the layout by scripts/power_by_unit.py, sorts every flop into three classes: behind a clock gate, holding through a multiplexer, or reloaded on every edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Total mW
+     - Gated flops (share of cycles)
+     - Holding flops (mW)
+     - Every-edge flops (mW)
+   * - filter
+     - 7.40
+     - 192 (0.625)
+     - 28 (0.20)
+     - 31 (0.24)
+   * - updater
+     - 5.91
+     - 216 (0.499)
+     - 124 (0.75)
+     - 8 (0.07)
+   * - error unit, CORDIC, slicer
+     - 2.76
+     - none
+     - 24 (0.15)
+     - 316 (2.09)
+   * - tap register
+     - 2.56
+     - 432 (0.125)
+     - none
+     - none
+   * - sample buffer
+     - 1.83
+     - 108 (0.062)
+     - 103 (0.66)
+     - 17 (0.15)
+   * - history buffer
+     - 1.38
+     - 62 (0.062)
+     - 126 (0.79)
+     - 27 (0.20)
+   * - tap-bank controller
+     - 0.98
+     - 192 (0.000)
+     - 82 (0.57)
+     - 44 (0.31)
+   * - register file
+     - 0.79
+     - 121 (0.000)
+     - 111 (0.77)
+     - 3 (0.02)
+   * - delay line
+     - 0.79
+     - 400 (0.125)
+     - none
+     - none
+   * - sequencer
+     - 0.40
+     - none
+     - 43 (0.29)
+     - 10 (0.08)
+   * - bridge
+     - 0.39
+     - none
+     - 81 (0.34)
+     - 9 (0.04)
+
+Logic is given to the unit of the nearest named register that it feeds, so the filter's and updater's multipliers and adders are in their lines. The SRAMs draw 0.92 mW in all. The sample banks are enabled twice a symbol (one read and one write) and draw 0.33 mW each, the history banks once a symbol and 0.10 mW each, and the tap banks only at dwell boundaries (0.002 accesses a symbol). Their accesses are set by the function, so the SRAMs are no lever.
+
+The clock network draws 8.31 mW for about 1,480 sinks that are clocked in an average cycle (every ungated flop, the gated ones weighted by their share, and the SRAM pins). We take 70% of it as the leaf part that follows the clocked sinks, which gives about 3.9 uW a clocked flop, so a flop moved from every edge to one edge in eight saves about (6.5 + 3.9) x 7/8 = 9.1 uW.
+
+Measures
+~~~~~~~~
+
+Each measure names its breakdown line. The savings are estimates from the figures above, before any patch. A new gate costs about 5 uW for itself and its leaf buffer, which is taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Breakdown line
+     - Expected saving
+     - Timing and clock risk
+     - Taken
+   * - gate the error unit's, CORDIC's and slicer's stage registers by the stage's valid bit
+     - error unit, 316 every-edge flops, 2.09 mW
+     - 2.8 mW
+     - enables are the valid shift register, one cycle ahead; six to eight new gates beside the squarer that crosses the odd history SRAM
+     - yes
+   * - gate the history buffer's holding registers by their load enables
+     - history buffer, 126 holding flops, 0.79 mW
+     - 1.1 mW
+     - enables from the buffer's counters; two gates, one at each SRAM
+     - yes
+   * - gate the register file's holding registers (status, sticky flags, read data) by their write and event enables
+     - register file, 111 holding flops, 0.77 mW
+     - 1.1 mW
+     - enables from the bridge's held access; none on a fast path
+     - yes
+   * - gate the updater's holding registers by the slot's select
+     - updater, 124 holding flops, 0.75 mW
+     - 0.9 mW
+     - the updater's paths have tenths of a nanosecond; the select is a registered slot decode
+     - yes
+   * - gate the tap-bank controller's holding registers, and split the capture gate by the side of the macro
+     - tap-bank controller, 82 holding flops, 0.57 mW
+     - 0.8 mW
+     - dwell-boundary enables; the capture flops in the channel and above bank 2 each get their own gate
+     - yes
+   * - gate the bridge's held access and core read data
+     - bridge, 81 holding flops, 0.34 mW
+     - 0.8 mW
+     - enables from the synchronized request level, a register
+     - yes
+   * - gate the sample buffer's holding registers
+     - sample buffer, 103 holding flops, 0.66 mW
+     - 0.7 mW
+     - enables from the sample slot, loaded four times a symbol
+     - yes
+   * - gate the sequencer's and the filter's holding registers
+     - sequencer 43 and filter 28 holding flops, 0.49 mW
+     - 0.4 mW
+     - enables from the sequencer's state
+     - yes
+   * - fewer balancing buffers, re-clustered leaves behind the new gates
+     - clock network, 8.31 mW
+     - counted in the rows above
+     - insertion and skew at both corners
+     - yes, by the tree's own balance
+   * - earlier SRAM clock to save hold delay cells
+     - hold cells, 0.13 mW in all
+     - under 0.1 mW
+     - uses the skew window of the re-balanced tree
+     - no
+   * - downsizing on the routed database
+     - logic, 11.88 mW
+     - not estimated
+     - spends margin that sign-off's 1.12 capacitance scale may not grant
+     - held back, and then only in the last stage on the scaled extraction
+   * - glitch power and idle-cycle operands
+     - none in the figure
+     - none
+     - 
+     - no
+
+The rows taken add up to 8.6 mW against the 5.03 mW between 33.53 and 28.5 mW, a margin of 70%. Of it, 7.3 mW come from the error unit, history and sample buffers, register file, bridge, tap-bank controller and sequencer, which release 1.1 already had, against at least 1.5 mW asked (release 1.1's 26.99 mW at 144 MHz scales to 29.99 mW at 160 MHz, already over the goal).
+
+Rules for the gates
+~~~~~~~~~~~~~~~~~~~
+
+* Every gate is a ``beq_clock_gate`` on the kit's ``sg13g2_slgcp_1``, whose enable is timed to the gate's clock pin upstream of its leaves. An enable therefore comes from a register or a short decode of registers, never from a late datapath signal.
+* A gated group still loads on every event that writes it: a restore, the initial set, a register write and scan. ``scan_en`` drives the test enable of every gate, so shift opens them all. The resets are asynchronous and reach the flops directly.
+* No gate adds or removes a cycle on the adaptation loop, and the sequencer's slot spacing stays as it is.
+* A gate added on registers that ran freely in release 2.2 has an enable whose stuck-at-1 mutant is release 2.2's logic, which no test can kill. Such survivors are proved equivalent by the mutant proofs and listed with that proof.
+
+Clock tree and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as release 2.0's (flow/clock_trunk.tcl), and the gates take their place within its levels. A gate moves to the centre of its registers only where that point lies on rows, so it stays beside its enable logic where the centre falls on a macro or its halo. The SRAM clock pins keep release 2.0's lead of 0.2 ns, because the skew window left by release 2.2 (0.6 against 0.402 ns) belongs to the re-balanced tree. Gating and tree measures are judged on the tree balanced on global routes with the workload's activity, since a placed database has neither the tree nor the hold cells.
+
+Detailed placement places the spare clusters and the revision tie pairs with the design (lp/detail_place.tcl). The clusters have release 2.1's mix, ties and staggered grid of 130 um, so every standard cell lies within 150 um of a cluster. Each pair of ``REVISION`` stands beside its bit of the read-data register, held from repair, which would otherwise merge tie cells whose loads a neighbour serves. The spare check runs on the final layout.
