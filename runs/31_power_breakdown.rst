@@ -42,7 +42,7 @@ and its figures in report.json, in mW: ``internal_power_mw`` 21.160, ``switching
 Diagnosis
 ---------
 
-The flops draw more than the logic, and 1,134 of them (38%) take every clock edge without a gate: 412 reloaded on every edge, most of them the error unit's stage registers, and 722 holding their value through a multiplexer. Such a flop draws 6.0 to 7.0 uW. The 17 clock gates of release 2.2 cover 1,780 flops, and the tap-bank capture group and the register file's write group open in no cycle of the measured dwell. The SRAMs draw 0.92 mW, less than the 3.5 mW that the datasheet's access energies gave, and their accesses are set by the function.
+The flops draw more than the logic, and 1,134 of them (38%) take every clock edge without a gate: 412 reloaded on every edge, most of them the error unit's stage registers, and 722 holding their value through a multiplexer. Such a flop draws 6.0 to 7.0 uW. The 17 clock gates of release 2.2 cover 1,723 flops, and the tap-bank capture group and the register file's write group open in no cycle of the measured dwell. The SRAMs draw 0.92 mW, less than the 3.5 mW that the datasheet's access energies gave, and their accesses are set by the function.
 
 The plan's section Release 3.0 derives the measures and their expected savings from these lines.
 
