@@ -107,7 +107,7 @@ Known limits, each written down where it is measured:
 - In release 2.1, the spares can serve only paths with about 1.5 ns of slack at 6.25 ns, and the register file's ring thresholds and the sequencer's count resets are below that (run 25).
 - Release 2.2 is not signed off: the sign-off command counts the two tie pairs of `REVISION` as two cells added and two removed, which stand open as `tool:` rows in `signoff/pending`, so its release run cannot pass with nothing open (run 28).
 - In release 2.2, the new path into `rdata_q[9]` keeps 0.92 ns of setup slack, not the planned 1.5 ns, and the read of bit 9 0.26 ns. The change needs eight masks, Metal5 and Via4 among them, because the detailed router left the Metal4 guides on four nets (run 28).
-- A second mutant draw on release 2.2's copy, outside sign-off, left four survivors in older logic that no test answers yet (run 28).
+- A second mutant draw on release 2.2's copy (seed 2, outside sign-off) catches 26 of 30, and no case can catch its four survivors (run 32). The slicer's angle bit 4 stuck at 1 and the filter's beam bit 2 inverted change no output. The bridge's request level stuck in `request_start` changes nothing for a host that holds its fields until `reg_ack` rises. The test-mode term of the third tap-bank macro's enable shows only while `test_mode` is high, and the bench never raises it.
 
 ## Using it
 
