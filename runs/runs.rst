@@ -288,6 +288,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
    * - `31 <31_power_breakdown.rst>`_ power breakdown of release 2.2 by group, unit and macro
      - 0849a09 (final DEF 05704459)
      - sign-off power check (run 29)
+     -
+     -
+     -
+     -
+     -
+     - 33.53 mW: clock network 8.31, flops 12.42, logic 11.88, macros 0.92
    * - `32 <32_mutant_draw_2.rst>`_ the four survivors of release 2.2's second mutant draw (seed 2): two change no output, one needs a host that breaks the port's rule, one needs ``test_mode``
      - 14f2a78
      - bench, coverage, mutants of ``beq_adapt`` (seeds 1 and 2)
@@ -297,7 +303,3 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      -
      -
      -
-<<<<<<< HEAD
-     - 33.53 mW: clock network 8.31, flops 12.42, logic 11.88, macros 0.92
-=======
->>>>>>> 7acef0c (Run 32: the four survivors of release 2.2's second mutant draw traced to their cause, two that change no output, one that only a host breaking the register port's rule could show and one that needs test_mode, so no case can catch them through the bench; seed 1, coverage and bench time unchanged)
