@@ -1,9 +1,37 @@
-# Every check stops its stage with an error, so that make fails on it.
+# Every check stops its stage with an error, so that make fails on it. A spare flop has its
+# clock pin on a tie cell, which the timer lists as unclocked; only such pins are let through.
+proc tied_low {pin_name} {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} { return 0 }
+    set net [get_nets -quiet -of_objects $pin]
+    if {![llength $net]} { return 0 }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} { return 1 }
+    }
+    return 0
+}
+
 proc check_constraints {report} {
     check_setup -verbose > $report
     set channel [open $report]
     set text [string trim [read $channel]]
     close $channel
+    set kept {}
+    set header {}
+    set pins {}
+    foreach line [concat [split $text "\n"] [list {}]] {
+        if {[string match " *" $line]} {
+            set pin [string trim $line]
+            if {![string match "*unclocked register/latch pins*" $header] || ![tied_low $pin]} { lappend pins $line }
+            continue
+        }
+        if {$header ne "" && ([llength $pins] || ![string match "*unclocked register/latch pins*" $header])} {
+            lappend kept $header {*}$pins
+        }
+        set header $line
+        set pins {}
+    }
+    set text [string trim [join $kept "\n"]]
     if {$text ne ""} {
         puts $text
         error "timing constraints are incomplete, see $report"

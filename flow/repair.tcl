@@ -84,6 +84,8 @@ proc split_constant_trees {} {
         if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} { lappend ties $inst }
     }
     foreach tie $ties {
+        # Spare and revision ties are held as placed.
+        if {[$tie isDoNotTouch]} continue
         set name [[$tie getMaster] getName]
         set value [expr {$name eq "sg13g2_tiehi"}]
         set net [[$tie findITerm [dict get $outputs $value]] getNet]
