@@ -151,17 +151,21 @@ VIEW_SPEF_DIR = $(or $(VIEW_PARASITICS),$(VIEW_WORK)/signoff/parasitics)
 SPEF_slow := slow_1p08V_125C.spef
 SPEF_fast := fast_1p32V_m40C.spef
 VIEW_ENV = $(FLOW_ENV) FLOW_IN=$(VIEW_LAYOUT)/final.odb VIEW_DIR=$(VIEW_DIR)
+# Each mode's constraints are those of the layout's own make, so that a grade's views carry
+# its core period.
+VIEW_SDC_func = $(SDC_FUNC)
+VIEW_SDC_shift = $(SDC_SHIFT)
 
 views: $(VIEW_LAYOUT)/final.gds
 	@rm -rf $(VIEW_DIR) && mkdir -p $(VIEW_WORK)
 	@if [ -z "$(VIEW_PARASITICS)" ]; then signoff run $(SIGNOFF_CONFIG) --only parasitics -j $(THREADS) --out $(VIEW_WORK)/signoff \
 		> $(VIEW_WORK)/parasitics.log 2>&1 || { tail -5 $(VIEW_WORK)/parasitics.log; exit 1; }; fi
 	@$(foreach corner,slow fast,cp $(VIEW_SPEF_DIR)/$(SPEF_$(corner)) $(VIEW_DIR)/$(TOP)_$(corner).spef &&) true
-	@for mode in func shift; do grep -v "^ *set_driving_cell" constraints/$$mode.sdc > $(VIEW_WORK)/$$mode.sdc; done
+	@$(foreach mode,func shift,grep -v "^ *set_driving_cell" $(VIEW_SDC_$(mode)) > $(VIEW_WORK)/$(mode).sdc &&) true
 	@$(foreach mode,func shift,$(foreach corner,slow fast,$(VIEW_ENV) FLOW_SDC=$(VIEW_WORK)/$(mode).sdc FLOW_CORNERS=$(corner) \
 		VIEW_KIND=timing VIEW_NAME=$(TOP)_$(mode) VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$(corner).spef \
 		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/$(mode)_$(corner).log,$(CHECKS_PLACED),$(ALLOW_VIEWS)) &&)) true
-	@$(foreach mode,func shift,$(VIEW_ENV) FLOW_SDC=constraints/$(mode).sdc FLOW_CORNERS=slow VIEW_KIND=sdc VIEW_NAME=$(TOP)_$(mode) \
+	@$(foreach mode,func shift,$(VIEW_ENV) FLOW_SDC=$(VIEW_SDC_$(mode)) FLOW_CORNERS=slow VIEW_KIND=sdc VIEW_NAME=$(TOP)_$(mode) \
 		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/sdc_$(mode).log,$(CHECKS_PLACED)) &&) true
 	@$(VIEW_ENV) FLOW_SDC=$(SDC_FUNC) FLOW_CORNERS=slow VIEW_KIND=abstract VIEW_NAME=$(TOP) \
 		$(call run_layout,flow/views.tcl,$(VIEW_WORK)/abstract.log,$(CHECKS_PLACED))

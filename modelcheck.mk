@@ -30,7 +30,7 @@ MODEL_CHECK_COMMAND = python3 scripts/model_check.py --layout $(MODEL_CHECK_DEF)
 # model's wrapper does not have, so the copy drops that reference.
 # $(1): mode, $(2): output folder
 define model_check_constraints
-mkdir -p $(2) && grep -v "^ *set_driving_cell" constraints/$(1).sdc \
+mkdir -p $(2) && grep -v "^ *set_driving_cell" $(VIEW_SDC_$(1)) \
 	| sed -e 's/\[at_mean_arrival \([a-z_]*\)\]/[list -clock \1]/' > $(2)/$(1).sdc && \
 	! grep -q at_mean_arrival $(2)/$(1).sdc
 endef
