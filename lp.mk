@@ -138,3 +138,107 @@ power-by-unit-bad:
 		if $(call power_by_unit,$(SIGNOFF_OUT)/beq_$(ADAPT),$(ADAPT_FLOW)/final.def,$(POWER_BAD)/$$table.txt,$(POWER_BAD)/$$table.tsv) > $(POWER_BAD)/$$table.log 2>&1; \
 		then echo "power by unit passed the $$table table"; exit 1; fi; \
 		echo "$$table table: $$(tail -1 $(POWER_BAD)/$$table.log)"; done
+
+# SIGN-OFF OF RELEASE 3.0
+# The whole sign-off of the final layout, its views from the sign-off's parasitics, and the
+# own checks on the final layout and netlist: the clock report at both corners, utilization,
+# model check, scan flush, four-state check, spare check, the proof of the revision field,
+# the slack of each unit, the power by unit and the LEF against release 2.1's.
+LP_VIEW_MAKE = $(LP_MAKE) VIEW_LAYOUT=$(LP_FLOW)
+
+.PHONY: lp-signoff lp-views lp-unit-slack lp-lef-compare lp-spare-check
+
+lp-signoff: lp
+	@status=0; \
+	signoff run $(LP_CONFIG) -j $(THREADS) $(LP_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory lp-views VIEW_PARASITICS=$(SIGNOFF_OUT)/beq_$(LP)/parasitics || status=1; \
+	$(LP_VIEW_MAKE) utilization || status=1; \
+	$(LP_VIEW_MAKE) model-check model-check-bad MODEL_CHECK_VIEWS=$(LP_VIEWS) MODEL_CHECK_DEF=$(LP_FLOW)/final.def \
+		MODEL_CHECK_DIR=$(LP_DIR)/model_check || status=1; \
+	SIM="$(SIM_SCAN_FLUSH)" python3 scripts/check_scan_flush.py --netlist $(LP_FLOW)/final.v --chains $(LP_CHAINS) \
+		--work $(LP_REPORTS)/scan_flush || status=1; \
+	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py $(LP_FLOW)/final.v --work $(LP_REPORTS)/fourstate || status=1; \
+	$(MAKE) --no-print-directory lp-spare-check || status=1; \
+	$(MAKE) --no-print-directory lp-revision-equivalence lp-revision-equivalence-bad || status=1; \
+	$(MAKE) --no-print-directory lp-unit-slack || status=1; \
+	$(MAKE) --no-print-directory lp-power-by-unit || status=1; \
+	$(MAKE) --no-print-directory lp-lef-compare || status=1; \
+	exit $$status
+
+lp-views: lp
+	@$(LP_VIEW_MAKE) views
+	@mkdir -p $(LP_REPORTS) && cp $(LP_VIEWS)/clock_report.txt $(LP_REPORTS)/clock_report.txt
+
+lp-spare-check: lp
+	@$(MAKE) --no-print-directory spare-check spare-check-bad SPARE_DEF=$(LP_FLOW)/final.def SPARE_REPORTS=$(LP_REPORTS)
+
+lp-unit-slack:
+	@mkdir -p $(LP_REPORTS)
+	@UNIT_DEF=$(LP_FLOW)/final.def UNIT_SDC=$(GRADE_SDC)/func.sdc UNIT_SPEF=$(SIGNOFF_OUT)/beq_$(LP)/parasitics/$(SPEF_slow) \
+		UNIT_REPORT=$(LP_REPORTS)/unit_slack.txt openroad -exit -no_splash -threads $(THREADS) scripts/unit_slack.tcl \
+		> $(LP_REPORTS)/unit_slack.log 2>&1 || { tail -5 $(LP_REPORTS)/unit_slack.log; exit 1; }
+	@cat $(LP_REPORTS)/unit_slack.txt
+
+# The abstract against release 2.1's: the pins must match line for line, and every other
+# difference is listed.
+lp-lef-compare:
+	@test -f $(LP_VIEWS)/$(TOP).lef && test -f $(REV_VIEWS)/$(TOP).lef || { echo "missing LEF view"; exit 1; }
+	@for view in $(REV_VIEWS) $(LP_VIEWS); do \
+		awk '/^ *PIN /{pin = 1} pin {print} /^ *END / && pin && !/END PORT/ {pin = 0}' $$view/$(TOP).lef > $$view/pins.lef.txt; done
+	@if cmp -s $(REV_VIEWS)/$(TOP).lef $(LP_VIEWS)/$(TOP).lef; then echo "LEF: byte for byte that of release 2.1"; \
+	elif cmp -s $(REV_VIEWS)/pins.lef.txt $(LP_VIEWS)/pins.lef.txt; then \
+		echo "LEF: pins as in release 2.1, $$(diff $(REV_VIEWS)/$(TOP).lef $(LP_VIEWS)/$(TOP).lef | grep -c '^[<>]') other lines differ"; \
+		diff $(REV_VIEWS)/$(TOP).lef $(LP_VIEWS)/$(TOP).lef | grep '^[<>]' | cut -c1-60 | sort | uniq -c | sort -rn | head -5; \
+	else echo "LEF: the pins differ from release 2.1's"; diff $(REV_VIEWS)/pins.lef.txt $(LP_VIEWS)/pins.lef.txt | head -10; exit 1; fi
+
+# EQUIVALENCE OF THE REVISION FIELD
+# The final netlist against the patched RTL, with the hints of this copy's synthesis, and a
+# copy of it with bit LP_BAD_BIT on the wrong tie of its pair, which must be refuted.
+LP_EQ_NETLIST := $(LP_FLOW)/final.v
+LP_EQ_DIR := $(shell mkdir -p build && realpath build)/$(LP)/revision_equivalence
+LP_BAD_BIT ?= 4
+
+.PHONY: lp-revision-equivalence lp-revision-equivalence-bad
+
+lp-revision-equivalence lp-revision-equivalence-bad: RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LP_DESIGN))
+
+# $(1): working folder, $(2): options of the netlist copy
+define lp_equivalence_inputs
+test -d $(LP_SYNTH)/stages || { echo "no synthesis hints in $(LP_SYNTH)/stages"; exit 1; }
+rm -rf $(1) && mkdir -p $(1)/inputs
+python3 eco/$(REV)/netlist_copy.py $(LP_EQ_NETLIST) $(1)/inputs/netlist.v --drop-output scan_out $(2)
+cp -r $(LP_SYNTH)/stages $(1)/inputs/stages
+$(call equivalence_reference,$(1))
+$(call equivalence_job,$(1)/job.yaml)
+endef
+
+lp-revision-equivalence: $(LP_DESIGN) $(LP_NETLIST) $(LP_FLOW)/final.def
+	@echo "equivalence: $(LP_EQ_NETLIST)"
+	@$(call lp_equivalence_inputs,$(LP_EQ_DIR))
+	@$(call equivalence_check,$(LP_EQ_DIR))
+
+lp-revision-equivalence-bad: $(LP_DESIGN) $(LP_NETLIST) $(LP_FLOW)/final.def
+	@echo "equivalence, bit $(LP_BAD_BIT) on the wrong tie: $(LP_EQ_NETLIST)"
+	@$(call lp_equivalence_inputs,$(LP_EQ_DIR)_bad,--wrong-tie $(LP_BAD_BIT))
+	@$(call equivalence_refuted,$(LP_EQ_DIR)_bad)
+
+# POWER ON THE CLOCK TREE STAGE
+# Gating and tree measures are judged on the tree balanced on global routes, with the
+# workload's activity on that layout's netlist. The sign-off's power check simulates the
+# workload on the stage's layout and then stops at the extraction, since nothing is routed,
+# so only its activity file is taken, and the power comes from global-route parasitics.
+LP_STAGE ?= 08_clock_tree
+LP_STAGE_OUT := $(SIGNOFF_OUT)/$(LP)_activity_$(LP_STAGE)
+
+.PHONY: lp-stage-power
+
+lp-stage-power: $(LP_START)
+	@$(LP_MAKE) clock
+	@rm -rf $(LP_STAGE_OUT)
+	@signoff run $(LP_CONFIG) --only power -D layout=$(LP_STAGE) -j $(THREADS) --out $(LP_STAGE_OUT) > $(LP_STAGE_OUT).log 2>&1 || true
+	@test -s $(LP_STAGE_OUT)/activity/activity.tcl || { tail -5 $(LP_STAGE_OUT).log; echo "no workload activity for $(LP_STAGE)"; exit 1; }
+	@mkdir -p $(LP_REPORTS)
+	@STAGE_DEF=$(LP_FLOW)/$(LP_STAGE).def STAGE_SDC=$(GRADE_SDC)/func.sdc STAGE_ACTIVITY=$(LP_STAGE_OUT)/activity/activity.tcl \
+		STAGE_REPORT=$(LP_REPORTS)/power_$(LP_STAGE).txt openroad -exit -no_splash -threads $(THREADS) scripts/stage_power.tcl \
+		> $(LP_REPORTS)/power_$(LP_STAGE).log 2>&1 || { tail -5 $(LP_REPORTS)/power_$(LP_STAGE).log; exit 1; }
+	@grep -A9 "^Group" $(LP_REPORTS)/power_$(LP_STAGE).txt; grep "STAGE POWER" $(LP_REPORTS)/power_$(LP_STAGE).txt

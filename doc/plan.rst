@@ -1056,6 +1056,6 @@ Rules for the gates
 Clock tree and spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built as release 2.0's (flow/clock_trunk.tcl), and the gates take their place within its levels. A gate moves to the centre of its registers only where that point lies on rows, so it stays beside its enable logic where the centre falls on a macro or its halo. The SRAM clock pins keep release 2.0's lead of 0.2 ns, because the skew window left by release 2.2 (0.6 against 0.402 ns) belongs to the re-balanced tree. Gating and tree measures are judged on the tree balanced on global routes with the workload's activity, since a placed database has neither the tree nor the hold cells.
+The tree is built as release 2.0's (flow/clock_trunk.tcl), and the gates take their place within its levels. A gate moves to the centre of its registers where that point lies on rows, and otherwise to the nearest edge of the macro's halo. Registers on both sides of a macro therefore get a gate on each side, so that no gate stands on a halo edge far from half of its registers. The SRAM clock pins keep release 2.0's lead of 0.2 ns, because the skew window left by release 2.2 (0.6 against 0.402 ns) belongs to the re-balanced tree. Gating and tree measures are judged on the tree balanced on global routes with the workload's activity, since a placed database has neither the tree nor the hold cells.
 
 Detailed placement places the spare clusters and the revision tie pairs with the design (lp/detail_place.tcl). The clusters have release 2.1's mix, ties and staggered grid of 130 um, so every standard cell lies within 150 um of a cluster. Each pair of ``REVISION`` stands beside its bit of the read-data register, held from repair, which would otherwise merge tie cells whose loads a neighbour serves. The spare check runs on the final layout.

@@ -2,12 +2,17 @@ include = "signoff/beq_lp.limits.toml"
 design = "build/lp/design.json"
 patience = 3
 
+# The final layout by default. A measure is judged earlier on the layout of the clock tree
+# stage, whose tree is balanced on global routes (-D layout=08_clock_tree).
+[vars]
+layout = "final"
+
 # RELEASE 3.0
 # A new implementation of release 2.2's function at 6.25 ns, with the patches of lp/ applied
 # after those of release 2.2. The synthesized netlist is that of the patched RTL.
 [files]
 synth = "build/lp/synth/beq.v"
-def = "build/lp/flow/final.def"
+def = "build/lp/flow/$layout.def"
 gds = "build/lp/flow/final.gds"
 
 # DROP-IN FOR RELEASE 2.1
