@@ -218,10 +218,26 @@ proc clock_port {inst} {
     lindex [lmap bterm [$net getBTerms] { $bterm getName }] 0
 }
 
+# A spare flop has its clock pin on a tie cell and stays off the chains.
+proc clock_tied {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set scan_masters [dict values $scan_map]
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} { lappend scan_flops [$inst getName] }
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[clock_tied $inst]} {
+        incr spare_flops
+    } else {
+        lappend scan_flops [$inst getName]
+    }
 }
 set chained {}
 dict for {clock indexes} $scan_chains {
@@ -251,7 +267,7 @@ dict for {clock indexes} $scan_chains {
     }
 }
 set unchained [lmap name $scan_flops { expr {[dict exists $chained $name] ? [continue] : $name} }]
-result [expr {[llength $unchained] == 0}] "every scan flop is on a chain ([llength $scan_flops] flops, [llength $unchained] left out)"
+result [expr {[llength $unchained] == 0}] "every scan flop is on a chain ([llength $scan_flops] flops, [llength $unchained] left out[expr {$spare_flops ? ", $spare_flops spares with a tied clock not counted" : ""}])"
 
 set plain {}
 foreach inst [$block getInsts] {
