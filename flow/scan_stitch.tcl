@@ -83,14 +83,52 @@ proc snake {flops downward} {
     return $order
 }
 
+# A stripe without a flop to end on takes the nearest such flop of a neighbouring stripe
+# that has one to spare.
+proc end_flops {stripe} {
+    set found {}
+    foreach flop $stripe { if {[valid_end $flop]} { lappend found $flop } }
+    return $found
+}
+
+proc lend_end {stripes k} {
+    set stripe [lindex $stripes $k]
+    set edge_x [lindex [location [lindex $stripe [expr {$k == 0 ? "end" : 0}]]] 0]
+    set best {}
+    foreach other [list [expr {$k - 1}] [expr {$k + 1}]] {
+        if {$other < 0 || $other >= [llength $stripes]} continue
+        set ends [end_flops [lindex $stripes $other]]
+        if {[llength $ends] < 2} continue
+        foreach flop $ends {
+            set gap [expr {abs([lindex [location $flop] 0] - $edge_x)}]
+            if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $other $flop] }
+        }
+    }
+    if {![llength $best]} { return $stripes }
+    lassign $best gap other flop
+    set donor [lindex $stripes $other]
+    set donor [lreplace $donor [lsearch -exact $donor $flop] [lsearch -exact $donor $flop]]
+    puts [format "SCAN stripe %d takes %s from stripe %d, %.0f um away" $k [$flop getName] $other $gap]
+    lset stripes $other $donor
+    lset stripes $k [lsort -command by_x [concat $stripe [list $flop]]]
+    return $stripes
+}
+
 set chains [dict create]
 dict for {clock indexes} $scan_chains {
     if {![dict exists $domains $clock]} { error "no scan flops on $clock" }
     set flops [lsort -command by_x [dict get $domains $clock]]
     set count [llength $indexes]
     set total [llength $flops]
+    set stripes {}
     for {set k 0} {$k < $count} {incr k} {
-        set stripe [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+        lappend stripes [lrange $flops [expr {$k * $total / $count}] [expr {($k + 1) * $total / $count - 1}]]
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        if {![llength [end_flops [lindex $stripes $k]]]} { set stripes [lend_end $stripes $k] }
+    }
+    for {set k 0} {$k < $count} {incr k} {
+        set stripe [lindex $stripes $k]
         set half [expr {[llength $stripe] / 2}]
         set chain [concat [snake [lrange $stripe 0 [expr {$half - 1}]] 1] [snake [lrange $stripe $half end] 0]]
         # The end flop nearest the tail of the chain moves to the tail.
