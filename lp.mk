@@ -234,7 +234,7 @@ LP_STAGE_OUT := $(SIGNOFF_OUT)/$(LP)_activity_$(LP_STAGE)
 
 lp-stage-power: $(LP_START)
 	@$(LP_MAKE) clock
-	@rm -rf $(LP_STAGE_OUT)
+	@rm -rf $(LP_STAGE_OUT) && mkdir -p $(SIGNOFF_OUT)
 	@signoff run $(LP_CONFIG) --only power -D layout=$(LP_STAGE) -j $(THREADS) --out $(LP_STAGE_OUT) > $(LP_STAGE_OUT).log 2>&1 || true
 	@test -s $(LP_STAGE_OUT)/activity/activity.tcl || { tail -5 $(LP_STAGE_OUT).log; echo "no workload activity for $(LP_STAGE)"; exit 1; }
 	@mkdir -p $(LP_REPORTS)
