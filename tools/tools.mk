@@ -98,3 +98,4 @@ comma := ,
 SIM_FOURSTATE = poppy sim --top beq_fourstate_tb --seed 1 --threads 2 -nospecify -f
 SIM_SCAN_FLUSH = poppy sim --top beq_scan_flush_tb --seed 1 --threads 4 -nospecify -f
 SIM_BENCH = poppy sim --top beq_tb --seed 1 --threads 4 -nospecify -f
+SIM_LOCKSTEP = poppy sim --top beq_lockstep_tb --seed 1 --threads 4 -nospecify -f
