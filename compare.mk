@@ -1,9 +1,10 @@
 # RELEASE 3.0 AGAINST RELEASE 2.2
 # Release 3.0 must have release 2.2's function, with REVISION as the only intended difference.
-# Its patched RTL is compared with release 2.2's by an equivalence proof, register by register.
-# The reference is release 2.2's copy with REVISION set to LP_REVISION, release 3.0's value. The
-# proof must also find the known difference in a copy of release 3.0 in which a clear of
-# SATURATED wins over a set that meets it.
+# Its patched RTL is compared with release 2.2's by an equivalence proof, register by register,
+# and by a lockstep simulation of both at the ports. The reference of both is release 2.2's copy
+# with REVISION set to LP_REVISION, release 3.0's value. Each comparison must also find the
+# known difference in a copy of release 3.0 in which a clear of SATURATED wins over a set that
+# meets it.
 COMPARE_DIR := build/compare
 LP_REVISION ?= 30
 COMPARE_COPY := python3 scripts/compare_copy.py
@@ -13,7 +14,7 @@ COMPARE_REFERENCE := $(COMPARE_DIR)/reference
 COMPARE_CANDIDATE := $(COMPARE_DIR)/release_3_0
 COMPARE_BAD := $(COMPARE_DIR)/clear_first
 
-.PHONY: lp-rtl-equivalence lp-rtl-equivalence-bad
+.PHONY: lp-rtl-equivalence lp-rtl-equivalence-bad lp-lockstep lp-lockstep-bad
 
 # COPIES
 # Each copy holds its release's RTL files in rtl/ and their list in files.txt. The REVISION
@@ -39,3 +40,48 @@ lp-rtl-equivalence-bad: $(LP_DESIGN) $(ADAPT_DESIGN)
 	if [ $$status = 1 ] && grep -q 'u_regs\.sat_flag_q' $(COMPARE_DIR)/proof_bad.txt; then \
 		echo "the copy with the clear first was refuted on u_regs.sat_flag_q, as it must"; \
 	else echo "the copy with the clear first was not refuted on u_regs.sat_flag_q (exit $$status)"; exit 1; fi
+
+# LOCKSTEP SIMULATION
+# Release 2.2's copy takes the prefix ref_ on every module, so that both versions run side by side
+# in one testbench. The testbench plays every case folder of tests/cases, then random traffic,
+# accesses and resets, compares every output in every cycle of both clocks and every register
+# read, and ends on LOCKSTEP PASS or LOCKSTEP FAIL.
+LOCKSTEP_DIR := $(COMPARE_DIR)/lockstep
+LOCKSTEP_REFERENCE := $(LOCKSTEP_DIR)/reference
+LOCKSTEP_BENCH := tests/lockstep/beq_lockstep_tb.sv
+LOCKSTEP_SEED ?= 1
+LOCKSTEP_ROUNDS ?= 90
+LOCKSTEP_MODELS = $(NTAPS16_MODELS)
+LOCKSTEP_CELLS = $(NTAPS16_CELLS)
+
+# $(1): copy of release 3.0, $(2): run name
+define lockstep_run
+mkdir -p $(LOCKSTEP_DIR)/$(2); \
+ls tests/cases/*/phases 2>/dev/null | cut -d/ -f3 > $(LOCKSTEP_DIR)/$(2)/cases.txt; \
+[ -s $(LOCKSTEP_DIR)/$(2)/cases.txt ] || { echo "no case folders in tests/cases"; exit 1; }; \
+{ echo "+define+FUNCTIONAL"; cat $(1)/files.txt $(LOCKSTEP_REFERENCE)/files.txt; echo $(LOCKSTEP_BENCH); \
+	for model in $(LOCKSTEP_MODELS); do echo $$model; done; \
+	for cells in $(LOCKSTEP_CELLS); do echo "-v $$cells"; done; } > $(LOCKSTEP_DIR)/$(2)/files.f; \
+period=$$(python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' $(LP_DESIGN)); \
+$(SIM_LOCKSTEP) $(LOCKSTEP_DIR)/$(2)/files.f +case_list=$(LOCKSTEP_DIR)/$(2)/cases.txt +cases=tests/cases +period_ns=$$period \
+	+seed=$(LOCKSTEP_SEED) +rounds=$(LOCKSTEP_ROUNDS) < /dev/null > $(LOCKSTEP_DIR)/$(2)/lockstep.log 2>&1; \
+grep -E "^(MISMATCH|ERROR)" $(LOCKSTEP_DIR)/$(2)/lockstep.log | head -5; \
+grep -E "^LOCKSTEP" $(LOCKSTEP_DIR)/$(2)/lockstep.log || tail -5 $(LOCKSTEP_DIR)/$(2)/lockstep.log
+endef
+
+COPY_LOCKSTEP_REFERENCE = $(COMPARE_COPY) $(ADAPT_DESIGN) $(LOCKSTEP_REFERENCE) --revision $(LP_REVISION) --prefix ref_
+
+lp-lockstep: $(LP_DESIGN) $(ADAPT_DESIGN)
+	@$(COPY_LOCKSTEP_REFERENCE) && $(COPY_CANDIDATE)
+	@$(call lockstep_run,$(COMPARE_CANDIDATE),release_3_0); \
+	last=$$(grep -E "^LOCKSTEP (PASS|FAIL)$$" $(LOCKSTEP_DIR)/release_3_0/lockstep.log | tail -1); \
+	[ "$$last" = "LOCKSTEP PASS" ] || { echo "$(LOCKSTEP_DIR)/release_3_0/lockstep.log: $${last:-no verdict}"; exit 1; }
+
+# The copy with the clear first must fail on a read of SATURATED (0x13).
+lp-lockstep-bad: $(LP_DESIGN) $(ADAPT_DESIGN)
+	@$(COPY_LOCKSTEP_REFERENCE) && $(COPY_BAD)
+	@$(call lockstep_run,$(COMPARE_BAD),clear_first); \
+	if grep -q "^LOCKSTEP FAIL$$" $(LOCKSTEP_DIR)/clear_first/lockstep.log \
+		&& grep -q "^LOCKSTEP reads of 0x13 differ" $(LOCKSTEP_DIR)/clear_first/lockstep.log; then \
+		echo "the copy with the clear first differs on reads of SATURATED, as it must"; \
+	else echo "the copy with the clear first showed no difference on reads of SATURATED"; exit 1; fi
