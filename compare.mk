@@ -14,7 +14,7 @@ COMPARE_REFERENCE := $(COMPARE_DIR)/reference
 COMPARE_CANDIDATE := $(COMPARE_DIR)/release_3_0
 COMPARE_BAD := $(COMPARE_DIR)/clear_first
 
-.PHONY: lp-rtl-equivalence lp-rtl-equivalence-bad lp-lockstep lp-lockstep-bad
+.PHONY: lp-rtl-equivalence lp-rtl-equivalence-bad lp-lockstep lp-lockstep-bad lp-saturation-probe
 
 # COPIES
 # Each copy holds its release's RTL files in rtl/ and their list in files.txt. The REVISION
@@ -85,3 +85,8 @@ lp-lockstep-bad: $(LP_DESIGN) $(ADAPT_DESIGN)
 		&& grep -q "^LOCKSTEP reads of 0x13 differ" $(LOCKSTEP_DIR)/clear_first/lockstep.log; then \
 		echo "the copy with the clear first differs on reads of SATURATED, as it must"; \
 	else echo "the copy with the clear first showed no difference on reads of SATURATED"; exit 1; fi
+
+# SATURATION PROBE OF RELEASE 3.0
+# The probe of saturation.mk on release 3.0's copy, with its own bench and clock
+lp-saturation-probe: $(LP_DESIGN)
+	@$(call saturation_probe,lp,$(LP_DESIGN))

@@ -41,21 +41,25 @@ PROBE_DIR := build/probe
 
 .PHONY: saturation-probe saturation-probe-bad
 
+# $(1): release, $(2): design description of its patched copy
+define saturation_probe
+mkdir -p $(PROBE_DIR)/$(1); \
+{ echo "+define+FUNCTIONAL"; \
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(2); \
+	echo eco/sat/saturation_probe.sv; \
+	for model in $(NTAPS16_MODELS); do echo $$model; done; \
+	for cells in $(NTAPS16_CELLS); do echo "-v $$cells"; done; } > $(PROBE_DIR)/$(1)/files.f; \
+period=$$(python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' $(2)); \
+$(SIM_BENCH) $(PROBE_DIR)/$(1)/files.f +test=saturation +period_ns=$$period > $(PROBE_DIR)/$(1)/saturation.log 2>&1; \
+grep -E "^(saturation_meet|PROBE|BENCH)" $(PROBE_DIR)/$(1)/saturation.log | sed "s/^/$(1): /"; \
+grep -q "^BENCH PASS" $(PROBE_DIR)/$(1)/saturation.log && grep -q "^PROBE PASS" $(PROBE_DIR)/$(1)/saturation.log \
+	&& ! grep -qE "BENCH FAIL|PROBE FAIL|PROBE ERROR" $(PROBE_DIR)/$(1)/saturation.log
+endef
+
 saturation-probe: $(foreach release,$(PROBE_RELEASES),$(PROBE_DESIGN_$(release)))
-	@status=0; for release in $(PROBE_RELEASES); do \
-		case $$release in sat) design=$(PROBE_DESIGN_sat);; grade) design=$(PROBE_DESIGN_grade);; rev) design=$(PROBE_DESIGN_rev);; esac; \
-		mkdir -p $(PROBE_DIR)/$$release; \
-		{ echo "+define+FUNCTIONAL"; \
-			python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $$design; \
-			echo eco/sat/saturation_probe.sv; \
-			for model in $(NTAPS16_MODELS); do echo $$model; done; \
-			for cells in $(NTAPS16_CELLS); do echo "-v $$cells"; done; } > $(PROBE_DIR)/$$release/files.f; \
-		period=$$(python3 -c 'import json, sys; print([c for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0]["period_ns"])' $$design); \
-		$(SIM_BENCH) $(PROBE_DIR)/$$release/files.f +test=saturation +period_ns=$$period > $(PROBE_DIR)/$$release/saturation.log 2>&1; \
-		grep -E "^(saturation_meet|PROBE|BENCH)" $(PROBE_DIR)/$$release/saturation.log | sed "s/^/$$release: /"; \
-		grep -q "^BENCH PASS" $(PROBE_DIR)/$$release/saturation.log && grep -q "^PROBE PASS" $(PROBE_DIR)/$$release/saturation.log \
-			&& ! grep -qE "BENCH FAIL|PROBE FAIL|PROBE ERROR" $(PROBE_DIR)/$$release/saturation.log || status=1; \
-	done; exit $$status
+	@status=0; \
+	$(foreach release,$(PROBE_RELEASES),$(call saturation_probe,$(release),$(PROBE_DESIGN_$(release))) || status=1; ) \
+	exit $$status
 
 # The probe must fail on a copy of release 1.1 whose flag keeps the old beam when a set meets
 # a clear.
