@@ -3,6 +3,7 @@ import argparse
 import json
 import re
 import shutil
+import subprocess
 import sys
 from pathlib import Path
 
@@ -41,6 +42,7 @@ def main():
     parser.add_argument("--revision", help="REVISION value of the copy, two hex digits")
     parser.add_argument("--clear-first", action="store_true", help="a clear of SATURATED wins over a set that meets it")
     parser.add_argument("--prefix", help="prefix for the name of every module of the copy")
+    parser.add_argument("--patch", type=Path, action="append", default=[], help="a patch of rtl/ to apply to the copy")
     arguments = parser.parse_args()
 
     sources = [Path(name) for name in json.loads(arguments.design.read_text())["files"]]
@@ -56,6 +58,14 @@ def main():
             fail("%s: missing" % source)
         shutil.copy(source, rtl / source.name)
     copies = [rtl / name for name in names]
+
+    # PATCHES
+    for patch in arguments.patch:
+        result = subprocess.run(["patch", "-s", "-p1", "-d", str(arguments.copy), "-i", str(patch.resolve())],
+                                capture_output=True, text=True)
+        if result.returncode != 0 or list(arguments.copy.rglob("*.rej")) or list(arguments.copy.rglob("*.orig")):
+            fail("%s: does not apply to the copy: %s" % (patch, (result.stdout + result.stderr).strip()))
+        print("%s: %s applied" % (arguments.copy, patch))
 
     # REVISION
     if arguments.revision is not None:
