@@ -5,20 +5,25 @@
 # after both resets. An undecided proof fails the target like a difference.
 MUTANT_DIR := build/mutants/proofs
 MUTANT_EQUAL := init_load in_valid_q
-MUTANT_RELEASES := 1.0 1.1 2.0
+MUTANT_RELEASES := 1.0 1.1 2.0 3.0
 MUTANT_PATCHES_1.0 :=
 MUTANT_PATCHES_1.1 := $(shell grep -l '^+++ b/rtl/' $(ECO_PATCHES))
 MUTANT_PATCHES_2.0 := $(shell grep -l '^+++ b/rtl/' $(GRADE_PATCHES))
+# Release 3.0 is release 2.2's copy with the clock gates of lp/, and its copy holds the
+# revision wrapper that eco/rev adds.
+MUTANT_PATCHES_3.0 := $(shell grep -l '^+++ b/rtl/' $(LP_PATCHES))
 MUTANT_FILES := $(notdir $(RTL_FILES))
+MUTANT_FILES_3.0 := $(MUTANT_FILES) beq_revision.v
 MUTANT_CHECK = tools/mutant_equivalence.sh
 
 .PHONY: mutant-proofs mutant-proofs-bad mutant-cases
 
 # RELEASE COPIES
-# The copies hold the RTL alone, so only the patches of the RTL apply.
+# The copies hold the RTL and the design file (which eco/rev/rtl.patch also edits), so only
+# the patches of the RTL apply.
 # $(1): release
 define mutant_release
-rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1) && cp -r rtl $(MUTANT_DIR)/$(1)/rtl && \
+rm -rf $(MUTANT_DIR)/$(1) && mkdir -p $(MUTANT_DIR)/$(1) && cp -r rtl $(MUTANT_DIR)/$(1)/rtl && cp design.json $(MUTANT_DIR)/$(1)/ && \
 for patch in $(MUTANT_PATCHES_$(1)); do patch -s -p1 -d $(MUTANT_DIR)/$(1) < $$patch || exit 1; done
 endef
 
@@ -26,7 +31,7 @@ endef
 define mutant_run
 python3 scripts/mutate_rtl.py $(2) $(MUTANT_DIR)/$(1)/rtl $(MUTANT_DIR)/$(1)/$(2)/rtl && \
 $(MUTANT_CHECK) $(MUTANT_DIR)/$(1)/rtl $(MUTANT_DIR)/$(1)/$(2)/rtl $(MUTANT_DIR)/$(1)/$(2)/proof $(THREADS) \
-	scripts/sram_models.v $(SDC_FUNC) $(MUTANT_FILES)
+	scripts/sram_models.v $(SDC_FUNC) $(or $(MUTANT_FILES_$(1)),$(MUTANT_FILES))
 endef
 
 # Every survivor that has no case, in every release that contains it
