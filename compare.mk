@@ -26,16 +26,14 @@ COPY_BAD = $(COMPARE_COPY) $(LP_DESIGN) $(COMPARE_BAD) --clear-first
 
 # EQUIVALENCE PROOF
 # Both versions are synthesized by the project's script, which keeps the registers' RTL names,
-# and the proof pairs them one to one. Four patches are carried by the proof's reference too,
-# so that the proof holds the other six to release 2.2 register by register, and the lockstep
-# simulation and the bench hold these four. The error unit's stage registers (lp/1) hold their
-# symbol between symbols where release 2.2 reloads them from free-running inputs, and the bank
-# controller's step registers (lp/6) do the same after a boundary, behind a new register, so
-# neither pairs with release 2.2. For the register file (lp/4) the prover gives no answer, and
-# for the sequencer (lp/7) it reports a trace in which release 2.2's own netlist sets busy
-# without bnd_start, against its RTL. Only a proof passes, and the bad copy passes only when it
-# is refuted on the SATURATED flag.
-COMPARE_UNPAIRED := lp/1_err_stages.patch lp/4_regs_status.patch lp/6_bank_boundary.patch lp/7_seq_count.patch
+# and the proof pairs them one to one. Two patches are carried by the proof's reference too,
+# because their registers pair with none of release 2.2: the error unit's stage registers (lp/1)
+# hold their symbol between symbols where release 2.2 reloads them from free-running inputs, and
+# the bank controller's step registers (lp/6) do the same after a boundary, behind a new
+# register. The proof holds the other eight to release 2.2 register by register, and the
+# lockstep simulation and the bench hold these two. Only a proof passes, and the bad copy
+# passes only when it is refuted on the SATURATED flag.
+COMPARE_UNPAIRED := lp/1_err_stages.patch lp/6_bank_boundary.patch
 
 lp-rtl-equivalence: $(LP_DESIGN) $(ADAPT_DESIGN)
 	@$(COPY_REFERENCE) && $(COPY_CANDIDATE)
