@@ -19,26 +19,36 @@ COMPARE_BAD := $(COMPARE_DIR)/clear_first
 # COPIES
 # Each copy holds its release's RTL files in rtl/ and their list in files.txt. The REVISION
 # value and the clear of SATURATED are edits that must match exactly one line.
-COPY_REFERENCE = $(COMPARE_COPY) $(ADAPT_DESIGN) $(COMPARE_REFERENCE) --revision $(LP_REVISION) \
+COPY_REFERENCE_BASE = $(COMPARE_COPY) $(ADAPT_DESIGN)
+COPY_REFERENCE = $(COPY_REFERENCE_BASE) $(COMPARE_REFERENCE) --revision $(LP_REVISION) \
 	$(foreach patch,$(COMPARE_UNPAIRED),--patch $(patch))
 COPY_CANDIDATE = $(COMPARE_COPY) $(LP_DESIGN) $(COMPARE_CANDIDATE)
 COPY_BAD = $(COMPARE_COPY) $(LP_DESIGN) $(COMPARE_BAD) --clear-first
 
 # EQUIVALENCE PROOF
 # Both versions are synthesized by the project's script, which keeps the registers' RTL names,
-# and the proof pairs them one to one. Two patches are carried by the proof's reference too,
-# because their registers pair with none of release 2.2: the error unit's stage registers (lp/1)
-# hold their symbol between symbols where release 2.2 reloads them from free-running inputs, and
-# the bank controller's step registers (lp/6) do the same after a boundary, behind a new
-# register. The proof holds the other eight to release 2.2 register by register, and the
-# lockstep simulation and the bench hold these two. Only a proof passes, and the bad copy
-# passes only when it is refuted on the SATURATED flag.
-COMPARE_UNPAIRED := lp/1_err_stages.patch lp/6_bank_boundary.patch
+# and the proof pairs them one to one. The error unit's patch (lp/1) is carried by the proof's
+# reference too, because its stage registers hold their symbol between symbols where release
+# 2.2 reloads them from free-running inputs, so they pair with no register of release 2.2. The
+# lockstep simulation and the bench hold that patch. The other nine patches are proved one at a
+# time, each copy against the one before it, from the reference to a copy whose RTL must equal
+# release 3.0's, so that release 3.0 equals the reference by the chain. A single proof of all
+# them ran out of its budget on the error unit's outputs. Only a proof passes.
+COMPARE_UNPAIRED := lp/1_err_stages.patch
+COMPARE_CHAIN := $(filter-out $(COMPARE_UNPAIRED),$(sort $(wildcard lp/*_*.patch)))
 
 lp-rtl-equivalence: $(LP_DESIGN) $(ADAPT_DESIGN)
 	@$(COPY_REFERENCE) && $(COPY_CANDIDATE)
-	@echo "equivalence of $(COMPARE_CANDIDATE) with $(COMPARE_REFERENCE)"
-	@$(COMPARE_PROOF) $(COMPARE_REFERENCE)/files.txt $(COMPARE_CANDIDATE)/files.txt $(COMPARE_DIR)/proof $(THREADS) $(COMPARE_SDC)
+	@previous=$(COMPARE_REFERENCE); applied=""; step=0; \
+	for patch in $(COMPARE_CHAIN); do \
+		step=$$((step + 1)); applied="$$applied --patch $$patch"; copy=$(COMPARE_DIR)/step_$$step; \
+		$(COPY_REFERENCE_BASE) $$copy $(foreach patch,$(COMPARE_UNPAIRED),--patch $(patch)) $$applied > /dev/null || exit 1; \
+		echo "step $$step, $$patch: equivalence of $$copy with $$previous"; \
+		$(COMPARE_PROOF) $$previous/files.txt $$copy/files.txt $(COMPARE_DIR)/proof_step_$$step $(THREADS) $(COMPARE_SDC) || exit 1; \
+		previous=$$copy; \
+	done; \
+	if diff -r $$previous/rtl $(COMPARE_CANDIDATE)/rtl > /dev/null; then echo "the last copy of the chain is release 3.0's RTL"; \
+	else echo "the last copy of the chain differs from release 3.0's RTL"; exit 1; fi
 
 # Against release 2.2's copy the prover finds the difference of the bad copy but certifies no
 # answer while release 3.0 has clock gates that release 2.2 lacks, so the bad copy is put to the

@@ -245,3 +245,59 @@ The plan of the mode bit and the metal-only change (*Plan of Neemuch-BEQ*, secti
      - A branch buffer picked at the middle of the pins that it joins leaves half of a 300 um run unbuffered on the comparison, which adds 0.25 to 0.5 ns to the filter's mode path into ``u_fir.mode_q``, a unit with 142 endpoints under 1.5 ns.
      - The buffer is taken from the cluster nearest the comparison's driver, and the mode register's slack is recorded before and after the ECO with its margin.
      - run 28: the mode register from +1.397 to +1.191 ns, the new path +0.919 ns, with the sign-off's slow extraction of both releases
+
+
+Release 3.0 review
+------------------
+
+The plan of the power recovery (*Plan of Neemuch-BEQ*, section Release 3.0) was reviewed before its first RTL patch, against the requirements, the whole plan, the built design's records and its sign-off configurations, across ordinary operation, limits, mode changes and budgets. The goal of 28.5 mW stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P-1
+     - serious
+     - A power patch that gates ``SATURATED``'s flag and beam and lets a clear win over a set that meets it loses the set, against the interface. The locked bench cannot tell that trial from the others, and sign-off proves the netlist only against release 3.0's own patched RTL, so nothing would fail. The locked bench has passed a lost rounding term before.
+     - Release 3.0's patched RTL is compared with release 2.2's by an equivalence proof, register by register where the registers pair, and by a lockstep simulation of both at the ports with the cases, random traffic, resets and register accesses, every output and read compared in every cycle. The saturation probe runs on release 3.0's copy.
+     - run 33: the proof of eight patches in a chain, the lockstep compare (1,235,941 ``clk`` cycles, 0 mismatches) and the saturation probe, each bad copy with the clear first found; the proof also found a difference at the edge on which a reset ends in two patches as first written, which were mended
+   * - P-2
+     - serious
+     - The SRAM accesses are set by the function, so the rest must fall by about 17%, and release 1.1 scaled to 160 MHz is already over the goal. Glitches and idle-cycle operands are not in the sign-off's figure.
+     - Both lines are struck. The plan's estimates reach more than 5.03 mW with a margin before the first RTL patch, with at least 1.5 mW from logic that release 1.1 already had.
+     - runs 31 and 33: the breakdown, the plan's table (8.6 mW estimated, 7.3 mW from release 1.1's logic) and the measured saving of each measure
+   * - P-3
+     - serious
+     - A placed database has no clock tree and no hold cells, so gating judged there credits only the flops' clock pins.
+     - Gating and clock measures are judged on the tree balanced on global routes with the workload's activity, and sizing on the routed database.
+     - run 33: each measure's figure on the clock tree stage (global-route parasitics, the workload's activity on that layout)
+   * - P-4
+     - serious
+     - The flow times routed paths on nominal RC while sign-off scales capacitance by 1.12 at the slow corner, so downsizing on the flow's extraction lands below zero at sign-off.
+     - Downsizing runs only in the last stage on the scaled extraction, followed by that stage's repair. Release 3.0 makes no downsizing pass, so no path is sized down.
+     - run 34: the whole sign-off of ``beq_lp`` (setup and hold at both corners)
+   * - P-5
+     - serious
+     - A further lead of the SRAM clock saves few delay cells and spends the skew window that the re-balanced tree needs.
+     - The SRAM pins keep release 2.0's lead of 0.2 ns.
+     - run 34: the clock report at both corners on the final layout
+   * - P-6
+     - minor
+     - A gate at the centre of flops on both sides of a macro lands inside it, and legalized off it leaves one row of leaves 330 um away on the worst setup path.
+     - A gate stands at its flops' centre only where that point lies on rows, and flops on both sides of a macro get a gate on each side (the tap-bank capture flops in the channel and above bank 2).
+     - run 34: the clock report and the setup report of the tap-bank read on the final layout
+   * - P-7
+     - minor
+     - ``REVISION`` 0x0030 was patched only in the bench, while the interface, its rule for telling releases apart and the model still gave 0x0022.
+     - lp/ patches the RTL, model and bench value, and the interface gives 0x0030 and the rule.
+     - run 34: the locked bench with the lp/ bench patch, and the revision-field proof on 0x0030 with its wrong-tie copy refuted
+   * - P-8
+     - minor
+     - A gate added on registers that run freely in release 2.2 has an enable whose stuck-at-1 mutant is release 2.2's logic, which no test can kill.
+     - Such survivors are proved equivalent by the mutant proofs and listed with that proof.
+     - run 34: the mutant run of the copy (no drawn mutant fell on a new enable) and the mutant proofs of the release 3.0 copy
