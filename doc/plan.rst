@@ -1056,6 +1056,8 @@ Rules for the gates
 Clock tree and spares
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tree is built as release 2.0's (flow/clock_trunk.tcl), and the gates take their place within its levels. A gate moves to the centre of its registers where that point lies on rows, and otherwise to the nearest edge of the macro's halo. Registers on both sides of a macro therefore get a gate on each side, so that no gate stands on a halo edge far from half of its registers. The SRAM clock pins keep release 2.0's lead of 0.2 ns, because the skew window left by release 2.2 (0.6 against 0.402 ns) belongs to the re-balanced tree. Gating and tree measures are judged on the tree balanced on global routes with the workload's activity, since a placed database has neither the tree nor the hold cells.
+The tree is built as release 2.0's (flow/clock_trunk.tcl), and the gates take their place within its levels. A gate moves to the centre of its registers where that point lies on rows, and otherwise to the nearest edge of the macro's halo. Registers on both sides of a macro therefore get a gate on each side, so that no gate stands on a halo edge far from half of its registers.
+
+Release 2.0 brings every branch to the latest branch median with delay buffers in front of its tap buffer or gate, so the buffers of a gated branch run on every edge. We tried putting a gated branch's delay behind its gate instead, where it runs only in the cycles that the gate opens (run 33). The clock network fell by 0.83 mW at sign-off, but the gates' clock pins then lead their registers by that delay, the flow's timing of the enables and of ``scan_en`` into the gates' test enables lost as much, and the repair that followed added 1.11 mW of logic, so the measure is not taken. The latest branch sets the delay of all the others. A gate over the tap-bank controller's step registers, which stand beside all three tap banks, made a branch 0.5 ns later than any other and took the insertion delay to 3.1 ns at the tree stage, so those 44 registers stay on ``clk``. The SRAM clock pins keep release 2.0's lead of 0.2 ns, because the skew window left by release 2.2 (0.6 against 0.402 ns) belongs to the re-balanced tree. Gating and tree measures are judged on the tree balanced on global routes with the workload's activity, since a placed database has neither the tree nor the hold cells.
 
 Detailed placement places the spare clusters and the revision tie pairs with the design (lp/detail_place.tcl). The clusters have release 2.1's mix, ties and staggered grid of 130 um, so every standard cell lies within 150 um of a cluster. Each pair of ``REVISION`` stands beside its bit of the read-data register, held from repair, which would otherwise merge tie cells whose loads a neighbour serves. The spare check runs on the final layout.
