@@ -39,6 +39,26 @@ proc read_corner_parasitics {} {
 read_corner_parasitics
 report_corner_slacks $reports/12_slack_before.txt
 
+# POWER RECOVERY
+# With max_rc_recover_power set, cells on paths with slack beyond max_rc_recover_margin are
+# sized down on the scaled parasitics. Slew and capacitance are then repaired on the same
+# parasitics, and the repair rounds below mend any path that ends under the stage's margins.
+if {[info exists max_rc_recover_power]} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -recover_power $max_rc_recover_power -setup_margin $max_rc_recover_margin
+    repair_design
+    detailed_placement
+    global_route -end_incremental
+    filler_placement $fill_cells
+    global_connect
+    detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer
+    replace_decaps
+    global_connect
+    read_corner_parasitics
+    report_corner_slacks $reports/12_slack_recovered.txt
+}
+
 # REPAIR ROUNDS
 # Each round sizes and buffers on the scaled parasitics, routes the changed nets again and
 # extracts anew. Rounds end once both corners meet their margins.
