@@ -35,9 +35,10 @@ COPY_BAD = $(COMPARE_COPY) $(LP_DESIGN) $(COMPARE_BAD) --clear-first
 # release 3.0's, so that release 3.0 equals the reference by the chain. A single proof of all
 # them ran out of its budget on the error unit's outputs. Only a proof passes.
 COMPARE_UNPAIRED := lp/1_err_stages.patch
-# The filter's output registers go first: proved after the other gates, the error unit's
-# outputs behind them stayed undecided at the end of the budget.
-COMPARE_FIRST := lp/9_fir_outputs.patch
+# The revision value goes first, as in the reference, and the filter's output registers next:
+# proved after the other gates, the error unit's outputs behind them stayed undecided at the
+# end of the budget.
+COMPARE_FIRST := lp/0_revision.patch lp/9_fir_outputs.patch
 COMPARE_CHAIN := $(COMPARE_FIRST) $(filter-out $(COMPARE_UNPAIRED) $(COMPARE_FIRST),$(sort $(wildcard lp/*_*.patch)))
 
 lp-rtl-equivalence: $(LP_DESIGN) $(ADAPT_DESIGN)
