@@ -236,6 +236,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	$(MAKE) --no-print-directory rev-signoff || status=1; \
 	$(MAKE) --no-print-directory adapt-signoff || status=1; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status
 
 release-signoff: $(FLOW_DIR)/final.gds

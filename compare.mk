@@ -32,8 +32,9 @@ COPY_BAD = $(COMPARE_COPY) $(LP_DESIGN) $(COMPARE_BAD) --clear-first
 # 2.2 reloads them from free-running inputs, so they pair with no register of release 2.2. The
 # lockstep simulation and the bench hold that patch. The other nine patches are proved one at a
 # time, each copy against the one before it, from the reference to a copy whose RTL must equal
-# release 3.0's, so that release 3.0 equals the reference by the chain. A single proof of all
-# them ran out of its budget on the error unit's outputs. Only a proof passes.
+# release 3.0's, so that release 3.0 equals the reference by the chain. A single proof of them
+# all, and the last step of the chain whatever its patch, ran out of the budget on the error
+# unit's output register. Only a proof passes.
 COMPARE_UNPAIRED := lp/1_err_stages.patch
 # The revision value goes first, as in the reference, and the filter's output registers next:
 # proved after the other gates, the error unit's outputs behind them stayed undecided at the

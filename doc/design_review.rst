@@ -265,7 +265,7 @@ The plan of the power recovery (*Plan of Neemuch-BEQ*, section Release 3.0) was 
      - serious
      - A power patch that gates ``SATURATED``'s flag and beam and lets a clear win over a set that meets it loses the set, against the interface. The locked bench cannot tell that trial from the others, and sign-off proves the netlist only against release 3.0's own patched RTL, so nothing would fail. The locked bench has passed a lost rounding term before.
      - Release 3.0's patched RTL is compared with release 2.2's by an equivalence proof, register by register where the registers pair, and by a lockstep simulation of both at the ports with the cases, random traffic, resets and register accesses, every output and read compared in every cycle. The saturation probe runs on release 3.0's copy.
-     - run 33: the proof of nine of the ten patches in a chain, the lockstep compare (1,235,941 ``clk`` cycles, 0 mismatches) and the saturation probe, each bad copy with the clear first found; the proof also found a difference at the edge on which a reset ends in two patches as first written, which were mended
+     - run 33: the proof of eight of the nine steps of a chain of patches (the last leaves the error unit's 12 output points undecided at its budget), the lockstep compare (1,235,941 ``clk`` cycles, 0 mismatches) and the saturation probe, each bad copy with the clear first found; the proof also found a difference at the edge on which a reset ends in two patches as first written, which were mended
    * - P-2
      - serious
      - The SRAM accesses are set by the function, so the rest must fall by about 17%, and release 1.1 scaled to 160 MHz is already over the goal. Glitches and idle-cycle operands are not in the sign-off's figure.

@@ -93,15 +93,23 @@ Function against release 2.2
 
 The equivalence proof of the two patched RTL copies (``make lp-rtl-equivalence``) pairs the registers by name and reads each clock gate as the enable of its flops. As first written it reported a difference at ``u_bank.u_bank0.u_sram.A_MEN`` in frame 50 from reset, and the proofs of the patches one at a time traced it to the register file's and the sequencer's patches. Their gates opened on ``~rst_n`` without the old load selects, so the edge on which a reset ends could load a different value. The lockstep compare had not shown it. The patches were mended to keep their load selects behind the gates.
 
-The error unit's stage registers (lp/1) hold their symbol between symbols, where release 2.2 reloads them from free-running inputs, so they pair with no register of release 2.2. The proof therefore carries that patch in its reference, and proves the other nine one at a time, each copy against the one before it, up to a copy whose RTL equals release 3.0's::
+The error unit's stage registers (lp/1) hold their symbol between symbols, where release 2.2 reloads them from free-running inputs, so they pair with no register of release 2.2. The proof therefore carries that patch in its reference and proves the other nine one at a time, each copy against the one before it, up to a copy whose RTL equals release 3.0's. With the final patches (commit baaa48e, with the chain order of commit db9b817) the first eight steps were proved::
 
-    step 9, lp/9_fir_outputs.patch: equivalence of build/compare/step_9 with build/compare/step_8
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register ...
-    2914 registers paired, clock gates read as enables 52 (golden) and 54 (candidate), 59 outputs and 1462 SRAM pins compared
-    the last copy of the chain is release 3.0's RTL
+    step 1, lp/0_revision.patch ... Verdict: EQUIVALENT (exit 0) ... mode strict, register by register
+    step 2, lp/9_fir_outputs.patch ... EQUIVALENT (exit 0)
+    ...
+    step 8, lp/7_seq_count.patch ... EQUIVALENT (exit 0)
+    2914 registers paired, clock gates read as enables 45 (golden) and 47 (candidate), 59 outputs and 1462 SRAM pins compared
 
-A single proof of all nine ran out of its 1,800 s budget on the error unit's outputs. ``make lp-rtl-equivalence-bad`` refuted the copy with the clear first against release 3.0's own copy (``u_regs.sat_flag_q``). Against release 2.2's copy the prover finds that difference but certifies no answer while release 3.0 has gates that release 2.2 lacks.
+The last step, the bridge's patch, whose candidate is release 3.0's whole RTL, ended undecided::
+
+    step 9, lp/8_bridge_copies.patch: equivalence of build/compare/step_9 with build/compare/step_8
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted 12 compare points are not decided: u_err.e_i[0]$_DFF_P_:data, ...
+
+Every other point of that step was decided equal. The 12 points are the error unit's output register, which the bridge's patch does not reach. The error unit's multipliers come out of synthesis in a different shape in the two netlists of that step, and whichever patch went last left the same points open (the filter's outputs in an earlier order, lp/9 last). So ``make lp-rtl-equivalence`` fails, and release 3.0 is held to release 2.2 by the proof of eight steps, the lockstep compare and the bench.
+
+``make lp-rtl-equivalence-bad`` refuted the copy with the clear first against release 3.0's own copy (``u_regs.sat_flag_q``). Against release 2.2's copy the prover finds that difference but certifies no answer while release 3.0 has gates that release 2.2 lacks.
 
 ``make lp-saturation-probe`` passed on release 3.0's copy (``PROBE PASS 1 set and clear meetings``).
 
-Not checked: the error unit's patch rests on the lockstep compare and the bench, not on a proof. The lockstep starts from reset, not from a random state, and covers neither scan nor test mode.
+Not checked: the error unit's patch, and the error unit's outputs in the last step of the chain, rest on the lockstep compare and the bench, not on a proof. The lockstep starts from reset, not from a random state, and covers neither scan nor test mode.
