@@ -107,6 +107,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Every signal port gets its own buffer beside its pin when the tree is built, so the pins
+# count as cells here.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend logic_points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
 proc serves_cells {point} {
     foreach cell $::logic_points {
         if {[distance $cell $point] <= $::spare_pitch} { return 1 }
