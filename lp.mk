@@ -179,16 +179,18 @@ lp-unit-slack:
 		> $(LP_REPORTS)/unit_slack.log 2>&1 || { tail -5 $(LP_REPORTS)/unit_slack.log; exit 1; }
 	@cat $(LP_REPORTS)/unit_slack.txt
 
-# The abstract against release 2.1's: the pins must match line for line, and every other
-# difference is listed.
+# The abstract against release 2.1's: the pins must match line for line but for their antenna
+# figures, which follow the routing, and every other difference is listed.
 lp-lef-compare:
 	@test -f $(LP_VIEWS)/$(TOP).lef && test -f $(REV_VIEWS)/$(TOP).lef || { echo "missing LEF view"; exit 1; }
 	@for view in $(REV_VIEWS) $(LP_VIEWS); do \
-		awk '/^ *PIN /{pin = 1} pin {print} /^ *END / && pin && !/END PORT/ {pin = 0}' $$view/$(TOP).lef > $$view/pins.lef.txt; done
+		awk '/^ *PIN /{pin = 1} pin && !/ANTENNA/ {print} /^ *END / && pin && !/END PORT/ {pin = 0}' $$view/$(TOP).lef > $$view/pins.lef.txt; done
 	@if cmp -s $(REV_VIEWS)/$(TOP).lef $(LP_VIEWS)/$(TOP).lef; then echo "LEF: byte for byte that of release 2.1"; \
 	elif cmp -s $(REV_VIEWS)/pins.lef.txt $(LP_VIEWS)/pins.lef.txt; then \
-		echo "LEF: pins as in release 2.1, $$(diff $(REV_VIEWS)/$(TOP).lef $(LP_VIEWS)/$(TOP).lef | grep -c '^[<>]') other lines differ"; \
-		diff $(REV_VIEWS)/$(TOP).lef $(LP_VIEWS)/$(TOP).lef | grep '^[<>]' | cut -c1-60 | sort | uniq -c | sort -rn | head -5; \
+		diff $(REV_VIEWS)/$(TOP).lef $(LP_VIEWS)/$(TOP).lef | grep '^[<>]' > $(LP_REPORTS)/lef_differences.txt; \
+		echo "LEF: pins as in release 2.1; $$(grep -c ANTENNA $(LP_REPORTS)/lef_differences.txt) lines of antenna figures and" \
+			"$$(grep -vc ANTENNA $(LP_REPORTS)/lef_differences.txt) other lines differ"; \
+		grep -v ANTENNA $(LP_REPORTS)/lef_differences.txt | head -5; \
 	else echo "LEF: the pins differ from release 2.1's"; diff $(REV_VIEWS)/pins.lef.txt $(LP_VIEWS)/pins.lef.txt | head -10; exit 1; fi
 
 # EQUIVALENCE OF THE REVISION FIELD
