@@ -94,8 +94,11 @@ lp-route: $(LP_START)
 lp-timing: $(LP_START)
 	@$(LP_MAKE) timing
 
+# Picture of the routed layout
 lp-picture: lp
-	@$(LP_MAKE) picture
+	@PICTURE_DEF=$(LP_FLOW)/final.def PICTURE_PNG=$(LP_DIR)/layout_lp.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash scripts/picture.tcl > $(LP_DIR)/picture.log 2>&1 || { tail -20 $(LP_DIR)/picture.log; exit 1; }
+	@echo "picture: $(LP_DIR)/layout_lp.png"
 
 lp-ci-flow: $(LP_START)
 	@$(LP_MAKE) place check-floorplan
