@@ -280,7 +280,7 @@ The plan of the power recovery (*Plan of Neemuch-BEQ*, section Release 3.0) was 
      - serious
      - The flow times routed paths on nominal RC while sign-off scales capacitance by 1.12 at the slow corner, so downsizing on the flow's extraction lands below zero at sign-off.
      - Downsizing runs only in the last stage, on the same scaled extraction as the sign-off, and only beyond 0.1 ns of setup slack there, followed by that stage's repair of slew, capacitance and timing.
-     - runs 33 and 34: the recovery resized 1,962 cells (1,753 down) and left setup at +0.087 ns at sign-off; the whole sign-off of ``beq_lp`` (setup and hold at both corners)
+     - runs 33 and 34: the recovery resized 2,644 cells (2,368 down) and left setup at +0.090 ns and hold at +0.022 ns (fast) at sign-off; the whole sign-off of ``beq_lp`` (setup and hold at both corners)
    * - P-5
      - serious
      - A further lead of the SRAM clock saves few delay cells and spends the skew window that the re-balanced tree needs.

@@ -387,6 +387,19 @@ Spares after the change
 
 The used spares are listed, with the nets that each one joins, in ``build/eco/adapt/flow/reports/spares_used.txt``, and every other spare stays as in release 2.1. Clusters 43 and 50 lose their full mix, so a later change finds each spare type within 280 um (Manhattan) of every standard cell rather than 150 um. A change through such a spare pays up to twice the wire of one through a full cluster nearby.
 
+Release 3.0
+-----------
+
+Release 3.0 is a new implementation of release 2.2's function at 160 MHz that draws 27.96 mW on the sustained workload at the typical corner, against 33.53 mW for release 2.2 (run 34). ``REVISION`` reads 0x0030, and every other register, every port and every cycle at the ports are those of release 2.2 (*Interface of Neemuch-BEQ*, section Revision). The power comes down because 49 clock gates, 32 of them new, stop the clock of 2,610 of the 2,914 functional flops in the cycles in which they hold (*Plan of Neemuch-BEQ*, section Release 3.0). ``make lp-views`` builds its views into ``build/lp/views/`` from the final database and the sign-off's extraction.
+
+The same for the chip: the outline, pins, pin order, supply pins and straps, the port budgets, the SDC and the register map of release 2.2. A floorplan built for release 1.0 to 2.2 takes release 3.0 at 160 MHz.
+
+The views of releases 2.0 to 2.2 made before this release carried release 1.0's constraints (the 6.944 ns core period) in their SDC files and in the constraints that the models were written from. ``make`` now writes every release's views from its own constraints, so those of releases 2.0 to 3.0 carry 6.25 ns.
+
+Different for the chip: every mask, since the cells are placed anew, the netlists, the scan chain orders, the Liberty models and the SPEF. The clock insertion delay is 1.476 to 2.173 ns at the slow corner and 0.645 to 0.994 ns at the fast corner, with a skew of 0.496 and 0.257 ns (run 34). Release 3.0 carries its own 59 spare clusters, with release 2.1's mix, ties and grid, and its own revision tie pairs beside the read-data register. Every standard cell lies within 134.1 um (Manhattan) of a cluster.
+
+The LEF has release 2.1's 129 pins in the same order, with the same direction, use, layers and shapes, the same size and the same obstructions. Only the pins' antenna figures differ, since every net is routed anew (run 34), so an abstract or a floorplan made for release 2.1 serves unchanged.
+
 Known limits
 ------------
 

@@ -64,6 +64,13 @@ The stage figure rests on global-route parasitics and reads every version about 
      - 7.52
      - 11.97
      - +0.087 (hold +0.078 fast)
+   * - H: G with the signal pins counted as cells for the spare grid (59 clusters)
+     - 30.01
+     - 27.96
+     - 7.00
+     - 7.52
+     - 12.52
+     - +0.090 (hold +0.022 fast)
 
 The implementation alone, with release 2.2's function and the spares placed with the design, draws 33.45 mW against release 2.2's 33.53 mW, so the savings below are the RTL's and the tree's.
 
@@ -74,9 +81,9 @@ Release 2.0's balance brings every branch to the latest branch median with delay
 
 A gate over the tap-bank controller's step registers (word select copies, address and restore word, 34 flops beside all three tap banks) made a branch whose median was 2.56 ns, 0.5 ns after the next, and the balance took every other branch there: insertion 2.31 to 3.11 ns at the tree stage, over the 2.7 ns limit. Those registers stay on ``clk`` (lp/6). Gates on the sample and history buffers' pointers (ten flops each) cost their branches' delay buffers about as much as they save, and E drew 2.24 mW more than D with the same RTL, so the pointers stay on ``clk`` too (F). The balancing buffers drive one buffer input each, and ``buf_2`` serves there in place of the grade's ``buf_4`` (F: clock network 6.70 mW against 8.35 mW in E, tree of 1,079 cells).
 
-The last stage then sizes down every cell on a path with more than 0.1 ns of slack on the sign-off's scaled parasitics and repairs slew and capacitance there (G). It resized 1,962 cells (1,753 down, 209 up) and saved 0.21 mW, and it mended the capacitance miss of F. Version G is release 3.0.
+The last stage then sizes down every cell on a path with more than 0.1 ns of slack on the sign-off's scaled parasitics and repairs slew and capacitance there (G). It resized 1,962 cells (1,753 down, 209 up) and saved 0.21 mW, and it mended the capacitance miss of F. The spare check on G found a port buffer that the tree stage adds at the north edge 182 um from the nearest cluster, so H counts the signal pins as cells for the grid. H is release 3.0 (run 34): its last stage resized 2,644 cells (2,368 down), and its tree has 1,145 cells in 16 levels.
 
-The run-to-run spread is large: the logic of C, D and E differs by up to 1.65 mW with little change in the RTL, most of it in the buffers that setup repair adds (``rebuffer`` cells, 2.84 mW in C against 4.03 mW in E).
+The run-to-run spread is large: the logic of C, D and E differs by up to 1.65 mW with little change in the RTL, most of it in the buffers that setup repair adds (``rebuffer`` cells, 2.84 mW in C against 4.03 mW in E), and H draws 0.85 mW more than G for one more cluster and the placement that follows it.
 
 Function against release 2.2
 ----------------------------

@@ -303,3 +303,21 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      -
      -
      -
+   * - `33 <33_release_3_0_measures.rst>`_ release 3.0's gating and clock measures judged on the tree stage and at sign-off, and its RTL against release 2.2's
+     - 9b987bf to 5ffc8f7
+     - final layout and sign-off power, eight versions
+     - +0.090 (version H)
+     - 0.00
+     - +0.022
+     - 0
+     - 0
+     - 27.96 mW (33.45 mW for release 2.2's function)
+   * - `34 <34_release_3_0_signoff.rst>`_ whole sign-off of ``beq_lp`` with the own scripts, recorded
+     - 5ffc8f7 (final DEF 24d85393)
+     - SIGNOFF PASS
+     - +0.090
+     - 0.00
+     - +0.022
+     - 0
+     - 0
+     - 42,845 cells, 59.57%, 27.96 mW
