@@ -1045,6 +1045,8 @@ Each measure names its breakdown line. The savings are estimates from the figure
 
 The rows taken add up to 8.6 mW against the 5.03 mW between 33.53 and 28.5 mW, a margin of 70%. Of it, 7.3 mW come from the error unit, history and sample buffers, register file, bridge, tap-bank controller and sequencer, which release 1.1 already had, against at least 1.5 mW asked (release 1.1's 26.99 mW at 144 MHz scales to 29.99 mW at 160 MHz, already over the goal).
 
+The measures saved 5.58 mW in the recorded layout, 27.96 mW against 33.53 mW (run 34), 0.54 mW more than the goal asks. The gates saved less than estimated, because the clock network gave back about half of the 3.9 uW a flop that we took and the updater's logic drew a little more on the new layout. The error unit, register file, buffers, tap-bank controller, bridge and sequencer, which release 1.1 already had, saved 4.20 mW. The saving of each measure is set against its estimate in run 34.
+
 Rules for the gates
 ~~~~~~~~~~~~~~~~~~~
 
