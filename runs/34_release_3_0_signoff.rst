@@ -141,4 +141,6 @@ Own scripts
 * Power by unit: the tables above, from the sign-off's per-instance table (the table fits the layout instance for instance).
 * LEF against release 2.1's: the pins match line for line; 697 lines of antenna figures and no other line differ.
 
-Not checked: the six-release ``make signoff`` from a clean checkout was not run for release 3.0.
+After the last change to the shared flow scripts, ``make gds eco adapt`` rebuilt the layouts of releases 1.0 to 2.2 in the working build with the final DEFs of run 29 (1e8334be, b873b2af, 7e34fd3b, 2302faac, 05704459).
+
+Not checked: the six-release ``make signoff`` from a clean checkout was not run, so its time is not known. The five earlier releases took 182 min in run 29 and this sign-off about 55 min, so about 240 min are expected.
