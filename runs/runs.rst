@@ -321,3 +321,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 42,845 cells, 59.57%, 27.96 mW
+   * - `35 <35_release_3_0.rst>`_ release sign-off of ``beq_lp`` with the release bars
+     - 5ffc8f7 (final DEF 24d85393)
+     - SIGNOFF PASS, release bars, record matched
+     - +0.090
+     - 0.00
+     - +0.022
+     - 0
+     - 0
+     - 42,845 cells, 59.57%, 27.96 mW

@@ -4,7 +4,7 @@ Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** in five releases, and a sixth is released and not signed off. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). Release 2.2 adds the adaptation-mode bit `DD` to `STATUS` as a metal-only ECO on release 2.1's final database, `beq_adapt` (runs 28 to 30). Every check of `beq_adapt` passes but two goals of its ECO, cells added and removed, which the sign-off command counts wrongly for a metal-only change and which stand open in `signoff/pending` with a `tool:` reason, so release 2.2 is **not signed off**. It is released on runs 28 to 30 with those two rows open. Release 3.0 is release 2.2's function with 32 more clock gates, a new implementation from synthesis on in the same outline and pins, signed off as `beq_lp` at 27.96 mW against the goal of 28.5 mW (runs 33 and 34). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
+The design is **signed off** in five releases, and a sixth is released and not signed off. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). Release 2.2 adds the adaptation-mode bit `DD` to `STATUS` as a metal-only ECO on release 2.1's final database, `beq_adapt` (runs 28 to 30). Every check of `beq_adapt` passes but two goals of its ECO, cells added and removed, which the sign-off command counts wrongly for a metal-only change and which stand open in `signoff/pending` with a `tool:` reason, so release 2.2 is **not signed off**. It is released on runs 28 to 30 with those two rows open. Release 3.0 is release 2.2's function with 32 more clock gates, a new implementation from synthesis on in the same outline and pins, signed off as `beq_lp` at 27.96 mW against the goal of 28.5 mW (runs 33 to 35). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
 
 ## Targets and results
 
@@ -123,7 +123,7 @@ The breakdown of release 2.2's sign-off power (run 31) showed the flops drawing 
 
 Release 3.0's patched RTL is held to release 2.2's by a lockstep simulation of both at the ports (1,235,941 `clk` cycles of cases, random traffic, accesses and resets, every output and read compared, no mismatch) and by an equivalence proof, register by register, in a chain of one patch a step. Eight of the nine steps are proved. The last leaves the 12 data points of the error unit's output register undecided at the end of its budget, and the error unit's own patch is carried by the proof's reference, because its stage registers hold their symbol between symbols and pair with no register of release 2.2. Those rest on the lockstep compare and the bench (run 33). Both comparisons find a copy whose `SATURATED` clear wins over a meeting set.
 
-The whole sign-off of `beq_lp` was recorded in run 34 (commit 5ffc8f7) with SIGNOFF PASS, and every own script passed on its final layout: the clock report at both corners, utilization, model check, scan flush, four-state check, spare check, the proof of the revision field on 0x0030 with its wrong-tie copy refuted, the slack of each unit, the power by unit and the LEF against release 2.1's. The release run, `signoff run signoff/beq_lp.toml --release`, and `make signoff` of all six releases from a clean checkout have not been run yet.
+The whole sign-off of `beq_lp` was recorded in run 34 (commit 5ffc8f7) with SIGNOFF PASS, and every own script passed on its final layout: the clock report at both corners, utilization, model check, scan flush, four-state check, spare check, the proof of the revision field on 0x0030 with its wrong-tie copy refuted, the slack of each unit, the power by unit and the LEF against release 2.1's. The release sign-off, `signoff run signoff/beq_lp.toml --release`, passed on that layout with nothing open and the record matched (run 35). `make signoff` of all six releases from a clean checkout has not been run yet, so release 3.0 is signed off on runs 34 and 35 and its rebuild with the other five releases from one checkout is still to be shown.
 
 ## Status
 
@@ -147,7 +147,7 @@ Known limits, each written down where it is measured:
 - Release 3.0's RTL proof against release 2.2 proves eight of the nine steps of its chain. The last step leaves the 12 data points of the error unit's output register undecided at its budget of 1,800 s, and the error unit's own patch pairs with no register of release 2.2. Both rest on the lockstep compare and the bench (run 33).
 - In release 3.0, the mutant proof of `u_smp.in_valid_q` without its reset ran out of its budget twice, as in the earlier releases, so that survivor is listed and not proved. Four `else` arms behind the new gates are reached only on the edge that ends a reset, and branch coverage is 98.58%.
 - Release 3.0's power moves by up to 2.7 mW from one layout to the next with little change in the RTL, most of it in the buffers of setup repair and the clock tree (run 33), so the margin to the goal holds for the recorded layout and not for every rebuild with other settings. Its clock skew at the slow corner is close to the limit of 0.6 ns.
-- `make signoff` of all six releases from a clean checkout and the release run of `beq_lp` have not been run.
+- `make signoff` of all six releases from a clean checkout has not been run, and its time is not known (about 240 minutes expected, run 34).
 
 ## Using it
 
