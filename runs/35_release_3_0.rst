@@ -11,6 +11,6 @@ We ran ``signoff run signoff/beq_lp.toml --release -j 8`` on the layout of run 3
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS beq_lp: 31 passed; not applicable: rebuilt, levels, faults
 
-The lock check compared the project with the locked limits, bench and workload and found them unchanged, and signoff/pending holds only release 2.2's two rows. The DRC ran the kit's deck without its extra rules, which the command leaves out for a release of over 10,000 cells, as in the releases before.
+The lock check compared the project with the locked limits, bench and workload and found them unchanged, and signoff/pending holds only release 2.2's two rows. The DRC ran the kit's deck without its extra rules, which the command leaves out for a release of over 10,000 cells.
 
 Not run: ``make signoff`` of all six releases from a clean checkout.
