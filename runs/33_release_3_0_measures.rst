@@ -113,7 +113,7 @@ The last step, the bridge's patch, whose candidate is release 3.0's whole RTL, e
     step 9, lp/8_bridge_copies.patch: equivalence of build/compare/step_9 with build/compare/step_8
     Verdict: INCONCLUSIVE (exit 2): budget-exhausted 12 compare points are not decided: u_err.e_i[0]$_DFF_P_:data, ...
 
-Every other point of that step was decided equal. The 12 points are the error unit's output register, which the bridge's patch does not reach. The error unit's multipliers come out of synthesis in a different shape in the two netlists of that step, and whichever patch went last left the same points open (the filter's outputs in an earlier order, lp/9 last). So ``make lp-rtl-equivalence`` fails, and release 3.0 is held to release 2.2 by the proof of eight steps, the lockstep compare and the bench.
+Every other point of that step was decided equal. The same step, run again outside make with a budget of 4,800 s and four threads, ended undecided on the same 12 points. The 12 points are the error unit's output register, which the bridge's patch does not reach. The error unit's multipliers come out of synthesis in a different shape in the two netlists of that step, and whichever patch went last left the same points open (the filter's outputs in an earlier order, lp/9 last). So ``make lp-rtl-equivalence`` fails, and release 3.0 is held to release 2.2 by the proof of eight steps, the lockstep compare and the bench.
 
 ``make lp-rtl-equivalence-bad`` refuted the copy with the clear first against release 3.0's own copy (``u_regs.sat_flag_q``). Against release 2.2's copy the prover finds that difference but certifies no answer while release 3.0 has gates that release 2.2 lacks.
 
