@@ -107,7 +107,7 @@ Second review
      - serious
      - An asynchronous assertion of ``rst_n`` reached the data input of ``reg_ack`` through the configuration-side block and could make ``reg_ack`` metastable.
      - ``rst_n`` enters ``cfg_clk`` through a plain two-flop synchronizer with no asynchronous clear from ``rst_n``, and its output blocks a rising ``reg_ack``. The core's read-data register has no reset. An access completed before ``rst_n`` fell may still be acknowledged within three ``cfg_clk`` cycles (*Interface of Neemuch-BEQ*, section Resets).
-     - crossing check of the sign-off run (not yet run on a final netlist), ``+test=core_reset`` (``rst_n`` in each ``cfg_clk`` cycle of a read and of a write)
+     - crossing check of each whole sign-off on the final netlist (run 36, all six releases), ``+test=core_reset`` (``rst_n`` in each ``cfg_clk`` cycle of a read and of a write)
    * - DR-17
      - serious
      - After a core reset with ``reg_req`` still held high, an access that had already been acknowledged was performed again.

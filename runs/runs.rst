@@ -330,3 +330,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 42,845 cells, 59.57%, 27.96 mW
+   * - `36 <36_six_releases.rst>`_ ``make signoff`` of releases 1.0 to 3.0 from a clean checkout, against the record, in 220 minutes
+     - daf5565
+     - SIGNOFF PASS five releases, OPEN ``beq_adapt`` (two goals, ``tool:``)
+     - +0.343, +0.342, +0.066, +0.066, +0.066, +0.090
+     - 0.00
+     - +0.055, +0.055, +0.069, +0.069, +0.069, +0.022 (fast)
+     - 0
+     - 0
+     - layouts of runs 12, 18, 21, 25, 28 and 34, byte for byte

@@ -4,11 +4,11 @@ Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X
 
 ![Routed layout](runs/layout.png)
 
-The design is **signed off** in five releases, and a sixth is released and not signed off. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). Release 2.2 adds the adaptation-mode bit `DD` to `STATUS` as a metal-only ECO on release 2.1's final database, `beq_adapt` (runs 28 to 30). Every check of `beq_adapt` passes but two goals of its ECO, cells added and removed, which the sign-off command counts wrongly for a metal-only change and which stand open in `signoff/pending` with a `tool:` reason, so release 2.2 is **not signed off**. It is released on runs 28 to 30 with those two rows open. Release 3.0 is release 2.2's function with 32 more clock gates, a new implementation from synthesis on in the same outline and pins, signed off as `beq_lp` at 27.96 mW against the goal of 28.5 mW (runs 33 to 35). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
+The design is **signed off** in five releases, and a sixth is released and not signed off. Release 1.0 is the flat macro of the frozen RTL: the whole sign-off run from a clean checkout of commit 9b3425a gave SIGNOFF PASS with the outline goal of the limits (run 12, figures in `runs/signoff.csv`), and the project's own scripts pass on it. Release 1.1 adds the tap-saturation status register as an ECO on the final database of release 1.0, signed off as `beq_sat` (runs 16 to 19). Release 2.0 is the 160 MHz grade of release 1.1's function, a new implementation from synthesis on in the same outline and pins, signed off as `beq_160` (runs 21 and 23). Release 2.1 adds a revision register and spare-cell clusters to release 2.0 as an ECO on its final database, signed off as `beq_rev` (runs 25 to 27). Release 2.2 adds the adaptation-mode bit `DD` to `STATUS` as a metal-only ECO on release 2.1's final database, `beq_adapt` (runs 28 to 30). Every check of `beq_adapt` passes but two goals of its ECO, cells added and removed, which the sign-off command counts wrongly for a metal-only change and which stand open in `signoff/pending` with a `tool:` reason, so release 2.2 is **not signed off**. It is released on runs 28 to 30 with those two rows open. Release 3.0 is release 2.2's function with 32 more clock gates, a new implementation from synthesis on in the same outline and pins, signed off as `beq_lp` at 27.96 mW against the goal of 28.5 mW (runs 33 to 36). The RTL of release 1.0 is frozen as of commit d5a70dd, with a core of 1,626.72 x 1,084.86 um and a die of 1,646.88 x 1,107.54 um (1,823,985 um2), which release 1.1 keeps.
 
 ## Targets and results
 
-Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record. Release 2.1 figures are from the recorded whole sign-off of run 25 (commit a230ba7), and run 26 (`make signoff` of all four releases from a clean checkout of commit 5b65667) rebuilt the same four layouts and matched the record. Coverage and mutants of the first four columns changed with the bench of run 24, and the row gives both. Release 2.2 figures are from its recorded whole sign-off (run 28, commit 35105e5), and run 29 (`make signoff` of all five releases from a clean checkout of commit 0849a09) rebuilt the five layouts byte for byte and matched the record of each. Release 3.0 figures are from its recorded whole sign-off (run 34, commit 5ffc8f7).
+Release 1.0 figures are from the recorded whole sign-off run from a clean checkout (run 12, commit 9b3425a), and release 1.1 figures from the recorded `make signoff` of both releases from a clean checkout (run 16, commit 0df2843), unless the row says otherwise. Release 2.0 figures are from the recorded whole sign-off of run 21 (commit dd521be), whose layout `make signoff` of all three releases from a clean checkout rebuilt byte for byte and matched (run 23, commit 2c25dae). Run 16 gave release 1.0 the same figures as run 12, and runs 18 and 23 rebuilt the layouts of releases 1.0 and 1.1 byte for byte and matched the record. Release 2.1 figures are from the recorded whole sign-off of run 25 (commit a230ba7), and run 26 (`make signoff` of all four releases from a clean checkout of commit 5b65667) rebuilt the same four layouts and matched the record. Coverage and mutants of the first four columns changed with the bench of run 24, and the row gives both. Release 2.2 figures are from its recorded whole sign-off (run 28, commit 35105e5), and run 29 (`make signoff` of all five releases from a clean checkout of commit 0849a09) rebuilt the five layouts byte for byte and matched the record of each. Release 3.0 figures are from its recorded whole sign-off (run 34, commit 5ffc8f7), and run 36 (`make signoff` of all six releases from a clean checkout of commit daf5565) rebuilt the six layouts byte for byte and matched the record of each.
 
 | Target | Specification | Release 1.0 (run 12) | Release 1.1, ECO (run 16) | Release 2.0, 160 MHz (run 21) | Release 2.1, ECO (run 25) | Release 2.2, metal ECO (run 28) | Release 3.0, low power (run 34) |
 |---|---|---|---|---|---|---| --- |
@@ -123,11 +123,11 @@ The breakdown of release 2.2's sign-off power (run 31) showed the flops drawing 
 
 Release 3.0's patched RTL is held to release 2.2's by a lockstep simulation of both at the ports (1,235,941 `clk` cycles of cases, random traffic, accesses and resets, every output and read compared, no mismatch) and by an equivalence proof, register by register, in a chain of one patch a step. Eight of the nine steps are proved. The last leaves the 12 data points of the error unit's output register undecided at the end of its budget, and the error unit's own patch is carried by the proof's reference, because its stage registers hold their symbol between symbols and pair with no register of release 2.2. Those rest on the lockstep compare and the bench (run 33). Both comparisons find a copy whose `SATURATED` clear wins over a meeting set.
 
-The whole sign-off of `beq_lp` was recorded in run 34 (commit 5ffc8f7) with SIGNOFF PASS, and every own script passed on its final layout: the clock report at both corners, utilization, model check, scan flush, four-state check, spare check, the proof of the revision field on 0x0030 with its wrong-tie copy refuted, the slack of each unit, the power by unit and the LEF against release 2.1's. The release sign-off, `signoff run signoff/beq_lp.toml --release`, passed on that layout with nothing open and the record matched (run 35). `make signoff` of all six releases from a clean checkout has not been run yet, so release 3.0 is signed off on runs 34 and 35 and its rebuild with the other five releases from one checkout is still to be shown.
+The whole sign-off of `beq_lp` was recorded in run 34 (commit 5ffc8f7) with SIGNOFF PASS, and every own script passed on its final layout: the clock report at both corners, utilization, model check, scan flush, four-state check, spare check, the proof of the revision field on 0x0030 with its wrong-tie copy refuted, the slack of each unit, the power by unit and the LEF against release 2.1's. The release sign-off, `signoff run signoff/beq_lp.toml --release`, passed on that layout with nothing open and the record matched (run 35). Release 3.0 is the commit that completes this section with run 36. From a clean checkout of commit daf5565, `make signoff` rebuilt releases 1.0 to 2.2 byte for byte and signed them off, then built release 3.0 with the final DEF of run 34 and signed off `beq_lp`, with every record check and every own script passing on the six layouts and `beq_adapt` open on its two `tool:` goals alone. It took 220 minutes on 8 threads (run 36). The commits since daf5565 change records and documents, none of which changes what `make signoff` builds or runs.
 
 ## Status
 
-Closed in release 3.0: the breakdown of release 2.2's power by group, unit, flop clocking and macro, with its own script and bad tables; 32 clock gates in the RTL as patches, each naming its breakdown line; `REVISION` 0x0030 in the RTL, model, bench and interface; a flow that places spare clusters and revision tie pairs with the design; power on the clock tree stage; a comparison of release 3.0's RTL with release 2.2's by a lockstep simulation and a chain of proofs, each with its bad copy; power recovery on the sign-off's scaled parasitics; the whole sign-off of `beq_lp` with every own script and its views. Closed in release 2.2: `DD` and `REVISION` 0x0022 in the specification, model, bench and RTL as patches, with cases across the mode switch, a revisit, `CMA_LEN` at 0 and 0xFFFF, each reset, and sweeps of a boundary read in every cycle; the metal-only ECO through seven spares with its frozen table, held layers and goals; its whole sign-off and views; the spare check after use and the mask compare, each with its bad inputs. Closed in release 2.1: `REVISION` in the specification, model, bench and RTL as patches, with tie pairs that synthesis keeps and a proof that holds their value (and refutes a bit on the wrong tie); 57 spare clusters with their own check on the final layout; the ECO on release 2.0's routed database with its frozen table and goals; its whole sign-off, views and release sign-off; `make signoff` of all four releases. Closed in the bench since release 2.0 (run 24): each reset alone at its minimum length in mid-traffic and from a random start, both together, in each cycle of a register transfer, each with an access in the first cycle after it; cases that place resets; a set and a clear of `SATURATED` in one cycle, shown by a probe run at both clocks; resets over a write to 0x13 and both resets with the flag set; the saturation test at NTAPS 16; the grade's round-term mutant, now killed at the symbol port. Closed in release 2.0: the 160 MHz grade with its timing patches, its designed clock structure, setup repair at placement and repair at the sign-off's RC corners; its whole sign-off, views and release sign-off; `make signoff` of all three releases; the traced late output arcs of the models. Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
+Closed in release 3.0: the breakdown of release 2.2's power by group, unit, flop clocking and macro, with its own script and bad tables; 32 clock gates in the RTL as patches, each naming its breakdown line; `REVISION` 0x0030 in the RTL, model, bench and interface; a flow that places spare clusters and revision tie pairs with the design; power on the clock tree stage; a comparison of release 3.0's RTL with release 2.2's by a lockstep simulation and a chain of proofs, each with its bad copy; power recovery on the sign-off's scaled parasitics; the whole sign-off of `beq_lp` with every own script and its views; `make signoff` of all six releases from a clean checkout (run 36). Closed in release 2.2: `DD` and `REVISION` 0x0022 in the specification, model, bench and RTL as patches, with cases across the mode switch, a revisit, `CMA_LEN` at 0 and 0xFFFF, each reset, and sweeps of a boundary read in every cycle; the metal-only ECO through seven spares with its frozen table, held layers and goals; its whole sign-off and views; the spare check after use and the mask compare, each with its bad inputs. Closed in release 2.1: `REVISION` in the specification, model, bench and RTL as patches, with tie pairs that synthesis keeps and a proof that holds their value (and refutes a bit on the wrong tie); 57 spare clusters with their own check on the final layout; the ECO on release 2.0's routed database with its frozen table and goals; its whole sign-off, views and release sign-off; `make signoff` of all four releases. Closed in the bench since release 2.0 (run 24): each reset alone at its minimum length in mid-traffic and from a random start, both together, in each cycle of a register transfer, each with an access in the first cycle after it; cases that place resets; a set and a clear of `SATURATED` in one cycle, shown by a probe run at both clocks; resets over a write to 0x13 and both resets with the flag set; the saturation test at NTAPS 16; the grade's round-term mutant, now killed at the symbol port. Closed in release 2.0: the 160 MHz grade with its timing patches, its designed clock structure, setup repair at placement and repair at the sign-off's RC corners; its whole sign-off, views and release sign-off; `make signoff` of all three releases; the traced late output arcs of the models. Closed in release 1.1: the saturation status in the specification, model, bench and cases, as patches; the ECO on the routed database with its frozen table and goals; the sign-off of both releases from one `make signoff`; the views of both releases; the traced model arc. Closed in release 1.0: the interface specification, reference model and cases; the RTL at NTAPS 12, bit-exact against the model at NTAPS 12 and 16; the testbench with coverage and mutants; constraints for the functional and scan-shift modes; the flow from synthesis through scan, clock tree, routing, ECO and GDS; the hand-off views from the sign-off's extraction; the whole sign-off; and the own checks (floorplan and scan targets, equivalence of the placed netlist, four-state reset, scan flush, clock report, utilization, model check of the views).
 
 Known limits, each written down where it is measured:
 
@@ -147,7 +147,7 @@ Known limits, each written down where it is measured:
 - Release 3.0's RTL proof against release 2.2 proves eight of the nine steps of its chain. The last step leaves the 12 data points of the error unit's output register undecided at its budget of 1,800 s, and the error unit's own patch pairs with no register of release 2.2. Both rest on the lockstep compare and the bench (run 33).
 - In release 3.0, the mutant proof of `u_smp.in_valid_q` without its reset ran out of its budget twice, as in the earlier releases, so that survivor is listed and not proved. Four `else` arms behind the new gates are reached only on the edge that ends a reset, and branch coverage is 98.58%.
 - Release 3.0's power moves by up to 2.7 mW from one layout to the next with little change in the RTL, most of it in the buffers of setup repair and the clock tree (run 33), so the margin to the goal holds for the recorded layout and not for every rebuild with other settings. Its clock skew at the slow corner is close to the limit of 0.6 ns.
-- `make signoff` of all six releases from a clean checkout has not been run, and its time is not known (about 240 minutes expected, run 34).
+- `make signoff` of all six releases takes 220 minutes on 8 threads (run 36), so it fits a working day but not CI.
 
 ## Using it
 
