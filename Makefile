@@ -26,6 +26,7 @@ include grade.mk
 include rev.mk
 include adapt.mk
 include lp.mk
+include t16.mk
 include compare.mk
 include spares.mk
 include masks.mk

@@ -32,12 +32,30 @@ foreach inst [$block getInsts] {
 set site [find_site $site_name]
 set site_width [to_microns [$site getWidth]]
 set row_height [to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]
-set width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set height [expr {ceil($width / $aspect_ratio / $row_height) * $row_height}]
+set spare_area 0.0
+set clusters 0
+proc outline {area} {
+    set width [expr {ceil(sqrt($area * $::aspect_ratio) / $::site_width) * $::site_width}]
+    set height [expr {round($width / $::aspect_ratio / $::row_height) * $::row_height}]
+    list $width $height
+}
+lassign [outline [expr {($cell_area + $scan_area + $macro_area) / $target_utilization}]] width height
 
-puts "CELLS cells [format %.0f $cell_area] um2, scan flops $flops adding [format %.0f $scan_area] um2, macros [format %.0f $macro_area] um2"
+# SPARE CLUSTERS
+# A release with spare clusters counts them at the density of its settings, which depends on
+# the outline, so the outline is found again until the count stays.
+if {[info exists spare_cluster_density]} {
+    for {set round 0} {$round < 10} {incr round} {
+        set clusters [expr {int(ceil($spare_cluster_density * $width * $height / 1e6))}]
+        set spare_area [expr {$clusters * $spare_cluster_area}]
+        lassign [outline [expr {($cell_area + $scan_area + $macro_area + $spare_area) / $target_utilization}]] next_width next_height
+        if {$next_width == $width && $next_height == $height} break
+        lassign [list $next_width $next_height] width height
+    }
+}
+
+puts "CELLS cells [format %.0f $cell_area] um2, scan flops $flops adding [format %.0f $scan_area] um2, macros [format %.0f $macro_area] um2, $clusters spare clusters [format %.0f $spare_area] um2"
 puts "CORE"
 puts "set core_width [format %.2f $width]"
 puts "set core_height [format %.2f $height]"
-puts "utilization [format %.1f [expr {100 * ($cell_area + $scan_area + $macro_area) / ($width * $height)}]]%"
+puts "utilization [format %.2f [expr {100 * ($cell_area + $scan_area + $macro_area + $spare_area) / ($width * $height)}]]%"

@@ -1,0 +1,22 @@
+source [file join [file dirname [info script]] .. lp settings.tcl]
+
+# FLOORPLAN
+# Core outline, 3:2 wide east-west. make t16-size gave it for 52% utilization (standard cells
+# with scan flops, the spare clusters and ties, and macros, over the core) at the first full
+# synthesis of the copy at NTAPS = 16.
+set core_width 1712.64
+set core_height 1141.56
+
+# Release 3.0 carries 59 clusters on release 1.0's core of 1,626.72 x 1,084.86 um, of 17 cells
+# and 212.28 um2 each.
+set spare_cluster_density 33.43       ;# per mm2 of core
+set spare_cluster_area 212.28
+
+# CLOCK TREE
+# The SRAM read path closes at 6.944 ns without an early SRAM clock, so the clock pins are
+# balanced with the registers and the skew window stays whole.
+set macro_clock_lead 0.0
+
+# PINS
+# Release 1.0's pins give the order on each edge.
+set pin_order_def build/flow/04_grid.def
