@@ -41,15 +41,15 @@ check-scan-flush-bad: $(FLOW_DIR)/07_detail_place.odb
 		echo "scan flush check passed a wrong chain length"; exit 1; \
 	else echo "scan flush check rejected the bad input, as it must"; fi
 
-ci: model-test eco-model-test rev-model-test adapt-model-test lp-model-test signoff-function ci-copies ci-flow equivalence \
+ci: model-test eco-model-test rev-model-test adapt-model-test lp-model-test t16-model-test signoff-function ci-copies ci-flow equivalence \
 	signoff-early check-fourstate check-fourstate-bad check-scan-flush check-scan-flush-bad grade-ci-flow grade-equivalence \
-	grade-early lp-ci-flow lp-equivalence lp-early saturation-probe saturation-probe-bad
+	grade-early lp-ci-flow lp-equivalence lp-early t16-ci-flow t16-equivalence t16-early saturation-probe saturation-probe-bad
 
-# The function checks of the five patched copies run side by side, each on a share of the
-# threads (three each at THREADS=8, fifteen in all), so that CI stays near twenty minutes.
+# The function checks of the six patched copies run side by side, each on a share of the
+# threads (three each at THREADS=8), so that CI stays near twenty minutes.
 COPY_THREADS := $(shell echo $$(( $(THREADS) * 3 / 8 > 1 ? $(THREADS) * 3 / 8 : 1 )))
 
 .PHONY: ci-copies
 ci-copies:
-	@$(MAKE) --no-print-directory -j 5 --output-sync=target eco-function grade-function rev-function adapt-function lp-function \
+	@$(MAKE) --no-print-directory -j 6 --output-sync=target eco-function grade-function rev-function adapt-function lp-function t16-function \
 		THREADS=$(COPY_THREADS)

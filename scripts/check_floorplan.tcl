@@ -168,6 +168,47 @@ foreach bterm [$block getBTerms] {
 }
 result [expr {[llength $misplaced] == 0}] "ports on their edges[expr {[llength $misplaced] ? ": [join $misplaced {, }]" : ""}]"
 
+# PIN ORDER
+# A layout placed anew keeps the pin order of the layout that it follows on each edge, from
+# south to north on the west and east edges and from west to east on the north edge.
+if {[info exists ::env(CHECK_PIN_ORDER_DEF)]} { set pin_order_def $::env(CHECK_PIN_ORDER_DEF) }
+if {[info exists pin_order_def]} {
+    set channel [open $pin_order_def]
+    set text [read $channel]
+    close $channel
+    set reference [dict create west {} east {} north {} south {}]
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text - rx0 ry0 rx1 ry1] ||
+        ![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text - section]} {
+        result 0 "no DIEAREA or PINS section in $pin_order_def"
+        set section ""
+    }
+    foreach {- entry} [regexp -all -inline {\n\s+- ([^;]*;)} $section] {
+        if {[string match "*+ SPECIAL*" $entry]} continue
+        if {![regexp {^(\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $entry - name x y]} {
+            result 0 "pin entry of $pin_order_def not read: [string trim $entry]"
+            continue
+        }
+        set reach [dict create west [expr {$x - $rx0}] east [expr {$rx1 - $x}] south [expr {$y - $ry0}] north [expr {$ry1 - $y}]]
+        set side [lindex [lsort -stride 2 -index 1 -integer $reach] 0]
+        dict lappend reference $side [list [string map {\\ {}} $name] [expr {$side in {north south} ? $x : $y}]]
+    }
+    foreach side {west east north south} {
+        set expected [lmap pin [lsort -index 1 -integer [dict get $reference $side]] { lindex $pin 0 }]
+        set placed {}
+        foreach bterm [$block getBTerms] {
+            if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+            lassign [pin_place [$bterm getName]] edge x y
+            if {$edge eq $side} { lappend placed [list [$bterm getName] [expr {$side in {north south} ? $x : $y}]] }
+        }
+        set placed [lmap pin [lsort -index 1 -real $placed] { lindex $pin 0 }]
+        set first ""
+        foreach want $expected have $placed {
+            if {$want ne $have} { set first "first difference $have where $want stands"; break }
+        }
+        result [expr {$first eq ""}] "[llength $placed] pins on the $side edge in the order of $pin_order_def[expr {$first eq "" ? "" : ", $first"}]"
+    }
+}
+
 # SCAN CHAINS
 # Scan data may pass buffers, delay cells and inverters that repair put in, as long as it
 # reaches each scan input and scan_out uninverted. Setup repair builds inverter pairs on
