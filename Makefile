@@ -224,9 +224,10 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 
 # SIGN-OFF
 # Release 1.0 is signed off on its own layout, then release 1.1 on the layout of its ECO, then
-# release 2.0 on the grade's layout, then releases 2.1 and 2.2 on the layouts of their ECOs. Each is the
-# whole sign-off run, the views and the own checks on the final netlist. Every step runs, and
-# the target fails if any of them failed.
+# release 2.0 on the grade's layout, then releases 2.1 and 2.2 on the layouts of their ECOs,
+# then releases 3.0 and 4.0 on their own layouts. Each is the whole sign-off run, the views and
+# the own checks on the final netlist. Every step runs, and the target fails if any of them
+# failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SIGNOFF_FLAGS ?=
 
@@ -238,6 +239,7 @@ signoff:
 	$(MAKE) --no-print-directory rev-signoff || status=1; \
 	$(MAKE) --no-print-directory adapt-signoff || status=1; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	$(MAKE) --no-print-directory t16-signoff || status=1; \
 	exit $$status
 
 release-signoff: $(FLOW_DIR)/final.gds

@@ -320,7 +320,7 @@ The register file is written and read through the four-phase port on ``cfg_clk``
      - ``REVISION``
      - 7:4, 3:0
      - 0x0030
-     - release number, major (bits 7:4) and minor (bits 3:0), read only, from release 2.1 (0x0021 there, 0x0022 in release 2.2)
+     - release number, major (bits 7:4) and minor (bits 3:0), read only, from release 2.1 (0x0021 there, 0x0022 in release 2.2, 0x0040 in release 4.0)
 
 Unused bits read as zero. When a write to ``DROPPED`` and a drop meet in one cycle, the counter reads 1 after them. A read of ``DROPPED``, ``STATUS`` or ``SATURATED`` returns a value that the register held during the access.
 
@@ -363,9 +363,9 @@ Firmware takes ``DD`` only from a read whose beam (bits 5:0, with bit 8 set) equ
 Revision
 ~~~~~~~~
 
-``REVISION`` is present from release 2.1, which reads 0x0021, release 2.2 reads 0x0022 and release 3.0 reads 0x0030. Releases 1.0, 1.1 and 2.0 read the address as zero, like any address not listed. Firmware tells the releases apart by two reads: a non-zero ``REVISION`` gives the release (0x0021, 0x0022 or 0x0030), and otherwise a ``SATURATED`` that can be set tells release 1.1 or 2.0 from release 1.0. Releases 1.1 and 2.0 have the same function and registers and differ only in the core clock that the chip gives them. Releases 2.1 and 2.2 differ only in ``REVISION`` and in bit 9 of ``STATUS``. Release 3.0 has the function and registers of release 2.2, bit for bit and cycle for cycle at every port, and differs from it only in ``REVISION``, as a new implementation at the 160 MHz grade.
+``REVISION`` is present from release 2.1, which reads 0x0021, release 2.2 reads 0x0022, release 3.0 reads 0x0030 and release 4.0 reads 0x0040. Releases 1.0, 1.1 and 2.0 read the address as zero, like any address not listed. Firmware tells the releases apart by two reads: a non-zero ``REVISION`` gives the release (0x0021, 0x0022, 0x0030 or 0x0040), and otherwise a ``SATURATED`` that can be set tells release 1.1 or 2.0 from release 1.0. Releases 1.1 and 2.0 have the same function and registers and differ only in the core clock that the chip gives them. Releases 2.1 and 2.2 differ only in ``REVISION`` and in bit 9 of ``STATUS``. Release 3.0 has the function and registers of release 2.2, bit for bit and cycle for cycle at every port, and differs from it only in ``REVISION``, as a new implementation at the 160 MHz grade. Release 4.0 is release 3.0's function with 16 taps at 144 MHz: ``TAPS`` reads 16 where every earlier release reads 12, and ``REVISION`` reads 0x0040, so either register tells it from release 3.0. Its soft symbols follow the output function with NTAPS = 16.
 
-The value is a constant. Writes are ignored, and neither reset changes it, so the first read after the release of ``rst_n``, of ``cfg_rst_n`` or of both returns the release's value (0x0022 in release 2.2, 0x0030 in release 3.0), with the acknowledge timing of any other read.
+The value is a constant. Writes are ignored, and neither reset changes it, so the first read after the release of ``rst_n``, of ``cfg_rst_n`` or of both returns the release's value (0x0022 in release 2.2, 0x0030 in release 3.0, 0x0040 in release 4.0), with the acknowledge timing of any other read.
 
 Register port
 -------------
