@@ -68,3 +68,32 @@ t16-function: $(T16_DESIGN)
 
 t16-model-test: $(T16_DESIGN)
 	python3 $(T16_DIR)/src/model/test_model.py
+
+# STALL OVER A BOUNDARY ON BAD INPUTS
+# The stall case must fail on two copies of its long stall: one of 7,000 cycles, which
+# overflows the sample buffer (about 6,100 cycles fit behind an empty history buffer), and one
+# moved to the boundary into the fourth dwell, after which the latency comes back only in the
+# next to last dwell.
+T16_STALL_BAD := $(T16_DIR)/stall_bad
+
+.PHONY: t16-stall-bad
+
+# $(1): copy, $(2): line of p3.ctl, $(3): its new value, $(4): the error the bench must give
+define t16_stall_bad
+rm -rf $(T16_STALL_BAD)/$(1) && mkdir -p $(T16_STALL_BAD)/$(1) && cp -r $(T16_CASES)/stall $(T16_STALL_BAD)/$(1)/stall; \
+sed -i '$(2)s/.*/$(3)/' $(T16_STALL_BAD)/$(1)/stall/p3.ctl; \
+$(SIM_BENCH) $(T16_STALL_BAD)/files.f +test=stall +cases=$(T16_STALL_BAD)/$(1) +period_ns=6.944 \
+	> $(T16_STALL_BAD)/$(1).log 2>&1; \
+grep -E "^ERROR" $(T16_STALL_BAD)/$(1).log | head -2; \
+if grep -q "$(4)" $(T16_STALL_BAD)/$(1).log && grep -q "^BENCH FAIL" $(T16_STALL_BAD)/$(1).log; then \
+	echo "$(1): rejected, as it must"; else echo "$(1): not rejected"; exit 1; fi
+endef
+
+t16-stall-bad: $(T16_DESIGN)
+	@mkdir -p $(T16_STALL_BAD)
+	@{ echo "+define+FUNCTIONAL"; \
+		python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' $(T16_DESIGN); \
+		for model in $(NTAPS16_MODELS); do echo $$model; done; \
+		for cells in $(NTAPS16_CELLS); do echo "-v $$cells"; done; } > $(T16_STALL_BAD)/files.f
+	@$(call t16_stall_bad,overflow,5,1b58,offered at the line rate waited for smp_ready)
+	@$(call t16_stall_bad,late,4,12f2,the latency came back only in dwell 4 of 5)
