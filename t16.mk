@@ -97,3 +97,10 @@ t16-stall-bad: $(T16_DESIGN)
 		for cells in $(NTAPS16_CELLS); do echo "-v $$cells"; done; } > $(T16_STALL_BAD)/files.f
 	@$(call t16_stall_bad,overflow,5,1b58,offered at the line rate waited for smp_ready)
 	@$(call t16_stall_bad,late,4,12f2,the latency came back only in dwell 4 of 5)
+
+# SATURATION PROBE OF RELEASE 4.0
+# The probe of saturation.mk on release 4.0's copy, whose bench reads the cases at 16 taps
+.PHONY: t16-saturation-probe
+
+t16-saturation-probe: $(T16_DESIGN)
+	@$(call saturation_probe,t16,$(T16_DESIGN))
