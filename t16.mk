@@ -284,3 +284,10 @@ t16-stall-bad: $(T16_DESIGN)
 
 t16-saturation-probe: $(T16_DESIGN)
 	@$(call saturation_probe,t16,$(T16_DESIGN))
+
+# PIN TABLE
+# The integration notes carry release 4.0's own pin table, written from its LEF abstract.
+.PHONY: t16-pin-table
+
+t16-pin-table:
+	@python3 scripts/pin_table.py $(T16_VIEWS)/$(TOP).lef --out doc/pins_t16.rst --target t16-pin-table
