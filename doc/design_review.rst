@@ -301,3 +301,58 @@ The plan of the power recovery (*Plan of Neemuch-BEQ*, section Release 3.0) was 
      - A gate added on registers that run freely in release 2.2 has an enable whose stuck-at-1 mutant is release 2.2's logic, which no test can kill.
      - Such survivors are proved equivalent by the mutant proofs and listed with that proof.
      - run 34: the mutant run of the copy (no drawn mutant fell on a new enable) and the mutant proofs of the release 3.0 copy
+
+Release 4.0 review
+------------------
+
+The plan of the 16-tap derivative (*Plan of Neemuch-BEQ*, section Release 4.0) was reviewed before its first patch, against the requirements, the whole plan, the locked limits and the built design's interface, RTL, patches and run records, across ordinary operation, limits, mode changes and budgets. No target is eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D-1
+     - serious
+     - The path expected to fail at 16 taps is the filter's tap multiplexer into its multipliers (0.31 ns short at 6.944 ns on an early RTL). A fix by one-hot select registers adds flops that the register-by-register RTL proof cannot pair, and a fix without new registers hands 32 multipliers to a prover that left 12 multiplier outputs undecided at 12 taps.
+     - The record says how each timing patch is held: a register copy by a sequential proof with the copy stated as an invariant, a change of logic between equal registers by the proof with the multipliers cut at equal operands, and what no proof decides by the lockstep compare, the bench and the model at 16 taps, listed as unproved.
+     - run 37: release 3.0's copy at 16 taps placed with +0.52 ns of setup slack (7.5% of the period) with ideal clocks, because release 2.0's one-hot selects and staged updater read already cut the path at 16 taps, so no timing patch was written and there is nothing to hold
+   * - D-2
+     - serious
+     - A functional mend of release 3.0's copy at 16 taps would make the register proof and lockstep against that unmended copy fail by construction.
+     - The reference is release 3.0's copy at 16 taps with each functional mend that the model at 16 taps calls for, named, and only timing patches are held to it.
+     - run 37: the copy at 16 taps matches the model in every case, so no mend was needed and the reference is the copy itself; the one mend of t16/ is to the mutant cases' generator, not to the design
+   * - D-3
+     - serious
+     - The pin script orders pins by cell placement, which kept sides but not order on the grade's placement, and the floorplan check tested sides only.
+     - The order on each edge is read from release 1.0's layout and given to the pin placer as ordered groups, and the floorplan check compares the order with it.
+     - run 37: the pin stage's own read-back and the floorplan check on the placed layout against release 1.0's grid and final layouts; the check rejects a copy with ``smp_valid`` and ``smp_ready`` swapped
+   * - D-4
+     - serious
+     - A planned size above 64,000 would let synthesis reach three times the estimate, and the size check does not read the final layout's count.
+     - The planned size stays 64,000 (bar 96,000), as in every release.
+     - run 37: size check of ``beq_t16`` (36,713 cells at synthesis)
+   * - D-5
+     - serious
+     - Slots can start every four cycles at either tap count and the error register reaches the queue read of slot n+4 with no slack at that spacing, so a six-cycle throttle or a patch that moves the error register by a cycle breaks the exact adaptation delay.
+     - The hazard states the figures as built, and no patch may move the error register by a cycle.
+     - run 37: the workload at 16 taps (4,000 symbols in exactly 32,000 cycles, boundaries of 11 cycles), the stall case over a dwell boundary with its two bad copies; no timing patch was written
+   * - D-6
+     - minor
+     - The tap-bank capture flops and their hold cells were said to grow at 16 taps, but every bit of the three tap words is written at 12 taps already.
+     - Struck.
+     - run 37: the tap-bank controller has 318 registers at synthesis at both tap counts
+   * - D-7
+     - minor
+     - The patches named as depending on NTAPS did not; those that do are release 2.0's staged updater read, one-hot selects and round-term staging register.
+     - The hazard names those.
+     - run 37: bench, coverage and mutants of release 3.0's copy at 16 taps
+   * - D-8
+     - minor
+     - The committed cases were written at 12 taps, and releases 1.0 to 3.0 must rebuild byte for byte.
+     - Cases at 16 taps go into tests/cases/t16/, written by the copy's model at 16 taps (``make t16-cases``).
+     - run 37: the cases of releases 1.0 to 3.0 unchanged, and the final layouts of releases 1.0 to 3.0 unchanged by the shared flow's changes

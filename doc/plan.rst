@@ -1063,3 +1063,161 @@ The tree is built as release 2.0's (flow/clock_trunk.tcl), and the gates take th
 Release 2.0 brings every branch to the latest branch median with delay buffers in front of its tap buffer or gate, so the buffers of a gated branch run on every edge. We tried putting a gated branch's delay behind its gate instead, where it runs only in the cycles that the gate opens (run 33). The clock network fell by 0.83 mW at sign-off, but the gates' clock pins then lead their registers by that delay, the flow's timing of the enables and of ``scan_en`` into the gates' test enables lost as much, and the repair that followed added 1.11 mW of logic, so the measure is not taken. The latest branch sets the delay of all the others. A gate over the tap-bank controller's step registers, which stand beside all three tap banks, made a branch 0.5 ns later than any other and took the insertion delay to 3.1 ns at the tree stage, so those 44 registers stay on ``clk``. The SRAM clock pins keep release 2.0's lead of 0.2 ns, because the skew window left by release 2.2 (0.6 against 0.402 ns) belongs to the re-balanced tree. Gating and tree measures are judged on the tree balanced on global routes with the workload's activity, since a placed database has neither the tree nor the hold cells.
 
 Detailed placement places the spare clusters and the revision tie pairs with the design (lp/detail_place.tcl). The clusters have release 2.1's mix, ties and staggered grid of 130 um, so every standard cell lies within 150 um of a cluster. Each pair of ``REVISION`` stands beside its bit of the read-data register, held from repair, which would otherwise merge tie cells whose loads a neighbour serves. The spare check runs on the final layout.
+
+Release 4.0: the 16-tap derivative at 144 MHz
+---------------------------------------------
+
+Release 4.0 is release 3.0's function with NTAPS = 16, at 144 MHz and every target of the specification, for terminals that need the longer equalizer. It is a new implementation from synthesis on, in its own outline, and not a drop-in: the outline grows, while the pins keep release 1.0's names, sides and order. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040. The memories are those of every release, because the tap bank holds 576 bits a beam from the start. The patches of t16/ set NTAPS and ``REVISION`` and follow those of eco/sat/, grade/160/, eco/rev/, eco/adapt/ and lp/ on a copy under build/t16/. The flow is release 3.0's with the settings of t16/settings.tcl, on release 1.0's constraints, and releases 1.0 to 3.0 rebuild byte for byte.
+
+Function at 16 taps
+~~~~~~~~~~~~~~~~~~~
+
+The reference of the derivative's function is release 3.0's copy at 16 taps. Its bench, coverage and mutants ran on that copy first, with every case written again by the copy's model at 16 taps into tests/cases/t16/ (``make t16-cases``), so that the cases of releases 1.0 to 3.0 stay as they are. The copy matched the model in every case, so the design needed no mend. The patches that depend on NTAPS, release 2.0's staged updater read, one-hot tap selects and round-term staging register, are written for any multiple of four and passed as they are.
+
+The one mend in t16/ is to the mutant cases' generator, which read each phase's result as a pair after release 1.1 had added the clamps and status to it.
+
+The bench gained three things at 16 taps, each seen failing on a bad input (run 37):
+
+* ``TAPS`` and then ``REVISION`` are read in the first access after each reset ends (``rst_n`` alone, ``cfg_rst_n`` alone and both, idle and in traffic), and must read 16 and 0x0040.
+* The stall case has a phase at the line rate with a demapper that raises ``sym_ready`` only after it sees ``sym_valid``, in which no sample may wait for ``smp_ready``.
+* Two phases of the stall case hold ``sym_ready`` low over a dwell boundary, for 800 and 5,400 cycles. No sample offered at the line rate may wait, and the latency of each symbol must come back to its value before the stall (18 cycles, 21 on a dwell's first symbol) with at least one dwell to go. The engine catches up 266 and 1,802 cycles after the stalls end. ``make t16-stall-bad`` shows the case failing on a stall of 7,000 cycles, which overflows the sample buffer, and on the long stall moved to the last boundary but one.
+
+The workload at 16 taps delivers 4,000 symbols of the measured dwell in exactly 32,000 cycles, and both boundaries take 11 cycles, as at 12 taps.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first full synthesis of the copy at 16 taps (commit 8b8ff80) gave the figures below, beside release 3.0's RTL at 12 taps synthesized against the same 6.944 ns constraints and the plan's estimate. The estimate of 37,500 to 38,500 cells took release 3.0's count at 6.25 ns (31,904) as its base, which is about 1,000 cells above its count at 6.944 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - At synthesis
+     - Release 3.0, 12 taps
+     - Release 4.0, 16 taps
+     - Growth
+   * - cells
+     - 30,848
+     - 36,713
+     - +5,865 (+19%)
+   * - registers
+     - 2,914
+     - 3,264
+     - +350
+   * - of them tap register, delay line, filter, updater
+     - 432, 400, 251, 348
+     - 576, 480, 301, 424
+     - +144, +80, +50, +76
+   * - of them tap-bank controller
+     - 318
+     - 318
+     - none
+   * - cell area before scan (um2)
+     - 406,311
+     - 477,485
+     - +17.5%
+
+The outline follows release 1.0's rule: standard cells with scan flops, the spare clusters and ties, and the macros, over the core at 52%, 3:2 on the row and site grid. Release 3.0 carries 59 clusters of 212.28 um2 on release 1.0's core, 33.43 a mm2, and the count on the new core comes from that density (``make t16-size``).
+
+* cells 477,485 um2, scan flops adding 47,378 um2 for 3,264 flops, macros 477,496 um2
+* 66 spare clusters, 14,010 um2 (64 were placed)
+* core area = 1,016,369 / 0.52 = 1,954,556 um2, width rounded up to the site grid and height to the nearest row
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline of release 4.0
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - core
+     - 1,712.64
+     - 1,141.56
+     - 1,955,081.32
+   * - die
+     - 1,732.80
+     - 1,164.24
+     - 2,017,395.07
+
+The core is 5.3% wider and taller than release 1.0's, and its starting utilization is 51.99%. The placed layout reaches 53.7% and the final one 56.52% (run 37).
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The arrangement is release 1.0's, placed by flow/floorplan.tcl from the outline and the macro sizes with release 1.0's halos and channel. The sample banks stand in the west corners and the history banks on the east edge. The tap-bank stack stays clear of the south-west bank's halo, at x = 506.88 um as in release 1.0, because that bound lies east of the centre. The extra 86 um of width therefore opens between the stack and the history banks, in the centre of the core. The standard cells are placed by the timing-driven placer with no region, and on the placed layout of run 37 the tap register's flops stand above the stack (median at 918, 669 um, a tenth of them in the capture channel), the filter's west of the stack between the south-west sample bank and the delay line (median at 279, 438 um), and the updater's north of the tap register (median at 922, 854 um). The filter is therefore to the west as planned, but the updater sits north of the tap register and not east of it. Timing closes on this arrangement with margin (run 37), so no region was tried.
+
+Pins are placed anew on the new edges by flow/pins_ordered.tcl. It reads each edge's order from release 1.0's layout (west and east from south to north, north from west to east) and gives each group to the pin placer as an ordered group, in release 1.0's regions between the macros. The script reads the order back and stops if an edge differs. Release 1.0's pins stand the same from its grid stage to its final layout, so the flow reads the grid stage and the sign-off target checks the order against the final layout. The floorplan check compares the order on each edge and rejects a copy with ``smp_valid`` and ``smp_ready`` swapped (``make t16-check-floorplan-bad``). The pin table is in *Integration of Neemuch-BEQ*, section Release 4.0.
+
+Clock and power plan
+~~~~~~~~~~~~~~~~~~~~
+
+The clock tree is release 3.0's designed structure (flow/clock_trunk.tcl) with its 49 gates within the levels. At 6.944 ns the SRAM read path closes without an early clock, so the SRAM clock pins are balanced with the registers (``macro_clock_lead`` 0) and the whole skew window serves the tree. The spare clusters and the revision tie pairs are placed with the design as in release 3.0.
+
+The grid keeps its pitches, with Metal5 straps on the macros' Metal4 supply pins by query and TopMetal1 as the supply pins. The sign-off's supply sources follow the new outline: three pairs of the chip's TopMetal2 straps at 400 um, centred on the core, 170.78 um inside its south edge (scripts/supply_sources.py, which gives release 1.0's sources exactly from its grid).
+
+Timing
+~~~~~~
+
+The filter's tap multiplexer into its multipliers failed at 16 taps on an early RTL (run 01). Release 2.0's one-hot selects and staged updater read already cut that path, and the copy at 16 taps placed with +0.52 ns of setup slack with ideal clocks, 7.5% of the period, on the error unit's CORDIC and the filter's products. No timing patch was written, so nothing moves the error register and nothing needs a proof against the reference. The routed layout signs off with +0.297 ns of setup slack on the tap accumulate (run 37).
+
+Power
+~~~~~
+
+Power on the sustained workload at the typical corner has no goal. The growth that we expected of each unit scales release 3.0's figure (run 34) to 144 MHz (0.9) and, for the filter, updater and tap register, by 16/12, and for the delay line by 24/20.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW
+     - Release 3.0, 12 taps, 160 MHz (run 34)
+     - Expected at 16 taps, 144 MHz
+     - Release 4.0 (run 37)
+   * - total
+     - 27.96
+     - 
+     - 27.80
+   * - filter
+     - 7.32
+     - 8.78
+     - 8.27
+   * - updater
+     - 5.94
+     - 7.13
+     - 5.83
+   * - tap register
+     - 2.56
+     - 3.07
+     - 2.31
+   * - error unit, CORDIC, slicer
+     - 1.10
+     - 0.99
+     - 0.91
+   * - sample buffer (with its SRAMs)
+     - 1.61
+     - 1.45
+     - 1.44
+   * - delay line
+     - 0.78
+     - 0.84
+     - 0.85
+   * - history buffer (with its SRAMs)
+     - 0.78
+     - 0.70
+     - 0.73
+   * - tap-bank controller (with its SRAMs)
+     - 0.45
+     - 0.41
+     - 0.44
+   * - clock network, flops, logic, SRAMs
+     - 7.00, 7.52, 12.52, 0.92
+     - 
+     - 6.65, 8.05, 12.27, 0.83
+
+The filter came within 6% of its expected figure. The updater and the tap register grew far less than their multiplier and flop counts would give, and the cause was not traced. The clock network drew 6.65 mW for 350 more registers at 144 MHz, against 7.00 mW in release 3.0 at 160 MHz.
+
+The updater's error-queue gate saved nothing measurable on the updater's line in release 3.0 (-0.03 mW against 0.9 mW expected, run 34). The queue's own 108 flops and four gates draw 0.074 mW at 16 taps and 0.080 mW in release 3.0, against 0.607 mW for the same flops holding through their multiplexers in release 2.2's sign-off table. The gate therefore saves its own flops about 0.5 mW as planned, and the rest of the updater drew about 0.56 mW more on release 3.0's layout than on release 2.2's, which was not traced further.
+
+RTL freeze
+~~~~~~~~~~
+
+The first full pass left no check failing that calls for an RTL change (run 37), so the derivative's RTL is frozen as of commit 8b8ff80, the last change to the RTL patches of t16/ (the RTL of rtl/ and the patches through lp/ are unchanged since release 3.0). The outline above is fixed with it: a core of 1,712.64 x 1,141.56 um and a die of 1,732.80 x 1,164.24 um, 2,017,395 um2. After the freeze an RTL change needs a reason from a report, a review or a failing test.

@@ -339,3 +339,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - layouts of runs 12, 18, 21, 25, 28 and 34, byte for byte
+   * - `37 <37_release_4_0_first_pass.rst>`_ first full pass of release 4.0 at 16 taps, whole sign-off of ``beq_t16`` recorded
+     - b137a1d (final DEF ee1b113f)
+     - SIGNOFF PASS
+     - +0.297
+     - 0.00
+     - +0.011 (fast)
+     - 0
+     - 0
+     - 36,713 cells at synthesis, 45,298 final, 56.52%, 27.80 mW
