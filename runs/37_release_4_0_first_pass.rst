@@ -65,9 +65,27 @@ The router left no DRC violation. The spare check found 64 clusters and every st
 Sign-off
 --------
 
-The whole sign-off ran twice on the same layout (final DEF sha256 ee1b113f). The first run, at commit 24f4c51 before the bench's new phases, passed every check but the record, which had no row for ``beq_t16``. The second, ``make t16-signoff T16_SIGNOFF_FLAGS=--record THREADS=8`` at commit b137a1d with the bench above, wrote the record and gave::
+The whole sign-off ran twice on the same layout (final DEF sha256 ee1b113f). The first run, on the sources of commit 24f4c51 before the bench's new phases, passed every check but the record, which had no row for ``beq_t16``, and its mutant run left the history buffer's control survivor (19 of 20). The second, ``make t16-signoff T16_SIGNOFF_FLAGS=--record THREADS=8`` at commit b137a1d with the bench above, wrote the record and gave::
 
-    SIGNOFF_LINES
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 9 s
+            cells: 36225 cells (at most 96000), buffers and ties aside; 64000 planned
+    PASS  bench        16 of 16 items passed, 274 s
+    PASS  slack        39 of 39 items passed, 279 s
+    PASS  clocks       16 of 16 items passed, 454 s
+    PASS  coverage     3 of 3 items passed, 546 s
+    PASS  lvs          11 of 11 items passed, 773 s
+    PASS  power        4 of 4 items passed, 812 s
+            total: 27.8 mW on the run test=workload, mode func, corner typ_1p20V_25C
+    PASS  ir           2 of 2 items passed, 909 s
+            drop/VDD: 0.063583 % (at most 2.5), 0.763 mV
+    PASS  mutants      2 of 2 items passed, 1075 s
+            all: 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+            control: 100 % (at least 70), 20 of 20 caught (3 others proved equivalent, 1 set aside)
+    PASS  rtl          7 of 7 items passed, 1215 s
+    PASS  drc          3 of 3 items passed, 2091 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS beq_t16: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The worst paths at sign-off:
 
@@ -90,7 +108,7 @@ The worst paths at sign-off:
      - +1.562
      - ``u_hist.out_data_q[26]`` to ``sym_beam[2]``
 
-The RTL check proved 2,807 of 3,264 registers' next states and left 457 of 11,304 compare points, the error unit's ``e_i`` among them, on 20,000 random cycles.
+The RTL check proved 2,887 of 3,264 registers' next states and left 377 of 11,304 compare points, the error unit's ``e_i`` among them, on 20,000 random cycles (457 in the first run).
 
 Own scripts
 -----------
