@@ -355,4 +355,4 @@ The plan of the 16-tap derivative (*Plan of Neemuch-BEQ*, section Release 4.0) w
      - minor
      - The committed cases were written at 12 taps, and releases 1.0 to 3.0 must rebuild byte for byte.
      - Cases at 16 taps go into tests/cases/t16/, written by the copy's model at 16 taps (``make t16-cases``).
-     - run 37: the cases of releases 1.0 to 3.0 unchanged, and the final layouts of releases 1.0 to 3.0 unchanged by the shared flow's changes
+     - run 37: the cases of releases 1.0 to 3.0 unchanged, and the final DEFs of releases 1.0 to 3.0 rebuilt byte for byte from a clean checkout after the changes to the common flow scripts

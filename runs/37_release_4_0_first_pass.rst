@@ -133,6 +133,7 @@ Power
 Not run or open
 ---------------
 
-* ``make signoff`` of all seven releases from a clean checkout was not run. Releases 1.0 to 3.0 build as before by construction, since no input of their stages changed, and release 1.0's final DEF was checked unchanged here.
+* ``make signoff`` of all seven releases from a clean checkout was not run. The seven layouts alone were built from a clean checkout of commit 9a07dc6 (``make gds eco grade rev adapt lp t16 THREADS=8``, 1,085 s), and every final DEF came out byte for byte as recorded: 1e8334be, b873b2af, 7e34fd3b, 2302faac, 05704459 and 24d85393 for releases 1.0 to 3.0 (run 36), and ee1b113f for release 4.0.
 * The limits hold no outline goal yet. The die area that it should carry is 2,017,395 um2 (1,732.80 x 1,164.24 um).
 * Hold at the fast corner is 11 ps on the sample port.
+* CI (``.ci/run`` on a clean clone of commit 9a07dc6 with an empty HOME, nothing else running) passed in 1,449 s with the derivative's checks.

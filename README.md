@@ -174,7 +174,7 @@ Known limits, each written down where it is measured:
 - In release 3.0, the mutant proof of `u_smp.in_valid_q` without its reset ran out of its budget twice, as in the earlier releases, so that survivor is listed and not proved. Four `else` arms behind the new gates are reached only on the edge that ends a reset, and branch coverage is 98.58%.
 - Release 3.0's power moves by up to 2.7 mW from one layout to the next with little change in the RTL, most of it in the buffers of setup repair and the clock tree (run 33), so the margin to the goal holds for the recorded layout and not for every rebuild with other settings. Its clock skew at the slow corner is close to the limit of 0.6 ns.
 - `make signoff` of all six releases takes 220 minutes on 8 threads (run 36), so it fits a working day but not CI.
-- `make signoff` now runs seven releases. The six of run 36 took 220 minutes and release 4.0's whole sign-off with its own scripts takes about an hour more on 8 threads (run 37), and the seven have not been run together from a clean checkout.
+- `make signoff` now runs seven releases. The six of run 36 took 220 minutes and release 4.0's whole sign-off with its own scripts takes about an hour more on 8 threads (run 37), and the seven have not been run together from a clean checkout. The seven layouts alone rebuild from a clean checkout in 18 minutes, byte for byte as recorded (run 37).
 - Release 4.0's hold slack at the fast corner is 11 ps, on the sample port `smp_i[1]` into its register (run 37).
 - In release 4.0, 377 of 11,304 RTL compare points rest on random cycles, the error unit's `e_i` among them (run 37). The `u_smp.in_valid_q` survivor is judged equivalent from the reset's minimum length and not proved, and five branches behind gates or under `test_mode` are read as unreachable, not proved so.
 - Release 4.0's units are placed without regions. The filter stands west of the tap-bank stack and the tap register above it as planned, but the updater stands north of the tap register, not east. Regions that held the three units side by side above the stack were not kept by the placer and cost 0.08 ns of placed slack (run 37).
