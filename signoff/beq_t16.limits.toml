@@ -1,4 +1,4 @@
-# The 16-tap derivative at 144 MHz: every target of the specification, in its own outline, which joins as a die-area goal at the derivative's RTL freeze.
+# The 16-tap derivative at 144 MHz: every target of the specification, in its own outline.
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 64000
@@ -81,3 +81,9 @@ min = 4000
 figure = "cycles_per_symbol"
 value = "bench_dwell_cycles / bench_dwell_symbols"
 max = 8.0
+
+# OUTLINE
+# Fixed at RTL freeze from the 52% starting utilization at 3:2: die 1,732.80 x 1,164.24 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2017396
