@@ -1,8 +1,6 @@
 set timing_corners {slow fast}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
 set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set rules $platform/IHP_rcx_patterns.rules
@@ -36,7 +34,21 @@ proc read_corner_parasitics {} {
     }
 }
 
-read_corner_parasitics
+# PORT BUDGET REFERENCE
+# The constraints name as reference the register nearest the mean clock arrival, chosen when
+# they are read. With max_rc_reference_extracted set, the stage reads them after its
+# extraction, so that the reference is the one that sign-off picks from its own parasitics.
+# Read before, the reference can stand well off the mean at the fast corner, and the stage
+# then sees hold at the input ports with margin that sign-off does not find.
+if {[info exists max_rc_reference_extracted] && $max_rc_reference_extracted} {
+    read_corner_parasitics
+    read_constraints
+    set_propagated_clock [all_clocks]
+} else {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_corner_parasitics
+}
 report_corner_slacks $reports/12_slack_before.txt
 
 # POWER RECOVERY

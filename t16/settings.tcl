@@ -20,3 +20,9 @@ set macro_clock_lead 0.0
 # PINS
 # Release 1.0's pins give the order on each edge.
 set pin_order_def build/flow/04_grid.def
+
+# TIMING REPAIR
+# The last repair stage picks the port budgets' reference register from its own extraction.
+# Picked before it, the reference stood 0.165 ns late at the fast corner, and the sample
+# port's hold read 0.18 ns in the stage against 0.011 ns at sign-off.
+set max_rc_reference_extracted 1
