@@ -41,9 +41,11 @@ all: place
 # A stage is redone only when the content of its inputs changes. Its hash file is rewritten
 # only then, so make sees a new date exactly when the content moved.
 # $(1): hash file, $(2): input files, $(3): settings words
+# Each make writes its own temporary file, because makes that run side by side check the same
+# stamps.
 define stamp
-mkdir -p $(dir $(1)); { sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum > $(1).new; \
-if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+mkdir -p $(dir $(1)); { sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum > $(1).new$$$$; \
+if cmp -s $(1).new$$$$ $(1); then rm $(1).new$$$$; else mv $(1).new$$$$ $(1); fi
 endef
 
 # SYNTHESIS
@@ -223,23 +225,40 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 	else grep FAIL $(REPORT_DIR)/clock_bad.txt; echo "clock report rejected the layout without a tree, as it must"; fi
 
 # SIGN-OFF
-# Release 1.0 is signed off on its own layout, then release 1.1 on the layout of its ECO, then
-# release 2.0 on the grade's layout, then releases 2.1 and 2.2 on the layouts of their ECOs,
-# then releases 3.0 and 4.0 on their own layouts. Each is the whole sign-off run, the views and
-# the own checks on the final netlist. Every step runs, and the target fails if any of them
-# failed.
+# Every release is signed off on its own layout: release 1.0 and 3.0 on their flows, 1.1 on
+# the layout of its ECO, 2.0 on the grade's layout, 2.1 and 2.2 on the layouts of their ECOs
+# and 4.0 on its own flow. Each is the whole sign-off run, the views and the own checks on the
+# final netlist. The layouts are built first, one release after the other, because they share
+# stages. The sign-offs then run in four chains side by side, each on SIGNOFF_THREADS threads,
+# and each chain's output is printed once it ends. Release 3.0 follows 2.1 in its chain,
+# because it compares its LEF with the views of 2.1. Every step runs, and the target fails if any
+# of them failed.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 4
+SIGNOFF_CHAIN_1 := release-signoff eco-signoff
+SIGNOFF_CHAIN_2 := grade-signoff rev-signoff lp-signoff
+SIGNOFF_CHAIN_3 := adapt-signoff
+SIGNOFF_CHAIN_4 := t16-signoff
 
-signoff:
+.PHONY: signoff signoff-layouts signoff-chain-1 signoff-chain-2 signoff-chain-3 signoff-chain-4
+
+signoff: signoff-layouts
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 4 -k --output-sync=recurse signoff-chain-1 signoff-chain-2 signoff-chain-3 signoff-chain-4 \
+		THREADS=$(SIGNOFF_THREADS); status=$$?; \
+	echo "sign-off chains: $$(( $$(date +%s) - start )) s"; exit $$status
+
+signoff-layouts:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory gds eco grade rev adapt lp t16 || exit 1; \
+	echo "layouts: $$(( $$(date +%s) - start )) s"
+
+signoff-chain-1 signoff-chain-2 signoff-chain-3 signoff-chain-4:
 	@status=0; \
-	$(MAKE) --no-print-directory release-signoff || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	$(MAKE) --no-print-directory rev-signoff || status=1; \
-	$(MAKE) --no-print-directory adapt-signoff || status=1; \
-	$(MAKE) --no-print-directory lp-signoff || status=1; \
-	$(MAKE) --no-print-directory t16-signoff || status=1; \
+	for target in $(SIGNOFF_CHAIN_$(subst signoff-chain-,,$@)); do \
+		echo "== $$target"; $(MAKE) --no-print-directory -j 1 $$target || status=1; \
+	done; \
 	exit $$status
 
 release-signoff: $(FLOW_DIR)/final.gds
