@@ -41,9 +41,29 @@ check-scan-flush-bad: $(FLOW_DIR)/07_detail_place.odb
 		echo "scan flush check passed a wrong chain length"; exit 1; \
 	else echo "scan flush check rejected the bad input, as it must"; fi
 
-ci: model-test eco-model-test rev-model-test adapt-model-test lp-model-test t16-model-test signoff-function ci-copies ci-flow equivalence \
-	signoff-early check-fourstate check-fourstate-bad check-scan-flush check-scan-flush-bad grade-ci-flow grade-equivalence \
-	grade-early lp-ci-flow lp-equivalence lp-early t16-ci-flow t16-equivalence t16-early saturation-probe saturation-probe-bad
+# The function checks of release 1.0 and of the six patched copies run beside the layout
+# checks, each group in a make of its own, so that CI stays near twenty minutes. The copies'
+# sources are made first, because both groups read them.
+CI_MODEL_TESTS := model-test eco-model-test rev-model-test adapt-model-test lp-model-test t16-model-test
+CI_SOURCES := eco-sources grade-sources rev-sources adapt-sources lp-sources t16-sources
+CI_LAYOUT_CHECKS := ci-flow equivalence signoff-early check-fourstate check-fourstate-bad check-scan-flush check-scan-flush-bad \
+	grade-ci-flow grade-equivalence grade-early lp-ci-flow lp-equivalence lp-early t16-ci-flow t16-equivalence t16-early \
+	saturation-probe saturation-probe-bad
+
+.PHONY: ci-function ci-layout
+
+ci: $(CI_MODEL_TESTS)
+	@$(MAKE) --no-print-directory -j 1 $(CI_SOURCES)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-function ci-layout; status=$$?; \
+	echo "function and layout checks: $$(( $$(date +%s) - start )) s"; exit $$status
+
+ci-function:
+	@$(MAKE) --no-print-directory -j 1 signoff-function
+	@$(MAKE) --no-print-directory ci-copies
+
+ci-layout:
+	@$(MAKE) --no-print-directory -j 1 $(CI_LAYOUT_CHECKS)
 
 # The function checks of the six patched copies run side by side, each on a share of the
 # threads (three each at THREADS=8), so that CI stays near twenty minutes.
