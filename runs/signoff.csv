@@ -125,17 +125,17 @@ beq_t16,bench_dwell_cycles,32000
 beq_t16,bench_dwell_end_ns,682081
 beq_t16,bench_dwell_start_ns,459873
 beq_t16,bench_dwell_symbols,4000
-beq_t16,cell_area_um2,627606
+beq_t16,cell_area_um2,628280
 beq_t16,core_area_um2,1.95508e+06
 beq_t16,cycles_per_symbol,8
 beq_t16,die_area_um2,2.0174e+06
 beq_t16,excepted_endpoints,1238
 beq_t16,exceptions,28
-beq_t16,hold_slack_ns,0.011111
+beq_t16,hold_slack_ns,0.0775
 beq_t16,max_delays_ns,6.944
 beq_t16,period_ns,6.944
-beq_t16,power_mw,27.8041
-beq_t16,setup_slack_ns,0.297456
+beq_t16,power_mw,27.8248
+beq_t16,setup_slack_ns,0.297504
 beq_t16,synth_cells,36706
 beq_t16,timed_endpoints,14697
-beq_t16,wire_length_um,2.59119e+06
+beq_t16,wire_length_um,2.5922e+06
