@@ -403,13 +403,13 @@ The LEF has release 2.1's 129 pins in the same order, with the same direction, u
 Release 4.0
 -----------
 
-Release 4.0 is release 3.0's function with 16 taps at 144 MHz, in an outline of its own. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040 (*Interface of Neemuch-BEQ*, section Revision), and the soft symbols follow the output function with NTAPS = 16. ``make t16-views`` builds its views into ``build/t16/views/`` from the final database and the sign-off's extraction, with the same files as release 1.0.
+Release 4.0 is release 3.0's function with 16 taps at 144 MHz, in an outline of its own. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040 (*Interface of Neemuch-BEQ*, section Revision), and the soft symbols follow the output function with NTAPS = 16. ``make t16-views`` builds its views into ``build/t16/views/`` from the final database and the sign-off's extraction, with the same files as release 1.0. The LEF abstract gives the macro ``beq`` a size of 1,732.8 x 1,164.24 um with release 1.0's 129 pins.
 
 The same for the chip: the port names and widths, the sides of the pins and their order along each edge, the clocks and port budgets of release 1.0 (``clk`` at 144 MHz), the SDC, the register map but for ``TAPS`` and ``REVISION``, the layers, the supply pins on TopMetal1 at a pitch of 75.6 um, and TopMetal2 left free. The LEF macro keeps the name ``beq``, so a chip uses one release or the other.
 
-Different for the chip: the outline, a die of 1,732.80 x 1,164.24 um (2,017,395 um2) against release 1.0's 1,646.88 x 1,107.54 um, and with it every pin position and the span of the supply straps. Every mask, netlist, scan chain order, Liberty model and SPEF is its own. The clock insertion delay is 1.451 to 2.152 ns at the slow corner and 0.613 to 0.995 ns at the fast corner, with a skew of 0.489 and 0.283 ns (run 37). The block draws 27.80 mW on the sustained workload at the typical corner. Release 4.0 carries its own 64 spare clusters with release 2.1's mix and ties, and every standard cell lies within 147.2 um (Manhattan) of a cluster.
+Different for the chip: the outline, a die of 1,732.80 x 1,164.24 um (2,017,395 um2) against release 1.0's 1,646.88 x 1,107.54 um, and with it every pin position and the span of the supply straps. Every mask, netlist, scan chain order, Liberty model and SPEF is its own. The clock insertion delay is 1.451 to 2.152 ns at the slow corner and 0.613 to 0.995 ns at the fast corner, with a skew of 0.490 and 0.283 ns (run 38). The block draws 27.82 mW on the sustained workload at the typical corner (run 38). Release 4.0 carries its own 64 spare clusters with release 2.1's mix and ties, and every standard cell lies within 147.2 um (Manhattan) of a cluster.
 
-The sign-off places the supply sources where three TopMetal2 straps of each net cross the TopMetal1 straps, 400 um apart and centred on the core (VDD at y = 182.12, 582.12 and 982.12 um, VSS 20 um north of each), and measures 0.0636% on the worst rail, VDD (run 37).
+The sign-off places the supply sources where three TopMetal2 straps of each net cross the TopMetal1 straps, 400 um apart and centred on the core (VDD at y = 182.12, 582.12 and 982.12 um, VSS 20 um north of each), and measures 0.0636% on the worst rail, VDD (run 38). As for release 1.0, the figure assumes the chip's TopMetal2 straps at a pitch of 400 um, which puts three of each net across the taller outline. A chip with a coarser pitch feeds the block from fewer points and must compute the drop again.
 
 The pins of release 4.0, written from its LEF abstract by ``make t16-pin-table``:
 

@@ -348,3 +348,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,713 cells at synthesis, 45,298 final, 56.52%, 27.80 mW
+   * - `38 <38_release_4_0_hold_and_record.rst>`_ release 4.0: the last repair stage picks its port reference after extraction, whole sign-off of ``beq_t16`` with the outline goal recorded
+     - add2a10 (final DEF d4334cda)
+     - SIGNOFF PASS
+     - +0.2975
+     - 0.00
+     - +0.0775 (fast)
+     - 0
+     - 0
+     - 36,713 cells at synthesis, 45,371 final, 56.56%, 27.82 mW
