@@ -411,6 +411,50 @@ Different for the chip: the outline, a die of 1,732.80 x 1,164.24 um (2,017,395 
 
 The sign-off places the supply sources where three TopMetal2 straps of each net cross the TopMetal1 straps, 400 um apart and centred on the core (VDD at y = 182.12, 582.12 and 982.12 um, VSS 20 um north of each), and measures 0.0636% on the worst rail, VDD (run 38). As for release 1.0, the figure assumes the chip's TopMetal2 straps at a pitch of 400 um, which puts three of each net across the taller outline. A chip with a coarser pitch feeds the block from fewer points and must compute the drop again.
 
+Release 4.0's GDS holds no fill either. The kit's density deck on its final GDS (``make density FLOW_DIR=build/t16/flow DENSITY_DIR=build/t16/density``, run 38's layout) finds it under the same minimum global densities as release 1.0, on a die of 2,017,395 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Block (%)
+     - Minimum (%)
+     - Area to add over the block (um2)
+   * - Activ
+     - 30.35
+     - 35
+     - 93,827
+   * - Metal1
+     - 26.51
+     - 35
+     - 171,232
+   * - Metal2
+     - 14.64
+     - 35
+     - 410,742
+   * - Metal3
+     - 17.22
+     - 35
+     - 358,718
+   * - Metal4
+     - 17.85
+     - 35
+     - 345,963
+   * - Metal5
+     - 15.89
+     - 35
+     - 385,499
+   * - TopMetal1
+     - 17.95
+     - 25
+     - 142,199
+   * - TopMetal2
+     - 0.00
+     - 25
+     - 504,349
+
+The 800 x 800 um windows miss 25% on Metal2 to Metal5 (worst 12.44, 14.38, 15.45 and 14.55%) and, unlike release 1.0, on Metal1 by a hair (24.95%, 340 um2 to add). The fill of release 4.0 therefore goes over the block as described above for release 1.0, and its timing must be checked again with the fill in place.
+
 The pins of release 4.0, written from its LEF abstract by ``make t16-pin-table``:
 
 .. include:: pins_t16.rst
