@@ -1139,7 +1139,7 @@ The outline follows release 1.0's rule: standard cells with scan flops, the spar
      - 1,164.24
      - 2,017,395.07
 
-The core is 5.3% wider and taller than release 1.0's, and its starting utilization is 51.99%. The placed layout reaches 53.7% and the final one 56.52% (run 37).
+The core is 5.3% wider and taller than release 1.0's, and its starting utilization is 51.99%. The placed layout reaches 53.7% and the final one 56.52% (run 37), or 56.56% once the sample port's hold was repaired at the last repair stage (run 38).
 
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
@@ -1213,7 +1213,7 @@ Power on the sustained workload at the typical corner has no goal. The growth th
      - 
      - 6.65, 8.05, 12.27, 0.83
 
-The filter came within 6% of its expected figure. The updater and the tap register grew far less than their multiplier and flop counts would give, and the cause was not traced. The clock network drew 6.65 mW for 350 more registers at 144 MHz, against 7.00 mW in release 3.0 at 160 MHz.
+Run 38's layout, with the delay cells of the sample port, draws 27.82 mW. The filter came within 6% of its expected figure. The updater and the tap register grew far less than their multiplier and flop counts would give, and the cause was not traced. The clock network drew 6.65 mW for 350 more registers at 144 MHz, against 7.00 mW in release 3.0 at 160 MHz.
 
 The updater's error-queue gate saved nothing measurable on the updater's line in release 3.0 (-0.03 mW against 0.9 mW expected, run 34). The queue's own 108 flops and four gates draw 0.074 mW at 16 taps and 0.080 mW in release 3.0, against 0.607 mW for the same flops holding through their multiplexers in release 2.2's sign-off table. The gate therefore saves its own flops about 0.5 mW as planned, and the rest of the updater drew about 0.56 mW more on release 3.0's layout than on release 2.2's, which was not traced further.
 
