@@ -118,6 +118,8 @@ Every own script passed on the final layout (``make t16-own-checks``, within the
 * unit slack: the tap register +0.298 ns, the filter +0.313 ns, the error unit +0.408 ns and the updater +0.422 ns
 * power by unit: the filter 8.27 mW, the updater 5.83 mW and the tap register 2.31 mW
 
+The kit's density deck on the final GDS (``make density FLOW_DIR=build/t16/flow DENSITY_DIR=build/t16/density``, outside sign-off) found 13 of 37 rules with markers, every one a minimum, because the block has no fill: the global minimums on Activ, Metal1 to Metal5, TopMetal1 and TopMetal2, and the 800 um windows on Metal1 (24.95%) and Metal2 to Metal5 (*Integration of Neemuch-BEQ*, section Release 4.0).
+
 The views of ``make t16-views`` were built from this run's extraction. Their LEF gives ``SIZE 1732.8 BY 1164.24`` with 129 pins.
 
 Not run or open

@@ -357,3 +357,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,713 cells at synthesis, 45,371 final, 56.56%, 27.82 mW
+   * - `40 <40_release_4_0_release_signoff.rst>`_ release sign-off of ``beq_t16`` (``--release``) on run 38's layout
+     - c40f518 (final DEF d4334cda)
+     - SIGNOFF PASS, record matched
+     - +0.2975
+     - 0.00
+     - +0.0775 (fast)
+     - 0
+     - 0
+     - as run 38
