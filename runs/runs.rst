@@ -357,6 +357,15 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - 36,713 cells at synthesis, 45,371 final, 56.56%, 27.82 mW
+   * - `39 <39_seven_releases.rst>`_ ``make signoff`` of all seven releases from a clean checkout, sign-offs in four chains side by side
+     - c40f518
+     - SIGNOFF PASS for six releases, ``beq_adapt`` open on its two ``tool:`` goals; every record matched, every layout byte for byte
+     - as recorded
+     -
+     - as recorded
+     - 0
+     - 0
+     - 187 minutes (layouts 26, sign-off chains 161)
    * - `40 <40_release_4_0_release_signoff.rst>`_ release sign-off of ``beq_t16`` (``--release``) on run 38's layout
      - c40f518 (final DEF d4334cda)
      - SIGNOFF PASS, record matched
