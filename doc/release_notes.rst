@@ -38,8 +38,8 @@ Each release has a sign-off configuration in ``signoff/``, and its figures come 
      - run 36, commit daf5565 (byte for byte)
    * - 4.0
      - ``beq_t16``
-     - run 37, commit b137a1d, final DEF sha256 ee1b113f
-     - the seven layouts alone in run 37 (byte for byte)
+     - run 38, commit add2a10, final DEF sha256 d4334cda
+     - run 39, commit c40f518 (byte for byte)
 
 Release 1.0
 -----------
@@ -77,7 +77,7 @@ The targets of release 1.0 are:
 - ``make synth``, ``make place``, ``make route`` and ``make gds``, the layout stages
 - ``make views``, the hand-off views in ``build/views/``
 - ``make release-signoff``, the whole sign-off of release 1.0 alone (``SIGNOFF_FLAGS`` is passed to its sign-off run)
-- ``make signoff``, for each of the seven releases the whole sign-off, then the views from its parasitics and the own scripts on the final layout (``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the sign-off run of release 1.0)
+- ``make signoff``, the seven layouts one after the other, then for each release the whole sign-off, the views from its parasitics and the own scripts on the final layout, in four chains side by side on ``SIGNOFF_THREADS`` threads each (``SIGNOFF_FLAGS=--record`` or ``--release`` is passed to the sign-off run of release 1.0)
 - ``make model-check``, ``make pin-table``, ``make timing``, ``make picture`` and ``make check-floorplan``
 - ``make density``, the kit's density deck on the final GDS, a record and not a check
 
@@ -314,11 +314,15 @@ Release 4.0 is release 3.0's function with 16 taps, the specification's planned 
 
    Routed layout of release 4.0.
 
-The picture (``make t16-picture``) shows the routed layout of run 37.
+The picture (``make t16-picture``) shows the routed layout of run 38.
 
-Release 3.0's copy at 16 taps passed the bench, coverage and mutants with cases written by the model at 16 taps, and needed no mend. The placed copy met 6.944 ns with 0.52 ns to spare with ideal clocks, so no timing patch was written. The first full pass (run 37) gave SIGNOFF PASS for ``beq_t16`` against ``signoff/beq_t16.limits.toml``, recorded, and every own script passed on the layout. The derivative's RTL is frozen as of commit 8b8ff80 with the outline above. The limits do not hold the outline goal yet, so release 4.0 is not released. Its closure and release sign-off follow once the die area of 2,017,395 um2 joins them.
+Release 3.0's copy at 16 taps passed the bench, coverage and mutants with cases written by the model at 16 taps, and needed no mend. The placed copy met 6.944 ns with 0.52 ns to spare with ideal clocks, so no timing patch was written. The first full pass (run 37) gave SIGNOFF PASS for ``beq_t16`` against ``signoff/beq_t16.limits.toml``, recorded, and every own script passed on the layout. The derivative's RTL is frozen as of commit 8b8ff80 with the outline above, and the limits then gained the outline goal, a die of at most 2,017,396 um2.
 
-.. list-table:: Release 4.0, run 37
+The first pass left 11 ps of hold at the fast corner on the sample port ``smp_i[1]``. The last repair stage had picked the port budgets' reference register before its extraction, and that register stood 0.165 ns late at the fast corner once the parasitics were read, so the stage saw +0.18 ns where sign-off saw +0.011 ns. The stage now picks the reference after its extraction in release 4.0 (``max_rc_reference_extracted`` in ``t16/settings.tcl``), repairs 17 endpoints behind the port, and leaves the sample port at +0.14 ns with setup unchanged (run 38). Releases 2.0 and 3.0, which run the same stage without the setting, rebuild byte for byte.
+
+The whole sign-off of ``beq_t16`` with the outline goal gave SIGNOFF PASS and was recorded at commit add2a10 (run 38), and every own script passed on its layout. From a clean checkout of commit c40f518, ``make signoff`` rebuilt all seven layouts byte for byte and matched every record, with SIGNOFF PASS for every release but 2.2, which stays open on its two ``tool:`` goals alone, and every own script passing (run 39). The release sign-off, ``signoff run signoff/beq_t16.toml --release``, passed on the same layout with nothing open and the record matched (run 40).
+
+.. list-table:: Release 4.0, run 38
    :header-rows: 1
 
    * - Target
@@ -326,19 +330,22 @@ Release 3.0's copy at 16 taps passed the bench, coverage and mutants with cases 
      - Measured
    * - Setup, slow corner
      - 6.944 ns
-     - +0.297 ns, TNS 0, on the tap accumulate
+     - +0.2975 ns, TNS 0, on the tap accumulate
    * - Hold, slow and fast
      - 50 ps uncertainty
-     - +0.136 ns slow, +0.011 ns fast (``smp_i[1]`` into its port register)
+     - +0.316 ns slow, +0.0775 ns fast (a scan path in the tap register); the sample port +0.14 ns fast, +0.011 ns in run 37
    * - Insertion delay and skew
      - at most 2.7 ns, within 0.6 ns
-     - 1.451 to 2.152 ns, skew 0.489 ns slow; 0.613 to 0.995 ns, skew 0.283 ns fast (clock report)
+     - 1.451 to 2.152 ns, skew 0.490 ns slow; 0.613 to 0.995 ns, skew 0.283 ns fast (clock report)
    * - Port budgets
      - as release 1.0
      - met; port registers within 0.073 ns of the mean clock arrival
    * - Starting utilization
      - 52%
-     - 51.99% at synthesis, 53.7% placed, 56.52% final
+     - 51.99% at synthesis, 53.7% placed, 56.56% final
+   * - Die area
+     - at most 2,017,396 um2, the outline frozen at RTL freeze
+     - 2,017,395 um2 (1,732.80 x 1,164.24 um)
    * - Static IR drop
      - within 2.5% per rail
      - 0.0636% worst rail (VDD, 0.76 mV)
@@ -347,7 +354,7 @@ Release 3.0's copy at 16 taps passed the bench, coverage and mutants with cases 
      - 4,000 symbols in 32,000 cycles
    * - Cells
      - at most 96,000 at synthesis, 64,000 planned
-     - 36,713 at synthesis, 45,298 in the final layout with 1,088 spare and tie cells
+     - 36,713 at synthesis, 45,371 in the final layout with 1,088 spare and tie cells
    * - Coverage, mutants
      - 90%; 26 of 30, 14 of 20
      - 100% lines, 98.58% branches; 29 of 30, 20 of 20
@@ -356,7 +363,7 @@ Release 3.0's copy at 16 taps passed the bench, coverage and mutants with cases 
      - clean
    * - Power on the workload
      - no goal
-     - 27.80 mW (typical corner)
+     - 27.82 mW (typical corner)
 
 The targets of release 4.0 are:
 
@@ -438,7 +445,7 @@ Closed in release 3.0:
 - the whole sign-off of ``beq_lp`` with every own script and its views
 - ``make signoff`` of all six releases from a clean checkout (run 36)
 
-Closed in release 4.0 (run 37):
+Closed in release 4.0 (runs 37 to 40):
 
 - release 3.0's copy at 16 taps with ``REVISION`` 0x0040, its cases written by the model at 16 taps, and its bench, coverage and mutants, with new checks of ``TAPS`` and ``REVISION`` after each reset, the line rate with an answering demapper and stalls over a dwell boundary
 - the saturation probe and the revision-field proof on the copy
@@ -446,12 +453,11 @@ Closed in release 4.0 (run 37):
 - the flow to GDS and the whole sign-off, recorded, with every own script
 - the RTL freeze with the outline
 - CI's checks of the derivative
-
-Open in release 4.0:
-
-- The die-area goal is not in the limits yet, so the closure and the release sign-off wait for it.
-- ``make signoff`` of all seven releases from a clean checkout has not been run.
-- The hold margin at the fast corner is 11 ps on the sample port.
+- the sample port's hold at the fast corner, repaired once the last repair stage picked its port reference after extraction (run 38)
+- the whole sign-off with the outline goal, recorded, with every own script, the views and the integration notes of the new outline (run 38)
+- ``make signoff`` of all seven releases from a clean checkout, with the sign-offs in four chains side by side (run 39)
+- the release sign-off of ``beq_t16`` with nothing open (run 40)
+- CI with the function checks beside the layout checks
 
 Known limits
 ------------
@@ -474,7 +480,6 @@ Each limit is written down where it is measured.
 - In release 3.0, the mutant proof of ``u_smp.in_valid_q`` without its reset ran out of its budget twice, as in the earlier releases, so that survivor is listed and not proved. Four ``else`` arms behind the new gates are reached only on the edge that ends a reset, and branch coverage is 98.58%.
 - Release 3.0's power moves by up to 2.7 mW from one layout to the next with little change in the RTL, most of it in the buffers of setup repair and the clock tree (run 33), so the margin to the goal holds for the recorded layout and not for every rebuild with other settings. Its clock skew at the slow corner is close to the limit of 0.6 ns.
 - ``make signoff`` of all six releases takes 220 minutes on 8 threads (run 36), so it fits a working day but not CI.
-- ``make signoff`` now runs seven releases. The six of run 36 took 220 minutes and release 4.0's whole sign-off with its own scripts takes about an hour more on 8 threads (run 37), and the seven have not been run together from a clean checkout. The seven layouts alone rebuild from a clean checkout in 18 minutes, byte for byte as recorded (run 37).
-- Release 4.0's hold slack at the fast corner is 11 ps, on the sample port ``smp_i[1]`` into its register (run 37).
-- In release 4.0, 377 of 11,304 RTL compare points rest on random cycles, the error unit's ``e_i`` among them (run 37). The ``u_smp.in_valid_q`` survivor is judged equivalent from the reset's minimum length and not proved, and five branches behind gates or under ``test_mode`` are read as unreachable, not proved so.
+- ``make signoff`` of the seven releases took 187 minutes from a clean checkout (run 39), with the layouts built one after the other on 8 threads and the sign-offs in four chains of 4 threads each.
+- In release 4.0, 457 of 11,304 RTL compare points rest on random cycles, the error unit's ``e_i`` among them (run 38, 377 in run 37). The ``u_smp.in_valid_q`` survivor is judged equivalent from the reset's minimum length and not proved, and five branches behind gates or under ``test_mode`` are read as unreachable, not proved so.
 - Release 4.0's units are placed without regions. The filter stands west of the tap-bank stack and the tap register above it as planned, but the updater stands north of the tap register, not east. Regions that held the three units side by side above the stack were not kept by the placer and cost 0.08 ns of placed slack (run 37).
