@@ -457,7 +457,7 @@ Closed in release 4.0 (runs 37 to 40):
 - the whole sign-off with the outline goal, recorded, with every own script, the views and the integration notes of the new outline (run 38)
 - ``make signoff`` of all seven releases from a clean checkout, with the sign-offs in four chains side by side (run 39)
 - the release sign-off of ``beq_t16`` with nothing open (run 40)
-- CI with the function checks beside the layout checks
+- CI with the function checks beside the layout checks, 981 s on a clean clone of commit c01fadd with nothing else running (1,449 s before)
 
 Known limits
 ------------
