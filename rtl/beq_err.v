@@ -101,13 +101,20 @@ module beq_err (
 
   // The multiplier operand carries the ring radius for a decision and the
   // modulus term for a constant-modulus error, which never need it together.
+  // The symbol's mode travels with its ring, because a register write may land
+  // while the symbol is in flight, and the slicer must decide with the mode that
+  // chose the ring.
   reg  [1:0]  ring_q [2:4];
+  reg  [1:0]  mode_q [2:4];
   reg  [11:0] factor_q [2:7];
 
   always @(posedge clk) begin
     ring_q[2] <= ring;
     ring_q[3] <= ring_q[2];
     ring_q[4] <= ring_q[3];
+    mode_q[2] <= cfg_mode;
+    mode_q[3] <= mode_q[2];
+    mode_q[4] <= mode_q[3];
     factor_q[2] <= dd_q[1] ? {1'b0, radius} : modulus;
     factor_q[3] <= factor_q[2];
     factor_q[4] <= factor_q[3];
@@ -132,7 +139,7 @@ module beq_err (
     .clk        (clk),
     .theta      (theta),
     .ring       (ring_q[4]),
-    .cfg_mode   (cfg_mode),
+    .mode       (mode_q[4]),
     .cfg_phase0 (cfg_phase0),
     .cfg_phase1 (cfg_phase1),
     .cfg_phase2 (cfg_phase2),

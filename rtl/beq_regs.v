@@ -125,13 +125,20 @@ module beq_regs #(
   // RING THRESHOLDS
   // One squarer serves both thresholds, t0 in the first cycle after the sums and t1 in
   // the next. Radius writes are many cycles apart, so the sequence always completes.
+  // The error unit sees the radii and both thresholds change on one edge, when t1 is
+  // ready, so that no symbol chooses its ring with old thresholds and scales its
+  // decision by a new radius. Reads return the written radii at once.
   reg        radius_written_q;
   reg        square_first_q;
   reg        square_second_q;
   reg [11:0] sum01_q;
   reg [11:0] sum12_q;
+  reg [23:0] next_thresh0_q;
   reg [23:0] thresh0_q;
   reg [23:0] thresh1_q;
+  reg [10:0] ring_radius0_q;
+  reg [10:0] ring_radius1_q;
+  reg [10:0] ring_radius2_q;
 
   wire radius_write = write & (acc_addr == ADDR_RADIUS0 | acc_addr == ADDR_RADIUS1 | acc_addr == ADDR_RADIUS2);
 
@@ -163,17 +170,25 @@ module beq_regs #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      thresh0_q <= 24'h010000;
+      next_thresh0_q <= 24'h010000;
     end else if (square_first_q) begin
-      thresh0_q <= square;
+      next_thresh0_q <= square;
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      thresh1_q <= 24'h000000;
+      thresh0_q      <= 24'h010000;
+      thresh1_q      <= 24'h000000;
+      ring_radius0_q <= 11'h100;
+      ring_radius1_q <= 11'h000;
+      ring_radius2_q <= 11'h000;
     end else if (square_second_q) begin
-      thresh1_q <= square;
+      thresh0_q      <= next_thresh0_q;
+      thresh1_q      <= square;
+      ring_radius0_q <= radius0_q;
+      ring_radius1_q <= radius1_q;
+      ring_radius2_q <= radius2_q;
     end
   end
 
@@ -254,9 +269,9 @@ module beq_regs #(
   assign cfg_cma_r    = cma_r_q;
   assign cfg_step_cma = {1'b1, step_cma_q};
   assign cfg_step_dd  = {1'b1, step_dd_q};
-  assign cfg_radius0  = radius0_q;
-  assign cfg_radius1  = radius1_q;
-  assign cfg_radius2  = radius2_q;
+  assign cfg_radius0  = ring_radius0_q;
+  assign cfg_radius1  = ring_radius1_q;
+  assign cfg_radius2  = ring_radius2_q;
   assign cfg_thresh0  = thresh0_q;
   assign cfg_thresh1  = thresh1_q;
   assign cfg_phase0   = phase0_q;

@@ -3,7 +3,7 @@ module beq_slicer (
   input             clk,
   input      [15:0] theta,
   input      [1:0]  ring,
-  input      [1:0]  cfg_mode,
+  input      [1:0]  mode,        // the symbol's own, taken with its ring
   input      [15:0] cfg_phase0,
   input      [15:0] cfg_phase1,
   input      [15:0] cfg_phase2,
@@ -45,7 +45,7 @@ module beq_slicer (
 
   // POINT INDEX
   wire [15:0] phase_a = phase(ring, cfg_phase0, cfg_phase1, cfg_phase2);
-  wire [1:0]  count_a = points(cfg_mode, ring);
+  wire [1:0]  count_a = points(mode, ring);
   wire [15:0] relative = theta - phase_a;
 
   wire [15:0] near4 = relative + 16'd8192;
@@ -65,19 +65,20 @@ module beq_slicer (
     endcase
   end
 
+  // The phase and point count that chose the index also form the angle, so that a
+  // phase write between the two stages cannot split one decision.
   reg  [3:0]  index_q;
-  reg  [1:0]  ring_q;
+  reg  [1:0]  count_q;
+  reg  [15:0] phase_q;
 
   always @(posedge clk) begin
     index_q <= index;
-    ring_q <= ring;
+    count_q <= count_a;
+    phase_q <= phase_a;
   end
 
   // POINT ANGLE
   // Twelve-point angles are floor(65536 k / 12 + 1/2); the others are exact.
-  wire [15:0] phase_b = phase(ring_q, cfg_phase0, cfg_phase1, cfg_phase2);
-  wire [1:0]  count_b = points(cfg_mode, ring_q);
-
   reg  [15:0] step12;
 
   always @(*) begin
@@ -100,7 +101,7 @@ module beq_slicer (
   reg  [15:0] offset;
 
   always @(*) begin
-    case (count_b)
+    case (count_q)
       2'd0:    offset = {index_q[1:0], 14'd0};
       2'd1:    offset = {index_q[2:0], 13'd0};
       2'd2:    offset = step12;
@@ -108,7 +109,7 @@ module beq_slicer (
     endcase
   end
 
-  wire [15:0] angle = phase_b + offset + 16'd32;
+  wire [15:0] angle = phase_q + offset + 16'd32;
 
   reg  [9:0]  table_angle;
 
