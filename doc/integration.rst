@@ -310,7 +310,7 @@ Release 2.0 is the 160 MHz grade of release 1.1's function, for timing recovery 
 
 The same for the chip: the outline, the signal pins (layers, shapes, places and order, copied from release 1.0's layout and held by the sign-off's frozen check), the supply pins and straps, the port budgets in absolute figures, and the register map of release 1.1. A floorplan built for release 1.0 takes either grade.
 
-Different for the chip: the Liberty models (written at 6.25 ns), the SPEF, the SDC (the core period of 6.25 ns in the clock and in every crossing bound), the netlists, the GDS, the scan chain orders, the power at 160 MHz and the clock insertion delay. The register port takes four to six ``cfg_clk`` cycles from request to acknowledge (*Interface of Neemuch-BEQ*, section Register port). The figures below are from the layout of run 21.
+Different for the chip: the Liberty models (written at 6.25 ns), the SPEF, the SDC (the core period of 6.25 ns in the clock and in every crossing bound), the netlists, the GDS, the scan chain orders, the power at 160 MHz and the clock insertion delay. The register port takes five or six ``cfg_clk`` cycles from request to acknowledge (*Interface of Neemuch-BEQ*, section Register port). The figures below are from the layout of run 21.
 
 .. list-table::
    :header-rows: 1

@@ -85,7 +85,7 @@ Every input is registered at the boundary and every output comes from a flop, ex
      - in
      - 1, 6, 16
      - cfg_clk
-     - access, held while ``reg_req`` is high
+     - access, held from the rise of ``reg_req`` until ``reg_ack`` rises
    * - ``reg_rdata``
      - out
      - 16
@@ -110,7 +110,7 @@ A transfer on either stream happens on a rising edge of ``clk`` at which valid a
 Samples
 ~~~~~~~
 
-Samples arrive in order at up to one per cycle. Timing recovery sends one sample every four cycles on average (36 Msps), and the block keeps up with that rate indefinitely. ``smp_ready`` is high while the sample buffer (512 entries) has room, and falls only when it is nearly full, which happens only when the demapper stalls the output for long enough. A sample beat carries ``dwl_start`` and ``dwl_beam``. ``dwl_beam`` is read only on a beat with ``dwl_start`` high.
+Samples arrive in order at up to one per cycle. Timing recovery sends one sample every four cycles on average (36 Msps), and the block keeps up with that rate indefinitely while every dwell has at least four samples. ``smp_ready`` is high while the sample buffer (512 entries) has room, and falls only when 511 accepted samples wait in it, which happens only when the demapper stalls the output for long enough, or when a run of dwells shorter than four samples arrives at that rate. A sample beat carries ``dwl_start`` and ``dwl_beam``. ``dwl_beam`` is read only on a beat with ``dwl_start`` high.
 
 Pairing and dwells
 ~~~~~~~~~~~~~~~~~~
@@ -130,7 +130,7 @@ Soft symbols leave in order, one for each symbol formed. ``sym_dwell`` is high o
 Throughput
 ~~~~~~~~~~
 
-With a sample offered every four cycles and ``sym_ready`` always high, one soft symbol leaves every eight cycles on average, through dwells of any length and their boundaries. A boundary (save of the old beam, restore of the new one) holds the engine for a few cycles, so the last symbol of a dwell and the first of the next leave 11 cycles apart instead of 8, and the engine then catches up at up to one symbol every four cycles. The time from the first soft symbol of a dwell of 2N samples to the first soft symbol of the next dwell is therefore exactly 8N cycles whenever both boundaries are of the same kind.
+With a sample offered every four cycles and ``sym_ready`` always high, one soft symbol leaves every eight cycles on average, through dwells of four or more samples and their boundaries. A boundary (save of the old beam, restore of the new one) holds the engine for a few cycles, so after a dwell of an even number of samples its last symbol and the first of the next leave 11 cycles apart instead of 8 (18 after a dwell of odd length, whose last sample is dropped), and the engine then catches up at up to one symbol every four cycles. The time from the first soft symbol of a dwell of 2N samples to the first soft symbol of the next dwell is therefore exactly 8N cycles whenever the dwell before it also has an even number of samples.
 
 Output function
 ---------------
@@ -358,7 +358,7 @@ At a boundary the new beam's count is loaded from the tap bank later than the be
    * - after both resets
      - 0, as after ``rst_n`` alone
 
-Firmware takes ``DD`` only from a read whose beam (bits 5:0, with bit 8 set) equals that of its previous read. Two reads are at least 17 ``clk`` cycles apart, so the previous read has already seen the new beam, in T+1 or later, and the later read lies past T+8. The rule needs more than eight cycles, and the figure of 17 holds with margin: each read takes its value a fixed number of ``clk`` cycles after the core sees its request, give or take one cycle of synchronizer phase, and the next request is taken only after the previous acknowledge has fallen, at least five ``cfg_clk`` periods after the previous request (four to the acknowledge in `Register port`_ and one for it to fall). Two reads are therefore at least 5 x 27.778 ns less one ``clk`` cycle apart, which is 21 cycles at 6.25 ns. The rule can fail only when the block leaves the beam and comes back to it between the two reads, which needs a dwell of a few samples in between.
+Firmware takes ``DD`` only from a read whose beam (bits 5:0, with bit 8 set) equals that of its previous read. Two reads are at least 17 ``clk`` cycles apart, so the previous read has already seen the new beam, in T+1 or later, and the later read lies past T+8. The rule needs more than eight cycles, and the figure of 17 holds with margin: each read takes its value a fixed number of ``clk`` cycles after the core sees its request, give or take one cycle of synchronizer phase, and the next request is taken only after the previous acknowledge has fallen, at least five ``cfg_clk`` periods after the previous request (see `Register port`_). Two reads are therefore at least 5 x 27.778 ns less one ``clk`` cycle apart, which is 21 cycles at 6.25 ns. The rule can fail only when the block leaves the beam and comes back to it between the two reads, which needs a dwell of a few samples in between.
 
 Revision
 ~~~~~~~~
@@ -377,7 +377,7 @@ The port is a four-phase handshake on ``cfg_clk``:
 3. The host lowers ``reg_req``. ``reg_ack`` stays high until the first ``cfg_clk`` edge that sees ``reg_req`` low, and then falls.
 4. The host may raise ``reg_req`` again once ``reg_ack`` is low.
 
-A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes five or six ``cfg_clk`` cycles from request to acknowledge. In releases 2.0 and 2.1, whose core clock is 160 MHz, it takes four to six: the core raises its acknowledge level four core cycles (25.0 ns) after it sees the synchronized request, and in about 44% of phases against ``cfg_clk`` the synchronizer then catches that level one edge sooner. Each access is performed exactly once, and the handshake is the same in every release.
+A request is taken only when ``reg_req`` is high, ``reg_ack`` is low and the previous access has been completed on both sides, so a host that raises ``reg_req`` again at once may wait a few cycles longer. An access takes five or six ``cfg_clk`` cycles in every release, from the edge after which ``reg_req`` rises to the first edge at which ``reg_ack`` is high. At 160 MHz it takes five in about 44% of phases against ``cfg_clk``. Each access is performed exactly once, and the handshake is the same in every release. ``cfg_clk`` may stop between accesses, while ``reg_req`` and ``reg_ack`` are low.
 
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
@@ -388,7 +388,7 @@ Where requests meet
    * - Case
      - Outcome
    * - register write while the engine runs
-     - the new value applies from a symbol between the one in process and the first slot started after the acknowledge; which one is free, so a host changes ``MODE``, ``CMA_LEN``, ``CMA_R``, ``STEP``, radii and phases only while no sample is offered and every symbol has left
+     - the new value applies from a symbol between the first symbol whose soft symbol has not left when ``reg_req`` rises and the first slot started after the acknowledge; which one is free, so a host changes ``MODE``, ``CMA_LEN``, ``CMA_R``, ``STEP``, radii and phases only while no sample is offered and every symbol has left
    * - write to ``DROPPED`` in the cycle of a drop
      - the counter reads 1 afterwards
    * - sample write and head read on one sample-buffer bank
@@ -410,7 +410,7 @@ Resets
 Both resets are active low and asserted asynchronously. Each is released through a two-flop synchronizer in its own domain, and the minimum length of each is 4 ``cfg_clk`` periods (111.2 ns, 16 ``clk`` periods) with both clocks running, long enough for the synchronizers of both domains and for the core to see the request level fall.
 
 ``rst_n`` alone
-   The data path, the sample and history buffers (their contents are lost), the register file, the per-beam saved flags (every beam becomes unvisited), the current-beam flag, the tap register (initial set), ``DROPPED`` and ``SATURATED`` are cleared. ``smp_ready`` and ``sym_valid`` are low from the assertion until at least two ``clk`` edges after the release, so no sample is accepted and no symbol is offered while the logic behind them is in reset. After the release, samples are dropped until the first ``dwl_start``. On the register port, an access that the core completed before ``rst_n`` fell may still be acknowledged in the next three ``cfg_clk`` cycles. Otherwise no acknowledge rises while the core is in reset, and an access not yet acknowledged is carried out after the core leaves reset (a write then lands in the freshly reset register file). An access already acknowledged is never repeated.
+   The data path, the sample and history buffers (their contents are lost), the register file, the per-beam saved flags (every beam becomes unvisited), the current-beam flag, the tap register (initial set), ``DROPPED`` and ``SATURATED`` are cleared. ``smp_ready`` and ``sym_valid`` are low from the assertion until at least two ``clk`` edges after the release, so no sample is accepted and no symbol is offered while the logic behind them is in reset. ``smp_ready`` rises at the third ``clk`` edge after the release (the fourth when the release falls close to an edge). After the release, samples are dropped until the first ``dwl_start``. On the register port, an access that the core completed before ``rst_n`` fell may still be acknowledged in the next three ``cfg_clk`` cycles. Otherwise no acknowledge rises while the core is in reset, and an access not yet acknowledged is carried out after the core leaves reset (a write then lands in the freshly reset register file). An access already acknowledged is never repeated.
 
 ``cfg_rst_n`` alone
    The bridge's request level, its acknowledge synchronizer and ``reg_ack`` are cleared. The held access (``reg_we``, ``reg_addr``, ``reg_wdata`` as captured), the register file and the data path are untouched. A write whose request reached the core is performed whole, and any other is not performed. The host lowers ``reg_req`` while ``cfg_rst_n`` is low.

@@ -76,7 +76,7 @@ The error loop sets the fastest rate. Slot n+4 may start only when the error of 
 * 4 T_slot >= L + 14 + 1
 * at NTAPS = 16, with L of about nine cycles (four tap reads, then the product, sum and rounding registers), 4 T_slot >= 24, so T_slot is about six cycles
 
-At the line rate four slots span 32 cycles, which leaves about 8 cycles of slack in the loop. The error unit as built is shorter than its budget. It registers e eight cycles after y, the update products follow a cycle later, and group 0 of slot n+4 is written eleven cycles after y. That fits inside four slots even at the sequencer's fastest spacing of four cycles (the four tap-read cycles), so the sequencer needs no error-loop throttle. After a stall or a dwell boundary the engine runs at one symbol every four cycles and gains four cycles on the input with every symbol, so it has caught up within a few symbols of any boundary.
+At the line rate four slots span 32 cycles, which leaves about 8 cycles of slack in the loop. The error unit as built is shorter than its budget. It registers e eight cycles after y, the update products follow a cycle later, and group 0 of slot n+4 is written eleven cycles after y. That fits inside four slots even at the sequencer's fastest spacing of four cycles (the four tap-read cycles), so the sequencer needs no error-loop throttle. After a stall or a dwell boundary the engine runs at one symbol every four cycles and gains four cycles on the input with every symbol, so it has caught up within a few symbols of any boundary when dwells have at least four samples.
 
 Dwell boundary
 ~~~~~~~~~~~~~~
@@ -88,7 +88,7 @@ A current-beam flag, cleared by ``rst_n``, is set by the first ``dwl_start``, an
 3. Restore the new beam's four words (four reads and one cycle of read latency), or load the initial set and a count of zero if its saved flag is clear.
 4. Clear the delay line and resume.
 
-As built, the first slot of the new dwell is decided 7 cycles after the boundary is, and the last restored word is loaded 12 cycles after it. At the output the last symbol of a dwell and the first of the next leave 11 cycles apart, against 8 in steady state. The workload run prints both boundary gaps of its measured window (``boundary_in_cycles`` and ``boundary_out_cycles``, 11 each). Samples that arrive during a boundary wait in the sample buffer, and the engine then catches up as above.
+As built, the first slot of the new dwell is decided 7 cycles after the boundary is, and the last restored word is loaded 12 cycles after it. At the output, after a dwell of an even number of samples, its last symbol and the first of the next leave 11 cycles apart (18 after a dwell of odd length, whose last sample is dropped), against 8 in steady state. The workload run prints both boundary gaps of its measured window (``boundary_in_cycles`` and ``boundary_out_cycles``, 11 each). Samples that arrive during a boundary wait in the sample buffer, and the engine then catches up as above.
 
 Tap bank
 ~~~~~~~~
@@ -502,7 +502,7 @@ The reference model computes the function of *Interface of Neemuch-BEQ*, section
    * - ``+test=saturation`` (release 1.1)
      - ``SATURATED`` against the model: a dwell with no clamp, clamps in several beams, a clamp in the last group of a dwell's last slot with the next marked sample waiting, idle clears and clears in traffic, ``rst_n`` and ``cfg_rst_n`` alone, a read in the first cycle after each reset, and a correction one step past each limit on the first, second and last tap of a group in both parts
 
-The workload run is the throughput measurement. Both of its boundaries are revisits, so a design that keeps up measures exactly 32,000 cycles for the 4,000 symbols of the dwell, and one cycle lost at a boundary already fails the goal of at most 8.0 cycles a symbol.
+The workload run is the throughput measurement. Both of its boundaries are revisits with a real save and restore. The dwell before the measured one also has an even number of samples, so a design that keeps up measures exactly 32,000 cycles for the 4,000 symbols of the dwell, and one cycle lost at a boundary already fails the goal of at most 8.0 cycles a symbol.
 
 Sign-off measures coverage and runs mutants against the testbench. Our own scripts cover what sign-off does not measure:
 
@@ -1080,7 +1080,7 @@ The bench gained three things at 16 taps, each seen failing on a bad input (run 
 
 * ``TAPS`` and then ``REVISION`` are read in the first access after each reset ends (``rst_n`` alone, ``cfg_rst_n`` alone and both, idle and in traffic), and must read 16 and 0x0040.
 * The stall case has a phase at the line rate with a demapper that raises ``sym_ready`` only after it sees ``sym_valid``, in which no sample may wait for ``smp_ready``.
-* Two phases of the stall case hold ``sym_ready`` low over a dwell boundary, for 800 and 5,400 cycles. No sample offered at the line rate may wait, and the latency of each symbol must come back to its value before the stall (18 cycles, 21 on a dwell's first symbol) with at least one dwell to go. The engine catches up 266 and 1,802 cycles after the stalls end. ``make t16-stall-bad`` shows the case failing on a stall of 7,000 cycles, which overflows the sample buffer, and on the long stall moved to the last boundary but one.
+* Two phases of the stall case hold ``sym_ready`` low over a dwell boundary, for 800 and 5,400 cycles. No sample offered at the line rate may wait, and the latency of each symbol must come back to its value before the stall (18 cycles from the ``clk`` edge that takes sample 2n+1 to the edge that transfers symbol n, 21 on a dwell's first symbol) with at least one dwell to go. The engine catches up 266 and 1,802 cycles after the stalls end. ``make t16-stall-bad`` shows the case failing on a stall of 7,000 cycles, which overflows the sample buffer, and on the long stall moved to the last boundary but one.
 
 The workload at 16 taps delivers 4,000 symbols of the measured dwell in exactly 32,000 cycles, and both boundaries take 11 cycles, as at 12 taps.
 
