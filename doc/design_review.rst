@@ -181,7 +181,7 @@ The plan of the 160 MHz grade (*Plan of Neemuch-BEQ*, section Release 2.0) was r
    * - G-3
      - minor
      - At 6.25 ns the acknowledge level rises 25.0 to 31.25 ns after the request edge, so ``reg_ack`` can rise one ``cfg_clk`` edge sooner than the five or six cycles that the interface stated.
-     - No RTL change. The interface states four to six cycles for release 2.0.
+     - No RTL change. The interface counts the latency from the ``cfg_clk`` edge after which ``reg_req`` rises, which gives five or six cycles at 144 and at 160 MHz.
      - the locked bench at the grade's period (``+period_ns=6.25`` from the grade's design file), runs 20, 21 and 23
 
 
