@@ -225,36 +225,33 @@ clock-report-bad: $(FLOW_DIR)/07_detail_place.odb
 	else grep FAIL $(REPORT_DIR)/clock_bad.txt; echo "clock report rejected the layout without a tree, as it must"; fi
 
 # SIGN-OFF
-# Every release is signed off on its own layout: release 1.0 and 3.0 on their flows, 1.1 on
-# the layout of its ECO, 2.0 on the grade's layout, 2.1 and 2.2 on the layouts of their ECOs
-# and 4.0 on its own flow. Each is the whole sign-off run, the views and the own checks on the
-# final netlist. The layouts are built first, one release after the other, because they share
-# stages. The sign-offs then run in four chains side by side, each on SIGNOFF_THREADS threads,
-# and each chain's output is printed once it ends. Release 3.0 follows 2.1 in its chain,
-# because it compares its LEF with the views of 2.1. Every step runs, and the target fails if any
-# of them failed.
+# Releases 3.0 and 4.0 are built from the RTL as it stands and signed off on their own flows.
+# Each is the whole sign-off run, the views and the own checks on the final netlist. The
+# layouts are built first, one after the other, and the two sign-offs then run side by side,
+# each on SIGNOFF_THREADS threads, with each one's output printed once it ends. Every step
+# runs, and the target fails if any of them failed. The layouts, ECOs and sign-offs of releases
+# 1.0 to 2.2 are built by make signoff at commit 2ae97c2: their targets stay in this Makefile
+# but are part of no build here.
 FINAL_NETLIST := $(FLOW_DIR)/final.v
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 4
-SIGNOFF_CHAIN_1 := release-signoff eco-signoff
-SIGNOFF_CHAIN_2 := grade-signoff rev-signoff lp-signoff
-SIGNOFF_CHAIN_3 := adapt-signoff
-SIGNOFF_CHAIN_4 := t16-signoff
+SIGNOFF_THREADS ?= 7
+SIGNOFF_CHAIN_1 := lp-signoff
+SIGNOFF_CHAIN_2 := t16-signoff
 
-.PHONY: signoff signoff-layouts signoff-chain-1 signoff-chain-2 signoff-chain-3 signoff-chain-4
+.PHONY: signoff signoff-layouts signoff-chain-1 signoff-chain-2
 
 signoff: signoff-layouts
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -j 4 -k --output-sync=recurse signoff-chain-1 signoff-chain-2 signoff-chain-3 signoff-chain-4 \
+	$(MAKE) --no-print-directory -j 2 -k --output-sync=recurse signoff-chain-1 signoff-chain-2 \
 		THREADS=$(SIGNOFF_THREADS); status=$$?; \
 	echo "sign-off chains: $$(( $$(date +%s) - start )) s"; exit $$status
 
 signoff-layouts:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory gds eco grade rev adapt lp t16 || exit 1; \
+	$(MAKE) --no-print-directory lp t16 || exit 1; \
 	echo "layouts: $$(( $$(date +%s) - start )) s"
 
-signoff-chain-1 signoff-chain-2 signoff-chain-3 signoff-chain-4:
+signoff-chain-1 signoff-chain-2:
 	@status=0; \
 	for target in $(SIGNOFF_CHAIN_$(subst signoff-chain-,,$@)); do \
 		echo "== $$target"; $(MAKE) --no-print-directory -j 1 $$target || status=1; \
@@ -292,9 +289,10 @@ check-floorplan: $(FLOW_DIR)/07_detail_place.odb
 		> $(FLOW_DIR)/logs/check_floorplan.log 2>&1 || { cat $(FLOW_DIR)/reports/floorplan_check.txt; exit 1; }
 	@cat $(FLOW_DIR)/reports/floorplan_check.txt
 
-# The check must reject a layout that breaks its settings: here the settings ask for 60 um halos.
+# The check must reject a layout that breaks its settings: here the layout's own settings and
+# then 60 um halos.
 check-floorplan-bad: $(FLOW_DIR)/07_detail_place.odb
-	@echo "set macro_halo 60.0" > $(FLOW_DIR)/bad_settings.tcl
+	@{ $(if $(FLOW_OVERRIDE),echo "source $(FLOW_OVERRIDE)";) echo "set macro_halo 60.0"; } > $(FLOW_DIR)/bad_settings.tcl
 	@if $(CHECK_ENV) FLOW_OVERRIDE=$(FLOW_DIR)/bad_settings.tcl openroad -exit -no_splash -threads $(THREADS) \
 		scripts/check_floorplan.tcl > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "floorplan check passed a layout that breaks its settings"; exit 1; \

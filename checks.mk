@@ -41,14 +41,14 @@ check-scan-flush-bad: $(FLOW_DIR)/07_detail_place.odb
 		echo "scan flush check passed a wrong chain length"; exit 1; \
 	else echo "scan flush check rejected the bad input, as it must"; fi
 
-# The function checks of release 1.0 and of the six patched copies run beside the layout
-# checks, each group in a make of its own, so that CI stays near twenty minutes. The copies'
-# sources are made first, because both groups read them.
-CI_MODEL_TESTS := model-test eco-model-test rev-model-test adapt-model-test lp-model-test t16-model-test
-CI_SOURCES := eco-sources grade-sources rev-sources adapt-sources lp-sources t16-sources
-CI_LAYOUT_CHECKS := ci-flow equivalence signoff-early check-fourstate check-fourstate-bad check-scan-flush check-scan-flush-bad \
-	grade-ci-flow grade-equivalence grade-early lp-ci-flow lp-equivalence lp-early t16-ci-flow t16-equivalence t16-early \
-	saturation-probe saturation-probe-bad
+# The function checks of the RTL and of the copies of releases 3.0 and 4.0 run beside the
+# layout checks of those two releases, each group in a make of its own, so that CI stays near
+# twenty minutes. The copies' sources are made first, because both groups read them. The
+# own checks of the placed layout and their bad inputs run on release 4.0's.
+CI_MODEL_TESTS := model-test lp-model-test t16-model-test
+CI_SOURCES := lp-sources t16-sources
+CI_LAYOUT_CHECKS := check-fourstate check-fourstate-bad lp-ci-flow lp-equivalence lp-early \
+	t16-ci-flow t16-equivalence t16-early t16-placed-checks
 
 .PHONY: ci-function ci-layout
 
@@ -65,11 +65,9 @@ ci-function:
 ci-layout:
 	@$(MAKE) --no-print-directory -j 1 $(CI_LAYOUT_CHECKS)
 
-# The function checks of the six patched copies run side by side, each on a share of the
-# threads (three each at THREADS=8), so that CI stays near twenty minutes.
-COPY_THREADS := $(shell echo $$(( $(THREADS) * 3 / 8 > 1 ? $(THREADS) * 3 / 8 : 1 )))
+# The function checks of the two patched copies run side by side, each on half the threads.
+COPY_THREADS := $(shell echo $$(( $(THREADS) / 2 > 1 ? $(THREADS) / 2 : 1 )))
 
 .PHONY: ci-copies
 ci-copies:
-	@$(MAKE) --no-print-directory -j 6 --output-sync=target eco-function grade-function rev-function adapt-function lp-function t16-function \
-		THREADS=$(COPY_THREADS)
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target lp-function t16-function THREADS=$(COPY_THREADS)

@@ -20,10 +20,10 @@ GRADE_REPORTS := $(GRADE_DIR)/reports
 GRADE_CHAINS := $(GRADE_FLOW)/reports/scan_chains.txt
 GRADE_SIGNOFF_FLAGS ?=
 
-# The grade is a drop-in for release 1.0, so its pins are copied from release 1.0's layout,
-# whose pins stand from the grid stage on.
-GRADE_PIN_SOURCE := $(FLOW_DIR)/04_grid.def
-GRADE_START := $(GRADE_DESIGN) $(FLOW_DIR)/04_grid.odb
+# The grade is a drop-in for release 1.0, so its pins are copied from release 1.0's layout.
+# They stand in flow/release_1_0_pins.def, written from that layout's grid stage.
+GRADE_PIN_SOURCE := flow/release_1_0_pins.def
+GRADE_START := $(GRADE_DESIGN)
 
 .PHONY: grade grade-sources grade-synth grade-place grade-clock grade-route grade-function grade-early grade-ci-flow \
 	grade-equivalence grade-signoff grade-views grade-timing grade-model-test grade-picture grade-classes

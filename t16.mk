@@ -73,10 +73,10 @@ t16-model-test: $(T16_DESIGN)
 # The project's stages in release 4.0's own folders, with release 3.0's settings and then its
 # own: the designed clock structure, spare clusters and revision tie pairs placed with the
 # design, and the repair at the sign-off's RC corners. The pins are placed anew on the new
-# edges in release 1.0's order, which stands in its layout from the grid stage on.
+# edges in release 1.0's order, read from flow/release_1_0_pins.def.
 T16_SETTINGS := t16/settings.tcl
-T16_PIN_ORDER := $(FLOW_DIR)/04_grid.def
-T16_START := $(T16_DESIGN) $(FLOW_DIR)/04_grid.odb
+T16_PIN_ORDER := flow/release_1_0_pins.def
+T16_START := $(T16_DESIGN)
 T16_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(T16_DESIGN) SYNTH_DIR=$(T16_SYNTH) FLOW_DIR=$(T16_FLOW) \
 	FLOW_OVERRIDE=$(T16_SETTINGS) FLOW_EXTRA="$(GRADE_SETTINGS) $(LP_SETTINGS) $(T16_SETTINGS)" \
 	SCRIPT_07_detail_place=lp/detail_place.tcl SCRIPT_08_clock_tree=flow/clock_trunk.tcl EXTRA_STAGES=12_max_rc \
@@ -115,6 +115,13 @@ t16-picture: t16
 t16-ci-flow: $(T16_START)
 	@$(T16_MAKE) place check-floorplan
 	@$(MAKE) --no-print-directory t16-check-floorplan-bad
+
+# The own checks of the placed layout with their bad inputs: the floorplan check with wrong
+# settings and with a scan chain inverted ahead of a flop, and the scan flush with a wrong
+# chain length.
+.PHONY: t16-placed-checks
+t16-placed-checks: $(T16_START)
+	@$(T16_MAKE) place check-floorplan-bad check-scan-inverted-bad check-scan-flush check-scan-flush-bad
 
 t16-equivalence: $(T16_START)
 	@$(T16_MAKE) equivalence
@@ -158,7 +165,7 @@ t16-supply-sources: $(T16_START)
 # The whole sign-off of the final layout, its views from the sign-off's parasitics, and the
 # own checks on the final layout and netlist: the clock report at both corners, utilization,
 # model check, scan flush, four-state check, the floorplan check with the pin order of release
-# 1.0's final layout, spare check, the proof of the revision field, the slack of each unit and
+# 1.0's layout, spare check, the proof of the revision field, the slack of each unit and
 # the power by unit.
 T16_VIEW_MAKE = $(T16_MAKE) VIEW_LAYOUT=$(T16_FLOW)
 
@@ -191,11 +198,11 @@ t16-views: t16
 	@$(T16_VIEW_MAKE) views
 	@mkdir -p $(T16_REPORTS) && cp $(T16_VIEWS)/clock_report.txt $(T16_REPORTS)/clock_report.txt
 
-# The placed layout against its settings, with the pin order of release 1.0's final layout,
-# and the final layout's pins against the placed layout's. The check reads placed wiring only.
+# The placed layout against its settings, with the pin order of release 1.0's layout, and the
+# final layout's pins against the placed layout's. The check reads placed wiring only.
 t16-floorplan-final: t16
 	@mkdir -p $(T16_REPORTS)
-	@CHECK_DEF=$(T16_FLOW)/07_detail_place.def CHECK_REPORT=$(T16_REPORTS)/floorplan_check.txt CHECK_PIN_ORDER_DEF=$(FLOW_DIR)/final.def \
+	@CHECK_DEF=$(T16_FLOW)/07_detail_place.def CHECK_REPORT=$(T16_REPORTS)/floorplan_check.txt CHECK_PIN_ORDER_DEF=$(T16_PIN_ORDER) \
 		FLOW_OVERRIDE=$(T16_SETTINGS) openroad -exit -no_splash -threads $(THREADS) scripts/check_floorplan.tcl \
 		> $(T16_REPORTS)/floorplan_check.log 2>&1 || { tail -3 $(T16_REPORTS)/floorplan_check.log; grep -v "^PASS" $(T16_REPORTS)/floorplan_check.txt; exit 1; }
 	@grep -e "order" -e "utilization" -e "PASSED" $(T16_REPORTS)/floorplan_check.txt

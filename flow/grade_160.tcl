@@ -31,4 +31,4 @@ set max_rc_setup_margin 0.05
 set max_rc_rounds 3
 
 # PINS
-set pin_source_def build/flow/04_grid.def    ;# release 1.0, whose pins the grade keeps
+set pin_source_def flow/release_1_0_pins.def    ;# release 1.0, whose pins the grade keeps

@@ -19,6 +19,15 @@ if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text - section]} {
     error "no PINS section in $pin_source_def"
 }
 
+# The pins fit only the die they were placed on.
+if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text - source_x0 source_y0 source_x1 source_y1]} {
+    error "no DIEAREA in $pin_source_def"
+}
+set die [$block getDieArea]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [list $source_x0 $source_y0 $source_x1 $source_y1]} {
+    error "die ([$die xMin] [$die yMin]) ([$die xMax] [$die yMax]) is not that of $pin_source_def ($source_x0 $source_y0) ($source_x1 $source_y1)"
+}
+
 set placed 0
 foreach {- entry} [regexp -all -inline {\n\s+- ([^;]*;)} $section] {
     if {[string match "*+ SPECIAL*" $entry]} continue

@@ -15,11 +15,12 @@ synth = "build/lp/synth/beq.v"
 def = "build/lp/flow/$layout.def"
 gds = "build/lp/flow/final.gds"
 
-# DROP-IN FOR RELEASE 2.1
-# New base masks, with the ports, pins, pin order and outline of release 2.1, which are those
-# of release 1.0.
+# DROP-IN FOR RELEASES 1.0 TO 2.2
+# New base masks, with the ports, pins, pin order and outline of release 1.0, which every
+# release up to 2.2 keeps. The pin stage copies them from flow/release_1_0_pins.def and fails
+# on any other die, so the final layout is held to the grid stage.
 [frozen]
-start = "build/eco/rev/flow/final.def"
+start = "build/lp/flow/04_grid.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
 # MODES

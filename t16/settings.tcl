@@ -19,7 +19,7 @@ set macro_clock_lead 0.0
 
 # PINS
 # Release 1.0's pins give the order on each edge.
-set pin_order_def build/flow/04_grid.def
+set pin_order_def flow/release_1_0_pins.def
 
 # TIMING REPAIR
 # The last repair stage picks the port budgets' reference register from its own extraction.
