@@ -7,16 +7,22 @@ foreach master {RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 
-# FIRST CONNECTED SCAN INPUT
+# FIRST FLOP OF A CHAIN
+# The flop whose scan input is the first scan_in port. Spare flops have tied scan inputs
+# and belong to no chain, so they are passed over.
 set flop NULL
-foreach inst [$block getInsts] {
-    set scan_input [$inst findITerm SCD]
-    if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL"} {
-        set flop $inst
-        break
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {![string match "scan_in*" [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            set flop [$iterm getInst]
+            set scan_input $iterm
+            break
+        }
     }
+    if {$flop ne "NULL"} break
 }
-if {$flop eq "NULL"} { error "no connected scan input in $::env(CHECK_DEF)" }
+if {$flop eq "NULL"} { error "no flop on a scan_in port in $::env(CHECK_DEF)" }
 
 # INVERTER AHEAD OF IT
 set net [$scan_input getNet]
