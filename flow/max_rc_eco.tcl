@@ -5,12 +5,40 @@ set reports $::env(FLOW_REPORTS)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set rules $platform/IHP_rcx_patterns.rules
 
+# VIA RESISTANCE
+# The platform's RC script, which the constraints source for the placement estimates, leaves
+# a tenth of the kit's via resistance in the database (2 ohms a Via1 to Via4 cut against 20).
+# Sign-off extracts with the kit's figures, so every extraction of this stage first sets each
+# cut layer back to the resistance that the kit's technology LEF gives it.
+set channel [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]
+set via_resistance [dict create]
+set layer ""
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^LAYER (\S+)} $line - name]} {
+        set layer $name
+        set cut 0
+    } elseif {$layer ne "" && [regexp {^\s+TYPE\s+CUT} $line]} {
+        set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^\s+RESISTANCE ([0-9.eE+-]+) ;} $line - ohms]} {
+        dict set via_resistance $layer $ohms
+    } elseif {[regexp {^END (\S+)} $line - name] && $name eq $layer} {
+        set layer ""
+    }
+}
+close $channel
+if {![dict size $via_resistance]} {
+    error "no cut layer resistance in the kit's technology LEF"
+}
+
 # PARASITICS AT THE SIGN-OFF'S RC CORNERS
 # The router extracts nominal wires, while sign-off times the slow corner with the capacitance
 # of every net scaled up (maximum RC) and the fast corner scaled down (minimum RC). The stage
 # writes the nominal extraction and reads it back at each corner with the SPEF capacitance
 # unit scaled the same way.
 proc read_corner_parasitics {} {
+    dict for {layer ohms} $::via_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     extract_parasitics -ext_model_file $::rules
     set nominal [file rootname $::env(FLOW_OUT)]_nominal.spef
     write_spef $nominal
@@ -72,15 +100,21 @@ if {[info exists max_rc_recover_power]} {
 }
 
 # REPAIR ROUNDS
-# Each round sizes and buffers on the scaled parasitics, routes the changed nets again and
-# extracts anew. Rounds end once both corners meet their margins.
+# Each round mends slew and capacitance, then sizes and buffers for timing on the scaled
+# parasitics, routes the changed nets again and extracts anew. Sign-off holds slew and
+# capacitance at the same corners, so rounds end once both corners meet their margins and
+# neither limit is broken.
 for {set round 1} {$round <= $max_rc_rounds} {incr round} {
     set setup [sta::worst_slack -max]
     set hold [sta::worst_slack -min]
-    puts "MAX RC round $round: setup slack [format %.3f $setup], hold slack [format %.3f $hold]"
-    if {$setup >= $max_rc_setup_margin && $hold >= $eco_hold_margin} break
+    set slew [sta::max_slew_violation_count]
+    set load [sta::max_capacitance_violation_count]
+    puts "MAX RC round $round: setup slack [format %.3f $setup], hold slack [format %.3f $hold],\
+        $slew pins over the slew limit, $load over the capacitance limit"
+    if {$setup >= $max_rc_setup_margin && $hold >= $eco_hold_margin && $slew == 0 && $load == 0} break
     remove_fillers
     global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin $max_rc_setup_margin
     repair_timing -hold -hold_margin $eco_hold_margin
     detailed_placement
