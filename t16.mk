@@ -43,6 +43,7 @@ $(T16_DESIGN): $(T16_DIR)/sources.sha
 t16-cases: $(T16_DESIGN)
 	@python3 $(T16_DIR)/src/model/gen_cases.py --ntaps 16 --out $(T16_CASES)
 	@python3 $(T16_DIR)/src/model/gen_mutant_cases.py --ntaps 16 --out $(T16_CASES)
+	@python3 $(T16_DIR)/src/model/gen_live_writes.py --ntaps 16 --out $(T16_CASES)
 	@printf '%s\n' "// case folders that the random run plays after its own case, one a line" mutant_step_rounding > $(T16_CASES)/extra_cases
 
 # SYNTHESIS OF THE PATCHED RTL

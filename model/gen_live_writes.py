@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import sys
+from pathlib import Path
+
+import beq_model as bm
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+
+# DWELL
+# Every sample of the dwell is the same point, so that the decisions of the old and the new value
+# differ on every symbol and each symbol from which the write applies gives its own soft symbols.
+SYMBOLS = 24
+
+# CASES
+# The register is written while the dwell runs, from the old value in the configuration to the new
+# one. CMA_LEN 0 makes every symbol decision directed, and a DD step of 2^-8 makes a changed
+# decision show in the soft symbols four symbols later.
+COMMON = [(bm.ADDR_CMA_LEN, 0), (bm.ADDR_STEP, 0x00)]
+RINGS_32APSK = [(0x04, 0x0A0), (0x05, 0x170), (0x06, 0x200), (0x08, 0x2000), (0x09, 0x0AAB), (0x0A, 0x0800)]
+
+CASES = [
+    # 8PSK decides the symbol at 80 degrees on its point at 90 degrees, which ring 0 of 32APSK does
+    # not have, and 32APSK puts it on ring 2 with 16 points. A QPSK symbol on ring 0 has the same
+    # four points in both constellations, so QPSK would hide a mix of the ring and point steps.
+    ("MODE 8PSK to 32APSK", COMMON + RINGS_32APSK + [(bm.ADDR_MODE, 1)], (83, 472), bm.ADDR_MODE, 3),
+    ("MODE 32APSK to 8PSK", COMMON + RINGS_32APSK + [(bm.ADDR_MODE, 3)], (83, 472), bm.ADDR_MODE, 1),
+
+    # The midpoint of rings 0 and 1 falls from 552 to 296, below the symbol, so the ring changes
+    # and a symbol that keeps the old ring but takes the new radius is told apart.
+    ("RADIUS0 in 16APSK", COMMON + [(bm.ADDR_MODE, 2), (0x04, 0x300), (0x05, 0x150), (0x06, 0),
+                                    (0x08, 0x2000), (0x09, 0x0AAB), (0x0A, 0)], (191, 462), 0x04, 0x100),
+
+    # The midpoint of rings 1 and 2 falls from 552 to 424, so a symbol that takes the new ring with
+    # the old radius is told apart.
+    ("RADIUS2 in 32APSK", COMMON + [(bm.ADDR_MODE, 3), (0x04, 0x0A0), (0x05, 0x150), (0x06, 0x300),
+                                    (0x08, 0x2000), (0x09, 0x0AAB), (0x0A, 0x0800)], (191, 462), 0x06, 0x200),
+
+    ("PHASE0 in QPSK", COMMON + [(bm.ADDR_MODE, 0), (0x04, 0x200), (0x08, 0x2000)], (191, 462), 0x08, 0x0000),
+]
+
+
+# REFERENCE
+def dwell(ntaps, configuration, sample, address, value, first):
+    """Soft symbols of one dwell whose write applies from symbol first on."""
+    equalizer = bm.Equalizer(ntaps)
+    for register, data in configuration:
+        equalizer.write(register, data)
+    symbols = []
+    for index in range(2 * SYMBOLS):
+        if index == 2 * first:
+            equalizer.write(address, value)
+        symbols.extend(equalizer.push(index == 0, 0, *sample))
+    return symbols
+
+
+def candidates(ntaps, configuration, sample, address, value):
+    """One sequence for each symbol from which the write can apply, the last for none."""
+    return [dwell(ntaps, configuration, sample, address, value, first) for first in range(SYMBOLS + 1)]
+
+
+# FILES
+def write_words(path, header, words, digits):
+    lines = [header]
+    lines.extend("%0*x" % (digits, word) for word in words)
+    path.write_text("\n".join(lines) + "\n")
+
+
+def write_case(folder, number, configuration, sample, address, value, sequences, header):
+    stem = "c%d." % number
+    old = dict(configuration)[address]
+    writes = [(register & 0x3F) << 16 | (data & 0xFFFF) for register, data in configuration]
+    write_words(folder / (stem + "cfg"), header, [len(writes)] + writes, 6)
+    write_words(folder / (stem + "live"), header, [2, address << 16 | value, address << 16 | old], 6)
+
+    sample_i, sample_q = sample
+    beats = [int(index == 0) << 26 | (sample_q & 0x3FF) << 10 | (sample_i & 0x3FF) for index in range(2 * SYMBOLS)]
+    write_words(folder / (stem + "smp"), header, [len(beats)] + beats, 7)
+
+    words = [int(s.first) << 30 | (s.q & 0xFFF) << 12 | (s.i & 0xFFF) for sequence in sequences for s in sequence]
+    write_words(folder / (stem + "sym"), header, [len(sequences), SYMBOLS] + words, 8)
+
+
+def rtl_ntaps():
+    text = (REPOSITORY / "rtl" / "beq.v").read_text()
+    found = re.search(r"parameter\s+NTAPS\s*=\s*(\d+)", text)
+    if found is None:
+        raise SystemExit("rtl/beq.v has no NTAPS parameter")
+    return int(found.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the cases of register writes in traffic from the reference model.")
+    parser.add_argument("--ntaps", type=int, choices=(12, 16), default=rtl_ntaps())
+    parser.add_argument("--out", type=Path)
+    arguments = parser.parse_args()
+    if arguments.out is None:
+        if arguments.ntaps != rtl_ntaps():
+            parser.error("--out is needed for NTAPS other than the RTL's, because tests/cases holds the RTL's")
+        arguments.out = REPOSITORY / "tests" / "cases"
+
+    folder = arguments.out / "live_writes"
+    folder.mkdir(parents=True, exist_ok=True)
+    for old in folder.iterdir():
+        if old.name == "cases" or re.fullmatch(r"c\d+\.(cfg|live|smp|sym)", old.name):
+            old.unlink()
+
+    header = "// generated by model/gen_live_writes.py, NTAPS %d" % arguments.ntaps
+    write_words(folder / "cases", header, [len(CASES)], 1)
+    for number, (label, configuration, sample, address, value) in enumerate(CASES):
+        sequences = candidates(arguments.ntaps, configuration, sample, address, value)
+        if sequences[0] == sequences[-1]:
+            raise SystemExit("%s: the write changes no soft symbol" % label)
+        write_case(folder, number, configuration, sample, address, value, sequences, header)
+        distinct = len(set(tuple(sequence) for sequence in sequences))
+        print("%-20s %d candidates, %d distinct" % (label, len(sequences), distinct))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
