@@ -97,6 +97,7 @@ module beq_tb;
   );
 
   // RUN SETTINGS
+  string       test_list = "workload";  // tests of the run, separated by commas
   string       test_name = "workload";
   string       case_name = "workload";
   string       case_root = "tests/cases";
@@ -1605,12 +1606,27 @@ module beq_tb;
     reference_reset();
   endtask
 
+  task automatic run_test();
+    case (test_name)
+      "workload":    run_case(case_name, 1'b1);
+      "regs":        test_registers();
+      "core_reset":  test_core_reset();
+      "cfg_reset":   test_cfg_reset();
+      "reset_sweep": test_reset_sweep();
+      "random": begin
+        run_case(case_name, 1'b0);
+        run_extra_cases();
+      end
+      default:       run_case(case_name, 1'b0);
+    endcase
+  endtask
+
   // MAIN
   initial begin : main
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
-    case_name = test_name;
-    void'($value$plusargs("case=%s", case_name));
+    int first;
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    test_name = test_list;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -1635,18 +1651,17 @@ module beq_tb;
     generator_reset();
     check_revision_address("after power-up");
 
-    case (test_name)
-      "workload":    run_case(case_name, 1'b1);
-      "regs":        test_registers();
-      "core_reset":  test_core_reset();
-      "cfg_reset":   test_cfg_reset();
-      "reset_sweep": test_reset_sweep();
-      "random": begin
-        run_case(case_name, 1'b0);
-        run_extra_cases();
+    // tests in the order named
+    first = 0;
+    for (int index = 0; index <= test_list.len(); index++)
+      if (index == test_list.len() || test_list[index] == ",") begin
+        test_name = test_list.substr(first, index - 1);
+        case_name = test_name;
+        void'($value$plusargs("case=%s", case_name));
+        run_test();
+        first = index + 1;
       end
-      default:       run_case(case_name, 1'b0);
-    endcase
+    test_name = test_list;
 
     settle(100);
     if (expect_queue.size() > 0)
