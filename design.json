@@ -48,7 +48,8 @@
       "+test=core_reset +power_up=core_first +verilator+rand+reset+2",
       "+test=cfg_reset +power_up=cfg_first +verilator+rand+reset+2",
       "+test=reset_sweep +verilator+rand+reset+2",
-      "+test=random"
+      "+test=random",
+      "+test=live_writes"
     ]
   },
   "spec": "doc/interface.rst",

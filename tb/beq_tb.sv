@@ -166,6 +166,15 @@ module beq_tb;
   int          gen_beam_symbols [0:63];
   int          dwell_max = 300;
 
+  // LIVE WRITES
+  localparam int LIVE_LEAD    = 8;   // clk cycles from the reference cfg_clk edge to the first sample
+  localparam int LIVE_REQUEST = 20;  // cfg_clk cycles from the reference edge to the request
+  localparam int LIVE_SHIFTS  = 2;   // cfg_clk phases per case, half a clk period apart
+  bit          capturing = 1'b0;
+  logic [30:0] captured [$];
+  int          cfg_slip_ps = 0;      // added once to a low phase of cfg_clk
+  logic [31:0] live_memory [0:2];
+
   // REGISTER HOST
   logic [15:0] shadow [0:63];
   bit          host_reading = 1'b0;
@@ -424,6 +433,10 @@ module beq_tb;
     forever begin
       cfg_clk = ~cfg_clk;
       #(CFG_HALF_PS / 1000.0);
+      if (!cfg_clk && cfg_slip_ps > 0) begin
+        #(cfg_slip_ps / 1000.0);
+        cfg_slip_ps = 0;
+      end
     end
   end
 
@@ -464,6 +477,11 @@ module beq_tb;
 
   task automatic deliver_symbol(input logic [30:0] word);
     logic [63:0] entry;
+    if (capturing) begin
+      captured.push_back(word);
+      last_progress = cycle;
+      return;
+    end
     last_progress = cycle;
     if (expect_queue.size() == 0) begin
       report_error($sformatf("unexpected soft symbol %s", symbol_text(word)));
@@ -1512,6 +1530,209 @@ module beq_tb;
     plain_idle_checks("after both resets");
   endtask
 
+  // LIVE REGISTER WRITES
+  // A write of MODE, a radius or a phase while a dwell runs applies from one symbol on, free within a window,
+  // and every symbol takes either the old or the new value for all of its uses. For each symbol k from which the
+  // write may apply, the model gives the soft symbols of the whole dwell, and a trial passes only if the dwell
+  // equals one of the sequences whose k lies in the window. The window starts four symbols before the first soft
+  // symbol still to leave when reg_req rises, because symbol n's error is needed only by symbol n+4 and may be
+  // formed after its soft symbol has left. It ends at the first symbol whose second sample is taken after the
+  // bench has seen reg_ack, whose slot therefore starts after the acknowledge.
+  function automatic string register_name(input logic [5:0] addr);
+    case (addr)
+      ADDR_MODE:    return "MODE";
+      ADDR_CMA_LEN: return "CMA_LEN";
+      ADDR_CMA_R:   return "CMA_R";
+      ADDR_STEP:    return "STEP";
+      ADDR_RADIUS0: return "RADIUS0";
+      ADDR_RADIUS1: return "RADIUS1";
+      ADDR_RADIUS2: return "RADIUS2";
+      ADDR_PHASE0:  return "PHASE0";
+      ADDR_PHASE1:  return "PHASE1";
+      ADDR_PHASE2:  return "PHASE2";
+      default:      return $sformatf("address 0x%02h", addr);
+    endcase
+  endfunction
+
+  function automatic logic [30:0] candidate_symbol(input int symbols, input int from, input int index,
+                                                   input logic [5:0] beam);
+    logic [31:0] word;
+    word = symbol_memory[2 + from * symbols + index];
+    return {word[30], beam, word[23:0]};
+  endfunction
+
+  // One dwell on a fresh beam, with its first sample offset clk cycles after a reference cfg_clk edge and the
+  // write raised LIVE_REQUEST cfg_clk cycles after that edge.
+  task automatic live_write_trial(input string label, input int beats, input int symbols, input logic [31:0] write,
+                                  input logic [5:0] beam, input int offset, output int from, output int furthest,
+                                  output string message);
+    int          left;
+    int          taken;
+    int          low;
+    int          high;
+    int          waited;
+    int          outcome;
+    int          reach;
+    string       values;
+    logic [15:0] data;
+    logic [30:0] expected;
+
+    captured.delete();
+    capturing = 1'b1;
+    phase_beats_accepted = 0;
+    gap_mode = 2;
+    ready_mode = READY_HIGH;
+    @(negedge cfg_clk);
+    fork
+      begin
+        repeat (LIVE_LEAD + offset) @(posedge clk);
+        for (int index = 1; index <= beats; index++) begin
+          beat_queue.push_back({sample_memory[index][26], index == 1 ? beam : 6'(random_word()), sample_memory[index][19:0]});
+          repeat (4) @(posedge clk);
+        end
+      end
+      begin
+        repeat (LIVE_REQUEST) @(negedge cfg_clk);
+        left = captured.size();
+        reg_raise(1'b1, write[21:16], write[15:0]);
+        waited = 0;
+        while (reg_ack !== 1'b1) begin
+          @(negedge cfg_clk);
+          if (++waited > REG_TIMEOUT)
+            fail_now($sformatf("%s: no reg_ack for the write in traffic", label));
+        end
+        taken = phase_beats_accepted;
+        reg_complete(data, outcome);
+      end
+    join
+
+    // whole dwell out, and nothing after it
+    last_progress = cycle;
+    watch_progress = 1'b1;
+    while (captured.size() < symbols || beat_queue.size() > 0 || smp_valid)
+      @(negedge clk);
+    watch_progress = 1'b0;
+    repeat (40) @(negedge clk);
+    capturing = 1'b0;
+    if (captured.size() != symbols)
+      fail_now($sformatf("%s, offset %0d: %0d soft symbols for a dwell of %0d", label, offset, captured.size(), symbols));
+    symbols_checked += symbols;
+
+    // window
+    low = left > 4 ? left - 4 : 0;
+    high = taken / 2;
+    if (high + 5 > symbols)
+      fail_now($sformatf("%s, offset %0d: the write was acknowledged after %0d samples, too late for the dwell to show it",
+                         label, offset, taken));
+
+    // candidates in the window
+    from = -1;
+    furthest = 0;
+    for (int candidate = low; candidate <= high && from < 0; candidate++) begin
+      reach = symbols;
+      for (int index = 0; index < symbols; index++)
+        if (captured[index] !== candidate_symbol(symbols, candidate, index, beam)) begin
+          reach = index;
+          break;
+        end
+      if (reach == symbols)
+        from = candidate;
+      else if (reach > furthest)
+        furthest = reach;
+    end
+    message = "";
+    if (from < 0) begin
+      values = "";
+      for (int candidate = low; candidate <= high; candidate++) begin
+        expected = candidate_symbol(symbols, candidate, furthest, beam);
+        values = {values, $sformatf(" (%0d, %0d)", $signed(expected[11:0]), $signed(expected[23:12]))};
+      end
+      message = $sformatf("%s, offset %0d clk cycles: soft symbol %0d is (%0d, %0d), but the model gives%s for the write applying from symbol %0d to %0d",
+                          label, offset, furthest, $signed(captured[furthest][11:0]), $signed(captured[furthest][23:12]),
+                          values, low, high);
+    end
+  endtask
+
+  task automatic live_write_case(input int number);
+    string       stem;
+    string       label;
+    string       taken;
+    string       message;
+    string       others;
+    int          misses;
+    int          furthest;
+    int          writes;
+    int          beats;
+    int          symbols;
+    int          from;
+    logic [5:0]  beam;
+    logic [31:0] write;
+
+    // case files
+    stem = $sformatf("%s/live_writes/c%0d", case_root, number);
+    cfg_memory[0] = 32'hFFFF_FFFF;
+    $readmemh({stem, ".cfg"}, cfg_memory);
+    writes = int'(cfg_memory[0]);
+    live_memory[0] = 32'hFFFF_FFFF;
+    $readmemh({stem, ".live"}, live_memory);
+    sample_memory[0] = 32'hFFFF_FFFF;
+    $readmemh({stem, ".smp"}, sample_memory);
+    beats = int'(sample_memory[0]);
+    symbol_memory[0] = 32'hFFFF_FFFF;
+    symbol_memory[1] = 32'hFFFF_FFFF;
+    $readmemh({stem, ".sym"}, symbol_memory);
+    symbols = int'(symbol_memory[1]);
+    if (writes > 1023 || live_memory[0] != 2 || beats != 2 * symbols || symbols > 1000
+        || symbol_memory[0] != 32'(symbols + 1))
+      fail_now($sformatf("%s: files out of range (%0d writes, %0d samples, %0d symbols)", stem, writes, beats, symbols));
+    write = live_memory[1];
+    label = $sformatf("%s 0x%04h to 0x%04h", register_name(write[21:16]), live_memory[2][15:0], write[15:0]);
+
+    // settings from reset
+    pulse_core_reset();
+    for (int index = 1; index <= writes; index++)
+      reg_write(cfg_memory[index][21:16], cfg_memory[index][15:0]);
+
+    // sweep over a symbol slot at each cfg_clk phase
+    // The first trial that matches no candidate is reported in full and the others of the case in one line, so
+    // that one bad register does not use up the error limit before the other cases have run.
+    taken = "";
+    others = "";
+    misses = 0;
+    for (int shift = 0; shift < LIVE_SHIFTS; shift++) begin
+      if (shift > 0) begin
+        cfg_slip_ps = 2 * clk_half_ps / LIVE_SHIFTS;
+        wait (cfg_slip_ps == 0);
+      end
+      for (int offset = 0; offset < 8; offset++) begin
+        beam = 6'(1 + 8 * shift + offset);
+        live_write_trial($sformatf("%s, cfg_clk shift %0d", label, shift), beats, symbols, write, beam, offset, from,
+                         furthest, message);
+        taken = {taken, from < 0 ? " -" : $sformatf(" %0d", from)};
+        if (from < 0) begin
+          misses++;
+          if (misses == 1)
+            report_error(message);
+          else
+            others = {others, $sformatf(", shift %0d offset %0d at soft symbol %0d", shift, offset, furthest)};
+        end
+        reg_write(write[21:16], live_memory[2][15:0]);
+      end
+    end
+    $display("live writes, %s: new value from symbol%s", label, taken);
+    if (misses == 2)
+      report_error($sformatf("%s: 1 more trial matches no candidate%s", label, others));
+    else if (misses > 2)
+      report_error($sformatf("%s: %0d more trials match no candidate%s", label, misses - 1, others));
+  endtask
+
+  task automatic test_live_writes();
+    int cases;
+    read_count({case_root, "/live_writes/cases"}, cases);
+    for (int number = 0; number < cases; number++)
+      live_write_case(number);
+  endtask
+
   // POWER-UP
   // Runs with +verilator+rand+reset+2 start from random flop values. With +power_up=core_first or cfg_first the
   // two resets act one after the other, each alone on its own domain's random state, and the first access
@@ -1617,6 +1838,7 @@ module beq_tb;
         run_case(case_name, 1'b0);
         run_extra_cases();
       end
+      "live_writes": test_live_writes();
       default:       run_case(case_name, 1'b0);
     endcase
   endtask

@@ -20,7 +20,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
  
    // PLAIN TRAFFIC
    bit          feeder_on = 1'b0;
-@@ -207,6 +212,13 @@
+@@ -216,6 +221,13 @@
    bit          unchecked_symbols = 1'b0;  // the bench's own clamping traffic, which the model does not follow
    int          unchecked_count = 0;
  
@@ -34,7 +34,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // MEASUREMENT
    bit      measuring = 1'b0;
    int      dwell_count = 0;
-@@ -254,6 +266,16 @@
+@@ -263,6 +275,16 @@
    endfunction
  
    // REGISTER MODEL
@@ -51,7 +51,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    function automatic bit is_defined(input logic [5:0] addr);
      return addr <= 6'h06 || (addr >= 6'h08 && addr <= 6'h0A) || (addr >= 6'h10 && addr <= 6'h14);
    endfunction
-@@ -290,10 +312,10 @@
+@@ -299,10 +321,10 @@
        return shadow[addr];
      case (addr)
        ADDR_DROPPED: return 16'(ref_dropped);
@@ -64,7 +64,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        default:      return 16'h0000;
      endcase
    endfunction
-@@ -320,6 +342,8 @@
+@@ -329,6 +351,8 @@
      ref_beam = '0;
      ref_index = 0;
      ref_dropped = 0;
@@ -73,7 +73,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    endtask
  
    task automatic count_drop();
-@@ -356,6 +380,8 @@
+@@ -365,6 +389,8 @@
          if (ref_index % 2 == 1)
            push_plain_symbol(ref_index / 2);
        end
@@ -82,7 +82,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        ref_index++;
      end
    endtask
-@@ -431,6 +457,14 @@
+@@ -440,6 +466,14 @@
    endtask
  
    // CLOCKS
@@ -97,7 +97,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    initial begin : clock_core
      wait (clocks_running);
      forever begin
-@@ -450,6 +484,7 @@
+@@ -463,6 +497,7 @@
  
    always @(posedge clk) begin
      cycle = cycle + 1;
@@ -105,7 +105,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      if (!rst_n)
        edges_after_release = 0;
      else if (edges_after_release < 1000)
-@@ -458,6 +493,7 @@
+@@ -471,6 +506,7 @@
  
    always @(posedge cfg_clk) begin
      cfg_edges = cfg_edges + 1;
@@ -113,7 +113,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      req_at_edge = reg_req;
    end
  
-@@ -911,7 +947,7 @@
+@@ -929,7 +965,7 @@
      wait_drained(label, 0);
      settle(100);
      expect_settled(ADDR_DROPPED, 16'(ref_dropped), {label, ", DROPPED"});
@@ -122,7 +122,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    endtask
  
    // SET AND CLEAR IN ONE CYCLE
-@@ -1235,6 +1271,151 @@
+@@ -1253,6 +1289,151 @@
      cfg_cut_running = 1'b0;
    endtask
  
@@ -274,7 +274,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // CASE FILES
    function automatic string case_file(input string name, input int phase, input string kind);
      return $sformatf("%s/%s/p%0d.%s", case_root, name, phase, kind);
-@@ -1271,6 +1452,13 @@
+@@ -1289,6 +1470,13 @@
      clear_start = int'(header_memory[2]);
      clear_count = int'(header_memory[3]);
      read_count(case_file(name, phase, "stat"), dropped);
@@ -288,7 +288,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      cfg_memory[0] = 32'hFFFF_FFFF;
      $readmemh(case_file(name, phase, "cfg"), cfg_memory);
      writes = int'(cfg_memory[0]);
-@@ -1305,16 +1493,22 @@
+@@ -1323,16 +1511,22 @@
        end
        if (saturation_checks)
          expect_first_read(16'h0000, {label, ", after rst_n"});
@@ -311,7 +311,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
  
      // traffic
      gap_mode = ctl[5:4];
-@@ -1332,7 +1526,7 @@
+@@ -1350,7 +1544,7 @@
      phase_symbols_delivered = 0;
      for (int index = 1; index <= symbols; index++)
        expect_push(phase, index - 1, symbol_memory[index][30:0]);
@@ -320,7 +320,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        for (int index = 1; index <= beats; index++)
          beat_queue.push_back(sample_memory[index][26:0]);
  
-@@ -1352,6 +1546,8 @@
+@@ -1370,6 +1564,8 @@
      end
      if (ctl[12])
        clamp_meeting(beats, label);
@@ -329,7 +329,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
  
      if (ctl[10]) begin
        cut_at = header_memory[1] != 0 ? int'(header_memory[1]) : beats / 3 + random_below(beats / 3 + 1);
-@@ -1387,7 +1583,9 @@
+@@ -1405,7 +1601,9 @@
      wait (!cfg_case_running && !clear_running && !cfg_cut_running);
      settle(100);
      expect_settled(ADDR_DROPPED, 16'(dropped), {label, ", DROPPED"});
@@ -340,7 +340,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      if (saturation_checks && ctl[6]) begin
        reg_read(ADDR_SATURATED, saturated);
        check_after_clear(saturated, clear_request_symbols, clear_ack_beats, phase_symbols_delivered,
-@@ -1448,6 +1646,7 @@
+@@ -1466,6 +1664,7 @@
      plain_reference = 1'b0;
      last_phase_cut = 1'b0;
      saturation_checks = name.len() > 11 && name.substr(0, 10) == "saturation_";
@@ -348,7 +348,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      file = $fopen(case_file(name, 0, "sat"), "r");
      if (file != 0) begin
        saturation_checks = 1'b1;
-@@ -1531,9 +1730,9 @@
+@@ -1549,9 +1748,9 @@
      run_case(case_name, 1'b0);
  
      // read-only registers
@@ -361,7 +361,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      reg_write(ADDR_TAPS, 16'h0000);
      expect_register(ADDR_TAPS, 16'(ntaps), "TAPS after a write");
  
-@@ -1549,7 +1748,7 @@
+@@ -1567,7 +1766,7 @@
      beat_queue.push_back({1'b0, 6'(random_word()), plain_point()});
      wait_drained("DROPPED saturation", 0);
      expect_register(ADDR_DROPPED, 16'hFFFF, "DROPPED after 65,540 samples ahead of a dwell");
@@ -370,7 +370,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      reg_write(ADDR_DROPPED, 16'h5A5A);
      expect_register(ADDR_DROPPED, 16'h0000, "DROPPED after a write");
      beat_queue.push_back({1'b1, 6'd0, 20'(random_word())});
-@@ -1559,7 +1758,16 @@
+@@ -1577,7 +1776,16 @@
      beat_queue.push_back({1'b0, 6'(random_word()), plain_point()});
      wait_drained("odd dwell", 0);
      expect_register(ADDR_DROPPED, 16'h0001, "DROPPED after a dwell of three samples");
@@ -388,7 +388,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    endtask
  
    // SATURATION TEST
-@@ -1821,6 +2029,8 @@
+@@ -1839,6 +2047,8 @@
        reg_complete(data, outcome);
        if (kind == 2 && outcome == ACCESS_DONE && data !== shadow[ADDR_CMA_R])
          report_error($sformatf("CMA_R reads 0x%04h during traffic, expected 0x%04h", data, shadow[ADDR_CMA_R]));
@@ -397,7 +397,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        repeat (random_below(6))
          if (reg_thread_on)
            @(negedge cfg_clk);
-@@ -2007,7 +2217,10 @@
+@@ -2228,7 +2438,10 @@
    task automatic run_test();
      case (test_name)
        "workload":    run_case(case_name, 1'b1);
@@ -409,7 +409,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        "core_reset":  test_core_reset();
        "cfg_reset":   test_cfg_reset();
        "reset_sweep": test_reset_sweep();
-@@ -2067,6 +2280,8 @@
+@@ -2289,6 +2502,8 @@
        report_error($sformatf("%0d soft symbols never arrived", expect_queue.size()));
      $display("%s: %0d samples accepted, %0d soft symbols checked, %0d left unchecked by resets, %0d core resets, %0d errors",
               test_name, beats_accepted, symbols_checked, symbols_dropped_by_reset, core_resets, errors);

@@ -1,7 +1,7 @@
 diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
 --- a/tb/beq_tb.sv
 +++ b/tb/beq_tb.sv
-@@ -255,7 +255,7 @@
+@@ -264,7 +264,7 @@
  
    // REGISTER MODEL
    function automatic bit is_defined(input logic [5:0] addr);
@@ -10,7 +10,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    endfunction
  
    function automatic logic [15:0] write_mask(input logic [5:0] addr);
-@@ -293,6 +293,7 @@
+@@ -302,6 +302,7 @@
        ADDR_STATUS:  return {7'b0, ref_in_dwell, 2'b0, ref_beam};
        ADDR_TAPS:    return 16'(ntaps);
        ADDR_SATURATED: return saturated_idle;

@@ -1,13 +1,12 @@
 diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -48,7 +48,8 @@
-       "+test=core_reset +power_up=core_first +verilator+rand+reset+2",
+@@ -49,7 +49,7 @@
        "+test=cfg_reset +power_up=cfg_first +verilator+rand+reset+2",
        "+test=reset_sweep +verilator+rand+reset+2",
--      "+test=random"
-+      "+test=random",
-+      "+test=saturation"
+       "+test=random",
+-      "+test=live_writes"
++      "+test=live_writes,saturation"
      ]
    },
    "spec": "doc/interface.rst",
@@ -30,7 +29,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
  
    // DEMAPPER MODES
    localparam int READY_HIGH   = 0;
-@@ -184,12 +186,27 @@
+@@ -193,12 +195,27 @@
    bit          cfg_case_running = 1'b0;
  
    // CASE FILES
@@ -59,7 +58,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // MEASUREMENT
    bit      measuring = 1'b0;
    int      dwell_count = 0;
-@@ -238,7 +255,7 @@
+@@ -247,7 +264,7 @@
  
    // REGISTER MODEL
    function automatic bit is_defined(input logic [5:0] addr);
@@ -68,7 +67,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    endfunction
  
    function automatic logic [15:0] write_mask(input logic [5:0] addr);
-@@ -275,6 +292,7 @@
+@@ -284,6 +301,7 @@
        ADDR_DROPPED: return 16'(ref_dropped);
        ADDR_STATUS:  return {7'b0, ref_in_dwell, 2'b0, ref_beam};
        ADDR_TAPS:    return 16'(ntaps);
@@ -76,7 +75,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        default:      return 16'h0000;
      endcase
    endfunction
-@@ -289,6 +307,8 @@
+@@ -298,6 +316,8 @@
        shadow[addr] = data & write_mask(addr);
      if (addr == ADDR_DROPPED)
        ref_dropped = 0;
@@ -85,9 +84,9 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    endtask
  
    // SPECIFICATION REFERENCE
-@@ -465,12 +485,17 @@
-   task automatic deliver_symbol(input logic [30:0] word);
-     logic [63:0] entry;
+@@ -483,12 +503,17 @@
+       return;
+     end
      last_progress = cycle;
 +    if (unchecked_symbols) begin
 +      unchecked_count++;
@@ -103,7 +102,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      if (entry[30:0] != word)
        report_error($sformatf("phase %0d symbol %0d: expected %s, got %s", entry[63:56], entry[55:32],
                               symbol_text(entry[30:0]), symbol_text(word)));
-@@ -770,6 +795,7 @@
+@@ -788,6 +813,7 @@
      reference_reset();
      generator_reset();
      shadow_reset();
@@ -111,7 +110,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      plain_label++;
      plain_count = 0;
    endtask
-@@ -887,6 +913,197 @@
+@@ -905,6 +931,197 @@
      expect_settled(ADDR_STATUS, {7'b0, ref_in_dwell, 2'b0, ref_beam}, {label, ", STATUS"});
    endtask
  
@@ -309,7 +308,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // A read is in flight when cfg_rst_n falls, and the next one is raised in the first cycle after its release.
    task automatic cfg_reset_in_phase(input int at_beats, input string label);
      logic [5:0]  addr;
-@@ -911,6 +1128,112 @@
+@@ -929,6 +1146,112 @@
      cfg_case_running = 1'b0;
    endtask
  
@@ -422,7 +421,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // CASE FILES
    function automatic string case_file(input string name, input int phase, input string kind);
      return $sformatf("%s/%s/p%0d.%s", case_root, name, phase, kind);
-@@ -933,10 +1256,19 @@
+@@ -951,10 +1274,19 @@
      int          cut_at;
      string       label;
      logic [15:0] status;
@@ -442,7 +441,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      read_count(case_file(name, phase, "stat"), dropped);
      cfg_memory[0] = 32'hFFFF_FFFF;
      $readmemh(case_file(name, phase, "cfg"), cfg_memory);
-@@ -947,10 +1279,20 @@
+@@ -965,10 +1297,20 @@
      symbol_memory[0] = 32'hFFFF_FFFF;
      $readmemh(case_file(name, phase, "sym"), symbol_memory);
      symbols = int'(symbol_memory[0]);
@@ -464,7 +463,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      // reset and configuration
      if (ctl[0] && !last_phase_cut) begin
        if (ctl[9]) begin
-@@ -960,6 +1302,8 @@
+@@ -978,6 +1320,8 @@
        end else begin
          pulse_core_reset();
        end
@@ -473,7 +472,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      end
      if (ctl[8]) begin
        pulse_cfg_reset();
-@@ -968,9 +1312,11 @@
+@@ -986,9 +1330,11 @@
      last_phase_cut = 1'b0;
      for (int index = 1; index <= writes; index++)
        reg_write(cfg_memory[index][21:16], cfg_memory[index][15:0]);
@@ -486,7 +485,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      ready_mode = ctl[3] ? READY_STALL : ctl[2] ? READY_TOGGLE : READY_HIGH;
      smp_ready_low_cycles = 0;
      measuring = measure;
-@@ -982,10 +1328,29 @@
+@@ -1000,10 +1346,29 @@
        dwell_first_time[dwell] = 0.0;
      end
      phase_beats_accepted = 0;
@@ -518,7 +517,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
  
      if (ctl[10]) begin
        cut_at = header_memory[1] != 0 ? int'(header_memory[1]) : beats / 3 + random_below(beats / 3 + 1);
-@@ -1009,6 +1374,8 @@
+@@ -1027,6 +1392,8 @@
        else
          pulse_core_reset();
        first_access({label, ", after the cut"});
@@ -527,7 +526,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        last_phase_cut = 1'b1;
        measuring = 1'b0;
        return;
-@@ -1016,10 +1383,21 @@
+@@ -1034,10 +1401,21 @@
  
      wait_drained(label, beats);
      measuring = 1'b0;
@@ -550,7 +549,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      $display("%s: %0d samples, %0d symbols, DROPPED %0d", label, beats, symbols, dropped);
    endtask
  
-@@ -1043,6 +1421,7 @@
+@@ -1061,6 +1439,7 @@
    endtask
  
    task automatic run_case(input string name, input bit measure);
@@ -558,7 +557,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      int phases;
      int measured;
      int most;
-@@ -1067,6 +1446,12 @@
+@@ -1085,6 +1464,12 @@
  
      plain_reference = 1'b0;
      last_phase_cut = 1'b0;
@@ -571,7 +570,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
      for (int phase = 0; phase < phases; phase++)
        run_phase(name, phase, phase == measured);
      if (measure)
-@@ -1176,6 +1561,18 @@
+@@ -1194,6 +1579,18 @@
      expect_register(ADDR_STATUS, 16'h0105, "STATUS on beam 5");
    endtask
  
@@ -590,7 +589,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // CORE RESET TEST
    task automatic sweep_core_reset(input bit write);
      logic [15:0] old_value;
-@@ -1613,6 +2010,7 @@
+@@ -1834,6 +2231,7 @@
        "core_reset":  test_core_reset();
        "cfg_reset":   test_cfg_reset();
        "reset_sweep": test_reset_sweep();
