@@ -500,7 +500,7 @@ The reference model computes the function of *Interface of Neemuch-BEQ*, section
    * - ``+test=random``
      - random gaps, dwell lengths of 1 to 600 samples, random beams and configuration between phases
    * - ``+test=live_writes``
-     - writes of ``MODE`` (8PSK to 32APSK and back), ``RADIUS0``, ``RADIUS2`` and ``PHASE0`` while a decision-directed dwell runs, each moved over the eight cycles of a symbol slot at two ``cfg_clk`` phases. The dwell must equal the model's soft symbols for the write applying from one symbol of the window that *Interface of Neemuch-BEQ*, section Where requests meet, allows, taken from four symbols before the first soft symbol still to leave at the request up to the first symbol whose second sample is taken after the acknowledge.
+     - writes of ``MODE`` (8PSK to 32APSK and back), ``RADIUS0``, ``RADIUS2`` and ``PHASE0`` while a decision-directed dwell runs, each moved over the eight cycles of a symbol slot at two ``cfg_clk`` phases. The dwell must equal the model's soft symbols for the write applying from one symbol of the window that *Interface of Neemuch-BEQ*, section Where requests meet, allows, from the first symbol whose soft symbol has not left when ``reg_req`` rises to the first symbol whose second sample is taken after the acknowledge.
    * - ``+test=saturation`` (release 1.1)
      - ``SATURATED`` against the model: a dwell with no clamp, clamps in several beams, a clamp in the last group of a dwell's last slot with the next marked sample waiting, idle clears and clears in traffic, ``rst_n`` and ``cfg_rst_n`` alone, a read in the first cycle after each reset, and a correction one step past each limit on the first, second and last tap of a group in both parts
 

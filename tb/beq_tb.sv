@@ -1534,9 +1534,8 @@ module beq_tb;
   // A write of MODE, a radius or a phase while a dwell runs applies from one symbol on, free within a window,
   // and every symbol takes either the old or the new value for all of its uses. For each symbol k from which the
   // write may apply, the model gives the soft symbols of the whole dwell, and a trial passes only if the dwell
-  // equals one of the sequences whose k lies in the window. The window starts four symbols before the first soft
-  // symbol still to leave when reg_req rises, because symbol n's error is needed only by symbol n+4 and may be
-  // formed after its soft symbol has left. It ends at the first symbol whose second sample is taken after the
+  // equals one of the sequences whose k lies in the window. The window starts at the first symbol whose soft
+  // symbol has not left when reg_req rises. It ends at the first symbol whose second sample is taken after the
   // bench has seen reg_ack, whose slot therefore starts after the acknowledge.
   function automatic string register_name(input logic [5:0] addr);
     case (addr)
@@ -1565,7 +1564,7 @@ module beq_tb;
   // write raised LIVE_REQUEST cfg_clk cycles after that edge.
   task automatic live_write_trial(input string label, input int beats, input int symbols, input logic [31:0] write,
                                   input logic [5:0] beam, input int offset, output int from, output int furthest,
-                                  output string message);
+                                  output string window, output string message);
     int          left;
     int          taken;
     int          low;
@@ -1619,8 +1618,9 @@ module beq_tb;
     symbols_checked += symbols;
 
     // window
-    low = left > 4 ? left - 4 : 0;
+    low = left;
     high = taken / 2;
+    window = $sformatf("%0d-%0d", low, high);
     if (high + 5 > symbols)
       fail_now($sformatf("%s, offset %0d: the write was acknowledged after %0d samples, too late for the dwell to show it",
                          label, offset, taken));
@@ -1658,6 +1658,7 @@ module beq_tb;
     string       label;
     string       taken;
     string       message;
+    string       window;
     string       others;
     int          misses;
     int          furthest;
@@ -1707,8 +1708,8 @@ module beq_tb;
       for (int offset = 0; offset < 8; offset++) begin
         beam = 6'(1 + 8 * shift + offset);
         live_write_trial($sformatf("%s, cfg_clk shift %0d", label, shift), beats, symbols, write, beam, offset, from,
-                         furthest, message);
-        taken = {taken, from < 0 ? " -" : $sformatf(" %0d", from)};
+                         furthest, window, message);
+        taken = {taken, from < 0 ? " -" : $sformatf(" %0d", from), " (", window, ")"};
         if (from < 0) begin
           misses++;
           if (misses == 1)
@@ -1719,7 +1720,7 @@ module beq_tb;
         reg_write(write[21:16], live_memory[2][15:0]);
       end
     end
-    $display("live writes, %s: new value from symbol%s", label, taken);
+    $display("live writes, %s: new value from symbol (window)%s", label, taken);
     if (misses == 2)
       report_error($sformatf("%s: 1 more trial matches no candidate%s", label, others));
     else if (misses > 2)

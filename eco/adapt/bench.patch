@@ -397,7 +397,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        repeat (random_below(6))
          if (reg_thread_on)
            @(negedge cfg_clk);
-@@ -2228,7 +2438,10 @@
+@@ -2229,7 +2439,10 @@
    task automatic run_test();
      case (test_name)
        "workload":    run_case(case_name, 1'b1);
@@ -409,7 +409,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
        "core_reset":  test_core_reset();
        "cfg_reset":   test_cfg_reset();
        "reset_sweep": test_reset_sweep();
-@@ -2289,6 +2502,8 @@
+@@ -2290,6 +2503,8 @@
        report_error($sformatf("%0d soft symbols never arrived", expect_queue.size()));
      $display("%s: %0d samples accepted, %0d soft symbols checked, %0d left unchecked by resets, %0d core resets, %0d errors",
               test_name, beats_accepted, symbols_checked, symbols_dropped_by_reset, core_resets, errors);

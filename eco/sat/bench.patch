@@ -589,7 +589,7 @@ diff --git a/tb/beq_tb.sv b/tb/beq_tb.sv
    // CORE RESET TEST
    task automatic sweep_core_reset(input bit write);
      logic [15:0] old_value;
-@@ -1834,6 +2231,7 @@
+@@ -1835,6 +2232,7 @@
        "core_reset":  test_core_reset();
        "cfg_reset":   test_cfg_reset();
        "reset_sweep": test_reset_sweep();
