@@ -93,11 +93,120 @@ proc report_latency {label} {
         $label $low $high [expr {$high - $low}] [llength $pins] $earliest $latest]
 }
 
+# GATE SPLITS
+# A gate whose registers lie on either side of a macro, or in two far groups, gets a tree that
+# detours between them and comes later than every other branch, which the branch balance
+# then pays for on the whole clock. With clock_gate_split_span set, the registers that a gate
+# has in the capture channel between tap banks 0 and 1 move to a clone of their own, and a
+# gate whose other registers span more than that half perimeter is cloned once more for the
+# second of two clusters. Every clone keeps the enable and test enable of its gate.
+proc register_point {pin} {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    list [to_microns $x] [to_microns $y]
+}
+
+proc span_of {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+proc two_clusters {points} {
+    set first [lindex $points 0]
+    foreach round {1 2} {
+        set far -1
+        foreach point $points {
+            set distance [expr {abs([lindex $point 0] - [lindex $first 0]) + abs([lindex $point 1] - [lindex $first 1])}]
+            if {$distance > $far} {
+                set far $distance
+                set second $point
+            }
+        }
+        if {$round == 1} { set first $second }
+    }
+    set centres [list $first $second]
+    for {set round 0} {$round < 20} {incr round} {
+        set sides {}
+        set sums {{0.0 0.0 0} {0.0 0.0 0}}
+        foreach point $points {
+            lassign $point x y
+            set near [lmap centre $centres { expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])} }]
+            set side [expr {[lindex $near 1] < [lindex $near 0] ? 1 : 0}]
+            lappend sides $side
+            lassign [lindex $sums $side] sum_x sum_y count
+            lset sums $side [list [expr {$sum_x + $x}] [expr {$sum_y + $y}] [incr count]]
+        }
+        set moved [lmap sum $sums { lassign $sum sum_x sum_y count; list [expr {$sum_x / max($count, 1)}] [expr {$sum_y / max($count, 1)}] }]
+        if {$moved eq $centres} break
+        set centres $moved
+    }
+    return $sides
+}
+
+# A clone of the gate of clock pin $pin, with the listed register clock pins moved behind it.
+proc clone_gate {pin registers suffix} {
+    set gate [sta::sta_to_db_inst [$pin instance]]
+    set clone [odb::dbInst_create $::block [$gate getMaster] "[$gate getName]_$suffix"]
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            set clone_net [odb::dbNet_create $::block "[$net getName]_$suffix"]
+            [$clone findITerm $name] connect $clone_net
+        } else {
+            [$clone findITerm $name] connect $net
+        }
+    }
+    $clone setLocation {*}[$gate getLocation]
+    $clone setPlacementStatus PLACED
+    foreach register $registers {
+        set iterm [sta::sta_to_db_pin $register]
+        $iterm disconnect
+        $iterm connect $clone_net
+    }
+    return [$clone getName]
+}
+
+set root_port [$block findBTerm clk]
+set root_net [get_nets [[$root_port getNet] getName]]
+if {[info exists clock_gate_split_span]} {
+    lassign [macros_under u_bank 3] bank0 bank1
+    lassign [macro_box $bank0] channel_x0 - channel_x1 channel_y0
+    lassign [macro_box $bank1] - channel_y1
+    foreach pin [clock_loads $root_net] {
+        set gated [clock_outputs $pin]
+        if {[llength $gated] != 1} continue
+        set inside {}
+        set outside {}
+        foreach register [clock_loads $gated] {
+            lassign [register_point $register] x y
+            if {$x > $channel_x0 && $x < $channel_x1 && $y > $channel_y0 && $y < $channel_y1} {
+                lappend inside $register
+            } else {
+                lappend outside $register
+            }
+        }
+        if {[llength $inside] && [llength $outside]} {
+            set clone [clone_gate $pin $inside channel]
+            puts [format "CLOCK split %s: %d registers in the capture channel behind %s" [get_full_name [$pin instance]] [llength $inside] $clone]
+        }
+        set points [lmap register $outside { register_point $register }]
+        if {[llength $outside] < 2 * $clock_cluster_size || [span_of $points] <= $clock_gate_split_span} continue
+        set far {}
+        foreach register $outside side [two_clusters $points] {
+            if {$side} { lappend far $register }
+        }
+        set clone [clone_gate $pin $far split]
+        puts [format "CLOCK split %s: %d registers over %.0f um, %d of them behind %s" [get_full_name [$pin instance]] \
+            [llength $outside] [span_of $points] [llength $far] $clone]
+    }
+    global_connect
+}
+
 # CLOCK GATES
 # Placement leaves a clock gate beside its enable logic, up to 450 um from its registers.
 # Each gate moves to the centre of its registers, which keeps the tree behind it shallow.
-set root_port [$block findBTerm clk]
-set root_net [get_nets [[$root_port getNet] getName]]
 foreach pin [clock_loads $root_net] {
     set gated [clock_outputs $pin]
     if {![llength $gated]} continue

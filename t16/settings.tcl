@@ -17,6 +17,12 @@ set spare_cluster_area 212.28
 # balanced with the registers and the skew window stays whole.
 set macro_clock_lead 0.0
 
+# The placer puts some registers of the tap register's gated words and of the updater in the
+# capture channel, across two tap banks from the rest of their group, and the tree behind one
+# such gate came 0.9 ns after the other branches. Their channel registers get a gate of their
+# own, and a gated group wider than the stack with its halos (864 um) is split once more.
+set clock_gate_split_span 1000.0
+
 # PINS
 # Release 1.0's pins give the order on each edge.
 set pin_order_def flow/release_1_0_pins.def
