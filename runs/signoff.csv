@@ -65,20 +65,20 @@ beq_lp,bench_dwell_cycles,32000
 beq_lp,bench_dwell_end_ns,614212
 beq_lp,bench_dwell_start_ns,414212
 beq_lp,bench_dwell_symbols,4000
-beq_lp,cell_area_um2,573829
+beq_lp,cell_area_um2,574708
 beq_lp,core_area_um2,1.76476e+06
 beq_lp,cycles_per_symbol,8
 beq_lp,die_area_um2,1.82399e+06
-beq_lp,excepted_endpoints,1222
+beq_lp,excepted_endpoints,1336
 beq_lp,exceptions,28
-beq_lp,hold_slack_ns,0.02216
+beq_lp,hold_slack_ns,0.066687
 beq_lp,max_delays_ns,6.25
 beq_lp,period_ns,6.25
-beq_lp,power_mw,27.9573
-beq_lp,setup_slack_ns,0.089853
-beq_lp,synth_cells,31904
-beq_lp,timed_endpoints,13281
-beq_lp,wire_length_um,2.39156e+06
+beq_lp,power_mw,27.693
+beq_lp,setup_slack_ns,0.127288
+beq_lp,synth_cells,32018
+beq_lp,timed_endpoints,13711
+beq_lp,wire_length_um,2.391e+06
 beq_rev,bench_boundary_in_cycles,11
 beq_rev,bench_boundary_out_cycles,11
 beq_rev,bench_dwell_cycles,32000
