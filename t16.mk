@@ -190,7 +190,7 @@ t16-own-checks: t16
 	SIM="$(SIM_FOURSTATE)" python3 scripts/check_fourstate.py $(T16_FLOW)/final.v --work $(T16_REPORTS)/fourstate || status=1; \
 	$(MAKE) --no-print-directory t16-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory t16-spare-check || status=1; \
-	$(MAKE) --no-print-directory t16-revision-equivalence t16-revision-equivalence-bad || status=1; \
+	$(MAKE) --no-print-directory t16-revision-equivalence t16-revision-equivalence-bad t16-merge-clones-bad || status=1; \
 	$(MAKE) --no-print-directory t16-unit-slack || status=1; \
 	$(MAKE) --no-print-directory t16-power-by-unit || status=1; \
 	exit $$status
@@ -237,11 +237,13 @@ T16_BAD_BIT ?= 6
 
 t16-revision-equivalence t16-revision-equivalence-bad: RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(T16_DESIGN))
 
+# The clones that the clock tree stage makes of clock gates are merged back into their gates in
+# the copy, because the proof pairs gates by name and leaves a clone's registers undecided.
 # $(1): working folder, $(2): options of the netlist copy
 define t16_equivalence_inputs
 test -d $(T16_SYNTH)/stages || { echo "no synthesis hints in $(T16_SYNTH)/stages"; exit 1; }
 rm -rf $(1) && mkdir -p $(1)/inputs
-python3 eco/$(REV)/netlist_copy.py $(T16_EQ_NETLIST) $(1)/inputs/netlist.v --drop-output scan_out $(2)
+python3 eco/$(REV)/netlist_copy.py $(T16_EQ_NETLIST) $(1)/inputs/netlist.v --drop-output scan_out --merge-clones split --merge-clones channel $(2)
 cp -r $(T16_SYNTH)/stages $(1)/inputs/stages
 $(call equivalence_reference,$(1))
 $(call equivalence_job,$(1)/job.yaml)
@@ -251,6 +253,19 @@ t16-revision-equivalence: $(T16_DESIGN) $(T16_NETLIST) $(T16_FLOW)/final.def
 	@echo "equivalence: $(T16_EQ_NETLIST)"
 	@$(call t16_equivalence_inputs,$(T16_EQ_DIR))
 	@$(call equivalence_check,$(T16_EQ_DIR))
+
+# The merge must refuse a clone whose enable comes from another net than its gate's: here the
+# enable of the updater's clone is tied to its clock.
+.PHONY: t16-merge-clones-bad
+t16-merge-clones-bad: $(T16_FLOW)/final.def
+	@mkdir -p $(T16_REPORTS)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		clone = re.search(r"\\u_lms\.u_gate\.u_cell_split\s+\(\.GATE\(([^()]*)\)", text); \
+		assert clone, "no clone of the updater gate"; \
+		open(sys.argv[2], "w").write(text[:clone.start(1)] + "clk" + text[clone.end(1):])' $(T16_EQ_NETLIST) $(T16_REPORTS)/clone_bad.v
+	@if python3 eco/$(REV)/netlist_copy.py $(T16_REPORTS)/clone_bad.v $(T16_REPORTS)/clone_bad_copy.v --merge-clones split --merge-clones channel \
+		> $(T16_REPORTS)/clone_bad.log 2>&1; then echo "the merge took a clone with another enable"; exit 1; \
+	else tail -1 $(T16_REPORTS)/clone_bad.log; echo "the merge refused the clone with another enable, as it must"; fi
 
 t16-revision-equivalence-bad: $(T16_DESIGN) $(T16_NETLIST) $(T16_FLOW)/final.def
 	@echo "equivalence, bit $(T16_BAD_BIT) on the wrong tie: $(T16_EQ_NETLIST)"

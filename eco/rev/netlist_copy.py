@@ -89,15 +89,72 @@ def wrong_tie(text, bit):
     return text
 
 
+def buffer_sources(text):
+    # The input net of every buffer and delay cell, by its output net.
+    sources = {}
+    for match in re.finditer(r"^\s*sg13g2_(?:buf_\d+|dlygate\w+)\s+\S+\s+\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(1))}
+        if set(pins) == {"A", "X"}:
+            sources[pins["X"]] = pins["A"]
+    return sources
+
+
+def source_of(net, sources):
+    seen = set()
+    while net in sources and net not in seen:
+        seen.add(net)
+        net = sources[net]
+    return net
+
+
+def merge_clones(text, suffixes):
+    # A clock gate cloned by the clock tree stage has the master of its gate, and its clock,
+    # enable and test enable come from the same nets as the gate's through buffers alone. Its
+    # loads move to the gate's output and the clone goes, so that the proof pairs every gated
+    # register with a gate of the RTL.
+    sources = buffer_sources(text)
+    merged = 0
+    for suffix in suffixes:
+        for clone in list(re.finditer(r"^\s*(\w+)\s+(\\\S+_" + re.escape(suffix) + r")\s+\((.*?)\);\n", text, re.M | re.S)):
+            master, name, body = clone.group(1), clone.group(2), clone.group(3)
+            original = name[: -len(suffix) - 1]
+            gate = re.search(r"^\s*(\w+)\s+" + re.escape(original) + r"\s+\((.*?)\);", text, re.M | re.S)
+            if not gate:
+                sys.exit(f"clone {name} has no gate {original}")
+            if gate.group(1) != master:
+                sys.exit(f"clone {name} is a {master}, its gate a {gate.group(1)}")
+            pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", body)}
+            gate_pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(([^()]*)\)", gate.group(2))}
+            if set(pins) != {"GATE", "SCE", "CLK", "GCLK"} or set(gate_pins) != set(pins):
+                sys.exit(f"clone {name} or its gate has pins {sorted(pins)} and {sorted(gate_pins)}")
+            for pin in ("CLK", "GATE", "SCE"):
+                if source_of(pins[pin], sources) != source_of(gate_pins[pin], sources):
+                    sys.exit(f"clone {name} takes {pin} from {source_of(pins[pin], sources)}, its gate from "
+                             f"{source_of(gate_pins[pin], sources)}")
+            start = text.find(clone.group(0))
+            text = text[:start] + text[start + len(clone.group(0)):]
+            net = pins["GCLK"] + (" " if pins["GCLK"].startswith("\\") else "")
+            target = gate_pins["GCLK"] + (" " if gate_pins["GCLK"].startswith("\\") else "")
+            text = re.sub(r"^\s*wire\s+" + net_pattern(net) + r"\s*;\n", "", text, flags=re.M)
+            for load in reversed(loads(text, net, -1)):
+                text = text[:load.start()] + target + text[load.end():]
+            merged += 1
+    print(f"{merged} cloned clock gates merged into their gates")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("out")
     parser.add_argument("--drop-output", action="append", default=[])
     parser.add_argument("--wrong-tie", type=int, metavar="BIT")
+    parser.add_argument("--merge-clones", action="append", default=[], metavar="SUFFIX")
     args = parser.parse_args()
 
     text = open(args.netlist).read()
+    if args.merge_clones:
+        text = merge_clones(text, args.merge_clones)
     for port in args.drop_output:
         text = drop_output(text, port)
     if args.wrong_tie is not None:
