@@ -125,17 +125,17 @@ beq_t16,bench_dwell_cycles,32000
 beq_t16,bench_dwell_end_ns,682081
 beq_t16,bench_dwell_start_ns,459873
 beq_t16,bench_dwell_symbols,4000
-beq_t16,cell_area_um2,628280
+beq_t16,cell_area_um2,633959
 beq_t16,core_area_um2,1.95508e+06
 beq_t16,cycles_per_symbol,8
 beq_t16,die_area_um2,2.0174e+06
-beq_t16,excepted_endpoints,1238
+beq_t16,excepted_endpoints,1352
 beq_t16,exceptions,28
-beq_t16,hold_slack_ns,0.0775
+beq_t16,hold_slack_ns,0.073465
 beq_t16,max_delays_ns,6.944
 beq_t16,period_ns,6.944
-beq_t16,power_mw,27.8248
-beq_t16,setup_slack_ns,0.297504
-beq_t16,synth_cells,36706
-beq_t16,timed_endpoints,14697
-beq_t16,wire_length_um,2.5922e+06
+beq_t16,power_mw,27.6873
+beq_t16,setup_slack_ns,0.205512
+beq_t16,synth_cells,36958
+beq_t16,timed_endpoints,15163
+beq_t16,wire_length_um,2.73868e+06
