@@ -375,3 +375,30 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - as run 38
+   * - `41 <41_register_reads_and_relayout.rst>`_ error unit reads each register once a symbol; bench test ``live_writes``; releases 3.0 and 4.0 laid out again; release 1.0's pins committed; last repair stage on the kit's via resistance and slew; gate clones in release 4.0's trunk; whole sign-off of ``beq_lp`` recorded
+     - 937dac9 (3.0 final DEF 06356bfd), 895803c
+     - SIGNOFF PASS for both; release 4.0's first layout failed the own clock report (skew 0.740 ns) and was replaced
+     - 3.0: +0.127; 4.0: -0.054, then +0.151, then +0.206
+     - 0.00
+     - 3.0: +0.067 (fast); 4.0: +0.073 (fast)
+     - 0
+     - 0
+     - 3.0: 32,018 cells at synthesis, 43,029 placed, 59.62%, 27.69 mW
+   * - `42 <42_mended_releases_clean_checkout.rst>`_ ``make signoff`` of releases 3.0 and 4.0 from a clean checkout, ``beq_t16`` recorded
+     - 94e0c0a (4.0 final DEF d5d70678)
+     - SIGNOFF PASS for both, 3.0's record matched and its layout byte for byte; 4.0's revision-field proof undecided on the gate clones
+     - 3.0: +0.127; 4.0: +0.206
+     - 0.00
+     - 3.0: +0.067; 4.0: +0.073 (fast)
+     - 0
+     - 0
+     - 4.0: 36,958 cells at synthesis, 46,580 final, 56.85%, 27.69 mW; 58 minutes
+   * - `43 <43_mended_releases_release_signoff.rst>`_ release sign-offs (``--release``) of ``beq_lp`` and ``beq_t16`` on run 42's layouts
+     - 94e0c0a
+     - SIGNOFF PASS for both, nothing open, records matched
+     - as run 42
+     - 0.00
+     - as run 42
+     - 0
+     - 0
+     - as run 42
