@@ -390,28 +390,28 @@ The used spares are listed, with the nets that each one joins, in ``build/eco/ad
 Release 3.0
 -----------
 
-Release 3.0 is a new implementation of release 2.2's function at 160 MHz that draws 27.96 mW on the sustained workload at the typical corner, against 33.53 mW for release 2.2 (run 34). ``REVISION`` reads 0x0030, and every other register, every port and every cycle at the ports are those of release 2.2 (*Interface of Neemuch-BEQ*, section Revision). The power comes down because 49 clock gates, 32 of them new, stop the clock of 2,610 of the 2,914 functional flops in the cycles in which they hold (*Plan of Neemuch-BEQ*, section Release 3.0). ``make lp-views`` builds its views into ``build/lp/views/`` from the final database and the sign-off's extraction.
+Release 3.0 is a new implementation of release 2.2's function at 160 MHz that draws 27.69 mW on the sustained workload at the typical corner, against 33.53 mW for release 2.2 (run 41). ``REVISION`` reads 0x0030, and every other register and every port are those of release 2.2 (*Interface of Neemuch-BEQ*, section Revision). The cycles at the ports are those of release 2.2 but for a register write while samples flow, which release 3.0 applies from one symbol on for every use in that symbol, as the interface asks (*Release notes of Neemuch-BEQ*, section Register reads of the error unit). The power comes down because 49 clock gates, 32 of them new, stop the clock of 2,610 of the 2,914 functional flops in the cycles in which they hold (*Plan of Neemuch-BEQ*, section Release 3.0). ``make lp-views`` builds its views into ``build/lp/views/`` from the final database and the sign-off's extraction.
 
 The same for the chip: the outline, pins, pin order, supply pins and straps, the port budgets, the SDC and the register map of release 2.2. A floorplan built for release 1.0 to 2.2 takes release 3.0 at 160 MHz.
 
 The views of releases 2.0 to 2.2 made before this release carried release 1.0's constraints (the 6.944 ns core period) in their SDC files and in the constraints that the models were written from. ``make`` now writes every release's views from its own constraints, so those of releases 2.0 to 3.0 carry 6.25 ns.
 
-Different for the chip: every mask, since the cells are placed anew, the netlists, the scan chain orders, the Liberty models and the SPEF. The clock insertion delay is 1.476 to 2.173 ns at the slow corner and 0.645 to 0.994 ns at the fast corner, with a skew of 0.496 and 0.257 ns (run 34). Release 3.0 carries its own 59 spare clusters, with release 2.1's mix, ties and grid, and its own revision tie pairs beside the read-data register. Every standard cell lies within 134.1 um (Manhattan) of a cluster.
+Different for the chip: every mask, since the cells are placed anew, the netlists, the scan chain orders, the Liberty models and the SPEF. The clock insertion delay is 1.320 to 2.051 ns at the slow corner and 0.584 to 1.051 ns at the fast corner, with a skew of 0.550 and 0.379 ns (run 41). Release 3.0 carries its own 59 spare clusters, with release 2.1's mix, ties and grid, and its own revision tie pairs beside the read-data register. Every standard cell lies within 136.9 um (Manhattan) of a cluster.
 
-The LEF has release 2.1's 129 pins in the same order, with the same direction, use, layers and shapes, the same size and the same obstructions. Only the pins' antenna figures differ, since every net is routed anew (run 34), so an abstract or a floorplan made for release 2.1 serves unchanged.
+The signal pins are release 1.0's, copied with their layers, shapes and places from the pin source of release 1.0's layout, and the sign-off's frozen table holds the ports, pins, pin order and outline of the final layout to them (run 41). The LEF keeps the size and the 129 pins of releases 1.0 to 2.2, so an abstract or a floorplan made for them serves. It was not compared line by line with release 2.1's this time, because release 2.1's layout is built at commit 2ae97c2 only.
 
 Release 4.0
 -----------
 
-Release 4.0 is release 3.0's function with 16 taps at 144 MHz, in an outline of its own. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040 (*Interface of Neemuch-BEQ*, section Revision), and the soft symbols follow the output function with NTAPS = 16. ``make t16-views`` builds its views into ``build/t16/views/`` from the final database and the sign-off's extraction, with the same files as release 1.0. The LEF abstract gives the macro ``beq`` a size of 1,732.8 x 1,164.24 um with release 1.0's 129 pins.
+Release 4.0 is release 3.0's function with 16 taps at 144 MHz, in an outline of its own, with the error unit's register reads mended as in release 3.0. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040 (*Interface of Neemuch-BEQ*, section Revision), and the soft symbols follow the output function with NTAPS = 16. ``make t16-views`` builds its views into ``build/t16/views/`` from the final database and the sign-off's extraction, with the same files as release 1.0. The LEF abstract gives the macro ``beq`` a size of 1,732.8 x 1,164.24 um with release 1.0's 129 pins.
 
 The same for the chip: the port names and widths, the sides of the pins and their order along each edge, the clocks and port budgets of release 1.0 (``clk`` at 144 MHz), the SDC, the register map but for ``TAPS`` and ``REVISION``, the layers, the supply pins on TopMetal1 at a pitch of 75.6 um, and TopMetal2 left free. The LEF macro keeps the name ``beq``, so a chip uses one release or the other.
 
-Different for the chip: the outline, a die of 1,732.80 x 1,164.24 um (2,017,395 um2) against release 1.0's 1,646.88 x 1,107.54 um, and with it every pin position and the span of the supply straps. Every mask, netlist, scan chain order, Liberty model and SPEF is its own. The clock insertion delay is 1.451 to 2.152 ns at the slow corner and 0.613 to 0.995 ns at the fast corner, with a skew of 0.490 and 0.283 ns (run 38). The block draws 27.82 mW on the sustained workload at the typical corner (run 38). Release 4.0 carries its own 64 spare clusters with release 2.1's mix and ties, and every standard cell lies within 147.2 um (Manhattan) of a cluster.
+Different for the chip: the outline, a die of 1,732.80 x 1,164.24 um (2,017,395 um2) against release 1.0's 1,646.88 x 1,107.54 um, and with it every pin position and the span of the supply straps. Every mask, netlist, scan chain order, Liberty model and SPEF is its own. The clock insertion delay is 1.070 to 1.749 ns at the slow corner and 0.452 to 0.803 ns at the fast corner, with a skew of 0.519 and 0.275 ns (run 42). The block draws 27.69 mW on the sustained workload at the typical corner (run 42). Release 4.0 carries its own 67 spare clusters with release 2.1's mix and ties, and every standard cell lies within 146.3 um (Manhattan) of a cluster.
 
-The sign-off places the supply sources where three TopMetal2 straps of each net cross the TopMetal1 straps, 400 um apart and centred on the core (VDD at y = 182.12, 582.12 and 982.12 um, VSS 20 um north of each), and measures 0.0636% on the worst rail, VDD (run 38). As for release 1.0, the figure assumes the chip's TopMetal2 straps at a pitch of 400 um, which puts three of each net across the taller outline. A chip with a coarser pitch feeds the block from fewer points and must compute the drop again.
+The sign-off places the supply sources where three TopMetal2 straps of each net cross the TopMetal1 straps, 400 um apart and centred on the core (VDD at y = 182.12, 582.12 and 982.12 um, VSS 20 um north of each), and measures 0.0745% on the worst rail, VDD (0.89 mV, run 42). As for release 1.0, the figure assumes the chip's TopMetal2 straps at a pitch of 400 um, which puts three of each net across the taller outline. A chip with a coarser pitch feeds the block from fewer points and must compute the drop again.
 
-Release 4.0's GDS holds no fill either. The kit's density deck on its final GDS (``make density FLOW_DIR=build/t16/flow DENSITY_DIR=build/t16/density``, run 38's layout) finds it under the same minimum global densities as release 1.0, on a die of 2,017,395 um2:
+Release 4.0's GDS holds no fill either. The kit's density deck on its final GDS (``make density FLOW_DIR=build/t16/flow DENSITY_DIR=build/t16/density``, on the layout of run 42) finds it under the same minimum global densities as release 1.0, on a die of 2,017,395 um2:
 
 .. list-table::
    :header-rows: 1
@@ -421,39 +421,39 @@ Release 4.0's GDS holds no fill either. The kit's density deck on its final GDS 
      - Minimum (%)
      - Area to add over the block (um2)
    * - Activ
-     - 30.35
+     - 30.27
      - 35
-     - 93,827
+     - 95,531
    * - Metal1
-     - 26.51
+     - 26.55
      - 35
-     - 171,232
+     - 170,547
    * - Metal2
-     - 14.64
+     - 14.95
      - 35
-     - 410,742
+     - 404,492
    * - Metal3
-     - 17.22
+     - 17.82
      - 35
-     - 358,718
+     - 346,520
    * - Metal4
-     - 17.85
+     - 18.00
      - 35
-     - 345,963
+     - 343,066
    * - Metal5
-     - 15.89
+     - 16.28
      - 35
-     - 385,499
+     - 377,736
    * - TopMetal1
-     - 17.95
+     - 18.26
      - 25
-     - 142,199
+     - 135,968
    * - TopMetal2
      - 0.00
      - 25
      - 504,349
 
-The 800 x 800 um windows miss 25% on Metal2 to Metal5 (worst 12.44, 14.38, 15.45 and 14.55%) and, unlike release 1.0, on Metal1 by a hair (24.95%, 340 um2 to add). The fill of release 4.0 therefore goes over the block as described above for release 1.0, and its timing must be checked again with the fill in place.
+The 800 x 800 um windows miss 25% on Metal2 to Metal5 (worst 12.57, 14.44, 14.59 and 14.99%), and those on Metal1 pass. The fill of release 4.0 therefore goes over the block as described above for release 1.0, and its timing must be checked again with the fill in place.
 
 The pins of release 4.0, written from its LEF abstract by ``make t16-pin-table``:
 
@@ -462,6 +462,7 @@ The pins of release 4.0, written from its LEF abstract by ``make t16-pin-table``
 Known limits
 ------------
 
+- Releases 1.0 to 2.2 carry a fault of the error unit: a write of ``MODE``, a radius or a phase while samples flow can give one symbol a decision that mixes the old and new values. A host that writes those registers only while no sample is offered and every symbol has left, as *Interface of Neemuch-BEQ* asks in section Where requests meet, never meets it. Releases 3.0 and 4.0 are free of it.
 - The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so the fast model and fast hold at the macro pins rest on a neighbouring corner.
 - The IR figure rests on the assumed TopMetal2 pitch of 400 um.
 - The GDS holds no fill, and the block misses the minimum density rules listed above.

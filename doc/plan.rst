@@ -61,6 +61,8 @@ The updater applies the correction from symbol n in the slot of symbol n+4. It w
 
 The mode of a symbol (CMA or DD) is fixed when its slot starts, from the beam's count of symbols started, and its step exponent when its error is formed. Both travel with the symbol, and neither is read from the register file when the update is made.
 
+The error unit reads every register once for each symbol. ``MODE``, ``CMA_R``, the radii and the ring thresholds are taken when the ring is chosen, the phases in the slicer's index stage and ``STEP`` at the error register. The symbol's mode travels with its ring to the slicer, and the phase and point count that chose the point index also form the point angle. After a radius write the register file presents the three radii and both thresholds on one edge, once the second threshold is computed. A register written while samples flow therefore applies from one symbol on, for every use in that symbol.
+
 Adaptation delay
 ~~~~~~~~~~~~~~~~
 
@@ -239,7 +241,7 @@ We estimate the cell area at NTAPS = 16 from about 3,600 scan flops at about 64 
 
 The macros take 22 to 24% of the core.
 
-The RTL is frozen as of commit d5a70dd (the last RTL change), and the outline with it. The first full synthesis at NTAPS = 12 gave 0.400 mm2 of cells before scan, and with scan flops and macros the 52% starting utilization fixes the outline below. After the freeze an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen as of commit d5a70dd, and the outline with it. The first full synthesis at NTAPS = 12 gave 0.400 mm2 of cells before scan, and with scan flops and macros the 52% starting utilization fixes the outline below. After the freeze an RTL change needs a reason from a report, a review or a failing test. The one change since is the error unit's single read of each register for each symbol (section Adaptation delay), in rtl/ and the patch of the error unit's stages, for the failing ``live_writes`` test (run 41).
 
 .. list-table::
    :header-rows: 1
@@ -862,7 +864,7 @@ Build
 Release 3.0: power recovery of the 160 MHz grade
 ------------------------------------------------
 
-Release 3.0 is a new implementation of release 2.2's function at 6.25 ns that draws at most 28.5 mW on the sustained workload, 15% under the 33.53 mW of release 2.2 (run 28), with every other target of the grade kept. It is a drop-in on release 1.0's outline, pins, pin order and supply straps, but it needs new base masks, so it carries its own spare clusters and revision field, and ``REVISION`` reads 0x0030. The RTL, model and bench changes are patches in lp/, which make applies after those of eco/sat/, grade/160/, eco/rev/ and eco/adapt/ to a copy under build/lp/. The flow is the grade's with the settings of lp/settings.tcl added, and releases 1.0 to 2.2 rebuild byte for byte.
+Release 3.0 is a new implementation of release 2.2's function at 6.25 ns that draws at most 28.5 mW on the sustained workload, 15% under the 33.53 mW of release 2.2 (run 28), with every other target of the grade kept. It is a drop-in on release 1.0's outline, pins, pin order and supply straps, but it needs new base masks, so it carries its own spare clusters and revision field, and ``REVISION`` reads 0x0030. The RTL, model and bench changes are patches in lp/, which make applies after those of eco/sat/, grade/160/, eco/rev/ and eco/adapt/ to a copy under build/lp/. The flow is the grade's with the settings of lp/settings.tcl added.
 
 Where the power goes
 ~~~~~~~~~~~~~~~~~~~~
@@ -1071,7 +1073,7 @@ Detailed placement places the spare clusters and the revision tie pairs with the
 Release 4.0: the 16-tap derivative at 144 MHz
 ---------------------------------------------
 
-Release 4.0 is release 3.0's function with NTAPS = 16, at 144 MHz and every target of the specification, for terminals that need the longer equalizer. It is a new implementation from synthesis on, in its own outline, and not a drop-in: the outline grows, while the pins keep release 1.0's names, sides and order. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040. The memories are those of every release, because the tap bank holds 576 bits a beam from the start. The patches of t16/ set NTAPS and ``REVISION`` and follow those of eco/sat/, grade/160/, eco/rev/, eco/adapt/ and lp/ on a copy under build/t16/. The flow is release 3.0's with the settings of t16/settings.tcl, on release 1.0's constraints, and releases 1.0 to 3.0 rebuild byte for byte.
+Release 4.0 is release 3.0's function with NTAPS = 16, at 144 MHz and every target of the specification, for terminals that need the longer equalizer. It is a new implementation from synthesis on, in its own outline, and not a drop-in: the outline grows, while the pins keep release 1.0's names, sides and order. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040. The memories are those of every release, because the tap bank holds 576 bits a beam from the start. The patches of t16/ set NTAPS and ``REVISION`` and follow those of eco/sat/, grade/160/, eco/rev/, eco/adapt/ and lp/ on a copy under build/t16/. The flow is release 3.0's with the settings of t16/settings.tcl, on release 1.0's constraints.
 
 Function at 16 taps
 ~~~~~~~~~~~~~~~~~~~
@@ -1148,14 +1150,14 @@ The core is 5.3% wider and taller than release 1.0's, and its starting utilizati
 Floorplan and pins
 ~~~~~~~~~~~~~~~~~~
 
-The arrangement is release 1.0's, placed by flow/floorplan.tcl from the outline and the macro sizes with release 1.0's halos and channel. The sample banks stand in the west corners and the history banks on the east edge. The tap-bank stack stays clear of the south-west bank's halo, at x = 506.88 um as in release 1.0, because that bound lies east of the centre. The extra 86 um of width therefore opens between the stack and the history banks, in the centre of the core. The standard cells are placed by the timing-driven placer with no region, and on the placed layout of run 37 the tap register's flops stand above the stack (median at 918, 669 um, a tenth of them in the capture channel), the filter's west of the stack between the south-west sample bank and the delay line (median at 279, 438 um), and the updater's north of the tap register (median at 922, 854 um). The filter is therefore to the west as planned, but the updater sits north of the tap register and not east of it. Timing closes on this arrangement with margin (run 37), so no region was tried.
+The arrangement is release 1.0's, placed by flow/floorplan.tcl from the outline and the macro sizes with release 1.0's halos and channel. The sample banks stand in the west corners and the history banks on the east edge. The tap-bank stack stays clear of the south-west bank's halo, at x = 506.88 um as in release 1.0, because that bound lies east of the centre. The extra 86 um of width therefore opens between the stack and the history banks, in the centre of the core. The standard cells are placed by the timing-driven placer with no region, and on the placed layout of run 37 the tap register's flops stand above the stack (median at 918, 669 um, a tenth of them in the capture channel), the filter's west of the stack between the south-west sample bank and the delay line (median at 279, 438 um), and the updater's north of the tap register (median at 922, 854 um). The filter is therefore to the west as planned, but the updater sits north of the tap register and not east of it. On the mended RTL the placer arranges the units otherwise (run 42): the tap register's flops at a median of (946, 223) um with 234 of its 576 in the capture channel, the filter's north of them (949, 888 um) and the updater's west of the stack (396, 469 um). Timing closes on both arrangements, so no region was tried.
 
-Pins are placed anew on the new edges by flow/pins_ordered.tcl. It reads each edge's order from release 1.0's layout (west and east from south to north, north from west to east) and gives each group to the pin placer as an ordered group, in release 1.0's regions between the macros. The script reads the order back and stops if an edge differs. Release 1.0's pins stand the same from its grid stage to its final layout, so the flow reads the grid stage and the sign-off target checks the order against the final layout. The floorplan check compares the order on each edge and rejects a copy with ``smp_valid`` and ``smp_ready`` swapped (``make t16-check-floorplan-bad``). The pin table is in *Integration of Neemuch-BEQ*, section Release 4.0.
+Pins are placed anew on the new edges by flow/pins_ordered.tcl. It reads each edge's order from release 1.0's pins (west and east from south to north, north from west to east) and gives each group to the pin placer as an ordered group, in release 1.0's regions between the macros. The script reads the order back and stops if an edge differs. Release 1.0's pins stand the same from its grid stage to its final layout, and flow/release_1_0_pins.def holds them as written from that grid stage, which both the flow and the sign-off target read. The floorplan check compares the order on each edge and rejects a copy with ``smp_valid`` and ``smp_ready`` swapped (``make t16-check-floorplan-bad``). The pin table is in *Integration of Neemuch-BEQ*, section Release 4.0.
 
 Clock and power plan
 ~~~~~~~~~~~~~~~~~~~~
 
-The clock tree is release 3.0's designed structure (flow/clock_trunk.tcl) with its 49 gates within the levels. At 6.944 ns the SRAM read path closes without an early clock, so the SRAM clock pins are balanced with the registers (``macro_clock_lead`` 0) and the whole skew window serves the tree. The spare clusters and the revision tie pairs are placed with the design as in release 3.0.
+The clock tree is release 3.0's designed structure (flow/clock_trunk.tcl) with its 49 gates within the levels. At 6.944 ns the SRAM read path closes without an early clock, so the SRAM clock pins are balanced with the registers (``macro_clock_lead`` 0) and the whole skew window serves the tree. The placer puts some registers of the tap register and of the updater in the capture channel, across two tap banks from the rest of their gated group, and the branch balance would pay for the detour of such a group on the whole clock. The trunk stage therefore gives the channel registers of each gate a clone of the gate, and clones a gate once more when its other registers span more than 1,000 um, wider than the stack with its halos (``clock_gate_split_span``). On the layout of run 42 that makes 18 clones. The spare clusters and the revision tie pairs are placed with the design as in release 3.0.
 
 The grid keeps its pitches, with Metal5 straps on the macros' Metal4 supply pins by query and TopMetal1 as the supply pins. The sign-off's supply sources follow the new outline: three pairs of the chip's TopMetal2 straps at 400 um, centred on the core, 170.78 um inside its south edge (scripts/supply_sources.py, which gives release 1.0's sources exactly from its grid).
 
@@ -1224,4 +1226,4 @@ The updater's error-queue gate saved nothing measurable on the updater's line in
 RTL freeze
 ~~~~~~~~~~
 
-The first full pass left no check failing that calls for an RTL change (run 37), so the derivative's RTL is frozen as of commit 8b8ff80, the last change to the RTL patches of t16/ (the RTL of rtl/ and the patches through lp/ are unchanged since release 3.0). The outline above is fixed with it: a core of 1,712.64 x 1,141.56 um and a die of 1,732.80 x 1,164.24 um, 2,017,395 um2. After the freeze an RTL change needs a reason from a report, a review or a failing test.
+The first full pass left no check failing that calls for an RTL change (run 37), so the derivative's RTL was frozen as of commit 8b8ff80, the last change to the RTL patches of t16/. The outline above is fixed with it: a core of 1,712.64 x 1,141.56 um and a die of 1,732.80 x 1,164.24 um, 2,017,395 um2. After the freeze an RTL change needs a reason from a report, a review or a failing test. The one change since is the error unit's single read of each register for each symbol (section Adaptation delay), in rtl/ and the patch of the error unit's stages, for the failing ``live_writes`` test (run 41).

@@ -3,6 +3,8 @@ Release notes of Neemuch-BEQ
 
 Neemuch-BEQ is the fractionally spaced blind equalizer of a beam-hopping DVB-S2X terminal demodulator, built as a flat hard macro on IHP SG13G2 with seven SRAM macros. Release 1.0 closes it at 144 MHz at the slow corner with 12 taps. Release 1.1 adds a tap-saturation status register as an ECO. Release 2.0 is a second grade at 160 MHz, which release 2.1 extends with a revision register and spare cells and release 2.2 with the adaptation mode in ``STATUS``, a metal-only change through those spares. Release 3.0 is a new implementation of release 2.2's function that draws 17% less power on the sustained workload. Release 4.0 is the derivative with 16 taps, the specification's planned count, at 144 MHz in a larger outline of its own.
 
+Releases 3.0 and 4.0 are built from the RTL in which the error unit reads every register once for each symbol, and were laid out and signed off again on it. Releases 1.0 to 2.2 carry the fault that this mends (section Register reads of the error unit). Their sections below describe them as built at commit 2ae97c2, where their layouts, ECO scripts and ``make signoff`` of all seven releases run. From later commits ``make`` builds releases 3.0 and 4.0 alone.
+
 Each release has a sign-off configuration in ``signoff/``, and its figures come from the recorded whole sign-off of one run. The table of targets against results for every release is in the README.
 
 .. list-table::
@@ -34,12 +36,21 @@ Each release has a sign-off configuration in ``signoff/``, and its figures come 
      - run 29, commit 0849a09 (byte for byte)
    * - 3.0
      - ``beq_lp``
-     - run 34, commit 5ffc8f7
-     - run 36, commit daf5565 (byte for byte)
+     - run 41, commit 937dac9, final DEF sha256 06356bfd
+     - run 42, commit 94e0c0a (byte for byte)
    * - 4.0
      - ``beq_t16``
-     - run 38, commit add2a10, final DEF sha256 d4334cda
-     - run 39, commit c40f518 (byte for byte)
+     - run 42, commit 94e0c0a, final DEF sha256 d5d70678
+     - run 42 (recorded there)
+
+Register reads of the error unit
+--------------------------------
+
+*Interface of Neemuch-BEQ* asks that the error of symbol n use ``MODE``, ``CMA_R``, the radii and the phases as they stand when symbol n is formed (section Tap update), and that a register write while the engine runs apply from one symbol on (section Where requests meet). In releases 1.0 to 2.2 the error unit reads ``MODE`` and the ring phases at more than one stage of a symbol, and takes a new radius before the thresholds computed from it. A write of ``MODE``, a radius or a phase while decision-directed samples flow can therefore give one symbol a decision that mixes the old and new values, and its error then corrects the taps of every later symbol of the beam and is saved with them. A host that writes those registers only while no sample is offered and every symbol has left, as section Where requests meet asks, never meets the fault. Writes of ``CMA_LEN``, ``CMA_R`` and ``STEP`` switch cleanly in every release.
+
+In the RTL from which releases 3.0 and 4.0 are built, the symbol's mode travels with its ring to the slicer, the slicer forms the point angle from the phase and point count that chose the point index, and the register file presents the three radii and both thresholds on one edge (*Plan of Neemuch-BEQ*, section Adaptation delay). The bench's ``live_writes`` test writes ``MODE``, ``RADIUS0``, ``RADIUS2`` and ``PHASE0`` in traffic over every cycle of a symbol slot and compares each dwell with the model for every symbol from which the write may apply. It fails on the RTL of releases 1.0 to 2.2 and passes on that of releases 3.0 and 4.0 (run 41).
+
+Releases 1.0, 1.1, 2.0 and 2.1 were signed off and release 2.2 was released with their layouts of runs 12 to 30, which were not laid out again, so all five carry the fault. Their layouts, the ECO scripts of releases 1.1, 2.1 and 2.2 and their sign-off configurations stay in the tree, outside the build and CI, and run at commit 2ae97c2 (``make signoff THREADS=8`` there). The commits between c40f518 and 2ae97c2 change records and documents alone, and at c40f518 that target rebuilt all seven layouts byte for byte and matched every record (run 39). Releases 3.0 and 4.0 were laid out again with their limits unchanged and signed off (runs 41 to 43).
 
 Release 1.0
 -----------
@@ -207,14 +218,14 @@ The targets of release 2.2 are:
 Release 3.0
 -----------
 
-Release 3.0 is a new implementation of release 2.2's function at 160 MHz that draws 27.96 mW on the sustained workload at the typical corner, 17% under release 2.2's 33.53 mW and within the goal of 28.5 mW in ``signoff/beq_lp.limits.toml``. It is a drop-in on release 1.0's outline, pins, pin order and supply straps, with new base masks, its own 59 spare clusters and revision tie pairs, and ``REVISION`` reads 0x0030. Its sources are release 2.2's copy with the patches of ``lp/`` applied last, under ``build/lp/``, and its flow is the grade's with the settings of ``lp/settings.tcl``, so releases 1.0 to 2.2 rebuild byte for byte (*Plan of Neemuch-BEQ*, section Release 3.0; *Integration of Neemuch-BEQ*, section Release 3.0). ``make lp`` builds its layout into ``build/lp/flow/``, ``make lp-views`` its views, and ``make lp-signoff`` its whole sign-off with the own scripts.
+Release 3.0 is a new implementation of release 2.2's function at 160 MHz, with the error unit's register reads mended, that draws 27.69 mW on the sustained workload at the typical corner, 17% under release 2.2's 33.53 mW and within the goal of 28.5 mW in ``signoff/beq_lp.limits.toml``. It is a drop-in on release 1.0's outline, pins, pin order and supply straps, with new base masks, its own 59 spare clusters and revision tie pairs, and ``REVISION`` reads 0x0030. Its sources are the RTL with the patches of release 2.2's copy and then those of ``lp/``, under ``build/lp/``, its pins are release 1.0's from ``flow/release_1_0_pins.def``, and its flow is the grade's with the settings of ``lp/settings.tcl`` (*Plan of Neemuch-BEQ*, section Release 3.0; *Integration of Neemuch-BEQ*, section Release 3.0). ``make lp`` builds its layout into ``build/lp/flow/``, ``make lp-views`` its views, and ``make lp-signoff`` its whole sign-off with the own scripts.
 
 .. figure:: ../runs/layout_lp.png
    :alt: Routed layout of release 3.0
 
    Routed layout of release 3.0.
 
-The picture (``make lp-picture``) shows the routed layout of run 34.
+The picture (``make lp-picture``) shows the routed layout of run 41.
 
 The breakdown of release 2.2's sign-off power (run 31) showed the flops drawing more than the logic, with 1,134 of them taking every clock edge though their data changes at most once a symbol. Release 3.0 adds 32 clock gates, whose enables come from registers, so that 2,610 of the 2,914 functional flops stand behind a gate, and the tree's balancing buffers are the smaller ``buf_2``. The last stage sizes cells down beyond 0.1 ns of slack on the sign-off's scaled parasitics. Measures that were tried and not taken, with their figures, are in run 33.
 
@@ -223,49 +234,49 @@ The breakdown of release 2.2's sign-off power (run 31) showed the flops drawing 
 
    * - Group or unit
      - Release 2.2 (runs 28, 31)
-     - Release 3.0 (run 34)
+     - Release 3.0 (run 41)
    * - Total
      - 33.53
-     - 27.96
+     - 27.69
    * - Clock network
      - 8.31
-     - 7.00
+     - 6.91
    * - Flops
      - 12.42
-     - 7.52
+     - 7.58
    * - Logic
      - 11.88
-     - 12.52
+     - 12.29
    * - SRAM macros
      - 0.92
      - 0.92
    * - Internal, switching, leakage
      - 21.16, 12.37, 0.008
-     - 16.05, 11.90, 0.009
+     - 15.82, 11.86, 0.009
    * - Filter
      - 7.40
-     - 7.32
+     - 7.29
    * - Updater
      - 5.91
-     - 5.94
+     - 5.84
    * - Error unit, CORDIC, slicer
      - 2.76
-     - 1.10
+     - 1.09
    * - Tap register
      - 2.56
      - 2.56
    * - Sample buffer (with its SRAMs)
      - 1.83
-     - 1.61
+     - 1.58
    * - History buffer (with its SRAMs)
      - 1.38
-     - 0.78
+     - 0.79
    * - Tap-bank controller (with its SRAMs)
      - 0.98
      - 0.45
    * - Register file
      - 0.79
-     - 0.07
+     - 0.08
    * - Delay line
      - 0.79
      - 0.78
@@ -277,20 +288,19 @@ The breakdown of release 2.2's sign-off power (run 31) showed the flops drawing 
      - 0.11
    * - Clock gates, flops behind them
      - 17, 1,723
-     - 49, 2,610
+     - 49, 2,689
 
-Release 3.0's patched RTL is held to release 2.2's in two ways. A lockstep simulation of both at the ports ran 1,235,941 ``clk`` cycles of cases, random traffic, accesses and resets, with every output and read compared and no mismatch. An equivalence proof, register by register, runs in a chain of one patch a step. Eight of the nine steps are proved. The last leaves the 12 data points of the error unit's output register undecided at the end of its budget, and the error unit's own patch is carried by the proof's reference, because its stage registers hold their symbol between symbols and pair with no register of release 2.2. Those rest on the lockstep compare and the bench (run 33). Both comparisons find a copy whose ``SATURATED`` clear wins over a meeting set.
+Before the mend of the error unit, release 3.0's patched RTL was held to release 2.2's in two ways. A lockstep simulation of both at the ports ran 1,235,941 ``clk`` cycles of cases, random traffic, accesses and resets, with every output and read compared and no mismatch. An equivalence proof, register by register, runs in a chain of one patch a step. Eight of the nine steps are proved. The last leaves the 12 data points of the error unit's output register undecided at the end of its budget, and the error unit's own patch is carried by the proof's reference, because its stage registers hold their symbol between symbols and pair with no register of release 2.2. Those rest on the lockstep compare and the bench (run 33). Both comparisons find a copy whose ``SATURATED`` clear wins over a meeting set.
 
-The whole sign-off of ``beq_lp`` was recorded in run 34 (commit 5ffc8f7) with SIGNOFF PASS, and every own script passed on its final layout:
+The whole sign-off of ``beq_lp`` on the mended RTL was recorded in run 41 (commit 937dac9, final DEF sha256 06356bfd) with SIGNOFF PASS, and every own script passed on its final layout:
 
 - the clock report at both corners, utilization and model check
 - scan flush and four-state check
 - spare check
 - the proof of the revision field on 0x0030, with its wrong-tie copy refuted
 - the slack of each unit and the power by unit
-- the LEF against release 2.1's
 
-The release sign-off, ``signoff run signoff/beq_lp.toml --release``, passed on that layout with nothing open and the record matched (run 35). Release 3.0 is the commit that completed its section of the README with run 36. From a clean checkout of commit daf5565, ``make signoff`` rebuilt releases 1.0 to 2.2 byte for byte and signed them off, then built release 3.0 with the final DEF of run 34 and signed off ``beq_lp``, with every record check and every own script passing on the six layouts and ``beq_adapt`` open on its two ``tool:`` goals alone. It took 220 minutes on 8 threads (run 36). The commits since daf5565 change records and documents, none of which changes what ``make signoff`` builds or runs.
+Its frozen table holds the ports, pins, pin order and outline to its own grid stage, whose pins the copy stage takes from release 1.0's. The LEF compare with release 2.1's views (``make lp-lef-compare``) needs release 2.1's layout, which is built at commit 2ae97c2 only, and was not run. From a clean checkout of commit 94e0c0a, ``make signoff`` rebuilt the layout byte for byte and matched the record (run 42), and the release sign-off, ``signoff run signoff/beq_lp.toml --release``, passed on it with nothing open and the record matched (run 43).
 
 The targets of release 3.0 are:
 
@@ -300,29 +310,29 @@ The targets of release 3.0 are:
 - ``make lp-power-by-unit``, ``make power-by-unit-2-2`` and ``make power-by-unit-bad``, the breakdown of the sign-off's power table and its two bad tables
 - ``make lp-rtl-equivalence`` and ``make lp-rtl-equivalence-bad``, ``make lp-lockstep`` and ``make lp-lockstep-bad``, release 3.0's RTL against release 2.2's
 - ``make lp-revision-equivalence`` and ``make lp-revision-equivalence-bad``
-- ``make lp-saturation-probe``, ``make lp-spare-check``, ``make lp-unit-slack``, ``make lp-lef-compare`` and ``make lp-picture``
+- ``make lp-saturation-probe``, ``make lp-spare-check``, ``make lp-unit-slack`` and ``make lp-picture``, and ``make lp-lef-compare`` with release 2.1's views
 
 ``make ci`` runs the model self-test and the lock, design, bench, coverage and mutant checks on the copy of release 3.0, its flow through placement with the floorplan check, the equivalence check of its placed netlist and its early sign-off.
 
 Release 4.0
 -----------
 
-Release 4.0 is release 3.0's function with 16 taps, the specification's planned count, at 144 MHz and every target of the specification, for terminals that need the longer equalizer. It is a new implementation from synthesis on in its own outline, a core of 1,712.64 x 1,141.56 um and a die of 1,732.80 x 1,164.24 um (2,017,395 um2), derived from 52% starting utilization at its first synthesis. Its pins keep release 1.0's names, sides and order on each edge. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040. Its sources are release 3.0's copy with the patches of ``t16/`` applied last, under ``build/t16/``, its constraints are release 1.0's, and its flow is release 3.0's with the settings of ``t16/settings.tcl``, so releases 1.0 to 3.0 rebuild byte for byte (*Plan of Neemuch-BEQ*, section Release 4.0; *Integration of Neemuch-BEQ*, section Release 4.0). ``make t16`` builds its layout into ``build/t16/flow/``, ``make t16-views`` its views, and ``make t16-signoff`` its whole sign-off with the own scripts.
+Release 4.0 is release 3.0's function with 16 taps, the specification's planned count, at 144 MHz and every target of the specification, for terminals that need the longer equalizer. It is a new implementation from synthesis on in its own outline, a core of 1,712.64 x 1,141.56 um and a die of 1,732.80 x 1,164.24 um (2,017,395 um2), derived from 52% starting utilization at its first synthesis. Its pins keep release 1.0's names, sides and order on each edge. ``TAPS`` reads 16 and ``REVISION`` reads 0x0040. Its sources are release 3.0's copy, with the error unit's register reads mended, and the patches of ``t16/`` applied last, under ``build/t16/``, its constraints are release 1.0's, and its flow is release 3.0's with the settings of ``t16/settings.tcl``, which also clone the clock gates whose registers lie in the capture channel or spread wider than the stack (*Plan of Neemuch-BEQ*, section Release 4.0; *Integration of Neemuch-BEQ*, section Release 4.0). ``make t16`` builds its layout into ``build/t16/flow/``, ``make t16-views`` its views, and ``make t16-signoff`` its whole sign-off with the own scripts.
 
 .. figure:: ../runs/layout_t16.png
    :alt: Routed layout of release 4.0
 
    Routed layout of release 4.0.
 
-The picture (``make t16-picture``) shows the routed layout of run 38.
+The picture (``make t16-picture``) shows the routed layout of run 42.
 
 Release 3.0's copy at 16 taps passed the bench, coverage and mutants with cases written by the model at 16 taps, and needed no mend. The placed copy met 6.944 ns with 0.52 ns to spare with ideal clocks, so no timing patch was written. The first full pass (run 37) gave SIGNOFF PASS for ``beq_t16`` against ``signoff/beq_t16.limits.toml``, recorded, and every own script passed on the layout. The derivative's RTL is frozen as of commit 8b8ff80 with the outline above, and the limits then gained the outline goal, a die of at most 2,017,396 um2.
 
 The first pass left 11 ps of hold at the fast corner on the sample port ``smp_i[1]``. The last repair stage had picked the port budgets' reference register before its extraction, and that register stood 0.165 ns late at the fast corner once the parasitics were read, so the stage saw +0.18 ns where sign-off saw +0.011 ns. The stage now picks the reference after its extraction in release 4.0 (``max_rc_reference_extracted`` in ``t16/settings.tcl``), repairs 17 endpoints behind the port, and leaves the sample port at +0.14 ns with setup unchanged (run 38). Releases 2.0 and 3.0, which run the same stage without the setting, rebuild byte for byte.
 
-The whole sign-off of ``beq_t16`` with the outline goal gave SIGNOFF PASS and was recorded at commit add2a10 (run 38), and every own script passed on its layout. From a clean checkout of commit c40f518, ``make signoff`` rebuilt all seven layouts byte for byte and matched every record, with SIGNOFF PASS for every release but 2.2, which stays open on its two ``tool:`` goals alone, and every own script passing (run 39). The release sign-off, ``signoff run signoff/beq_t16.toml --release``, passed on the same layout with nothing open and the record matched (run 40).
+On the mended RTL, release 4.0 was laid out again with its limits and outline unchanged. ``make signoff`` from a clean checkout of commit 94e0c0a built both layouts and gave SIGNOFF PASS for ``beq_lp`` (its record matched) and for ``beq_t16``, recorded there (run 42, final DEF sha256 d5d70678). Every own script passed on both layouts but the revision-field proof of release 4.0, which ended undecided at its budget on the 18 gate clones of the clock tree. The netlist copy of that proof now merges each clone back into its gate, and the proof then passed with its wrong-tie copy refuted. The release sign-off, ``signoff run signoff/beq_t16.toml --release``, passed on that layout with nothing open and the record matched (run 43).
 
-.. list-table:: Release 4.0, run 38
+.. list-table:: Release 4.0, run 42
    :header-rows: 1
 
    * - Target
@@ -330,31 +340,31 @@ The whole sign-off of ``beq_t16`` with the outline goal gave SIGNOFF PASS and wa
      - Measured
    * - Setup, slow corner
      - 6.944 ns
-     - +0.2975 ns, TNS 0, on the tap accumulate
+     - +0.206 ns, TNS 0, from the filter output into the error unit's power register
    * - Hold, slow and fast
      - 50 ps uncertainty
-     - +0.316 ns slow, +0.0775 ns fast (a scan path in the tap register); the sample port +0.14 ns fast, +0.011 ns in run 37
+     - +0.304 ns slow, +0.073 ns fast
    * - Insertion delay and skew
      - at most 2.7 ns, within 0.6 ns
-     - 1.451 to 2.152 ns, skew 0.490 ns slow; 0.613 to 0.995 ns, skew 0.283 ns fast (clock report)
+     - 1.070 to 1.749 ns, skew 0.519 ns slow; 0.452 to 0.803 ns, skew 0.275 ns fast (clock report)
    * - Port budgets
      - as release 1.0
-     - met; port registers within 0.073 ns of the mean clock arrival
+     - met; port registers within 0.092 ns of the mean clock arrival
    * - Starting utilization
      - 52%
-     - 51.99% at synthesis, 53.7% placed, 56.56% final
+     - 51.99% at synthesis, 54.0% placed, 56.85% final
    * - Die area
      - at most 2,017,396 um2, the outline frozen at RTL freeze
      - 2,017,395 um2 (1,732.80 x 1,164.24 um)
    * - Static IR drop
      - within 2.5% per rail
-     - 0.0636% worst rail (VDD, 0.76 mV)
+     - 0.0745% worst rail (VDD, 0.89 mV)
    * - Throughput
      - 8.0 cycles a symbol
      - 4,000 symbols in 32,000 cycles
    * - Cells
      - at most 96,000 at synthesis, 64,000 planned
-     - 36,713 at synthesis, 45,371 in the final layout with 1,088 spare and tie cells
+     - 36,958 at synthesis, 46,580 in the final layout with 1,139 spare and tie cells
    * - Coverage, mutants
      - 90%; 26 of 30, 14 of 20
      - 100% lines, 98.58% branches; 29 of 30, 20 of 20
@@ -363,7 +373,7 @@ The whole sign-off of ``beq_t16`` with the outline goal gave SIGNOFF PASS and wa
      - clean
    * - Power on the workload
      - no goal
-     - 27.82 mW (typical corner)
+     - 27.69 mW (typical corner)
 
 The targets of release 4.0 are:
 
@@ -371,10 +381,10 @@ The targets of release 4.0 are:
 - ``make t16-size``, its outline from the synthesized copy
 - ``make t16-cases``, ``make t16-views`` and ``make t16-signoff``, release 4.0 alone (``T16_SIGNOFF_FLAGS`` is passed to its sign-off run)
 - ``make t16-own-checks``, ``make t16-floorplan-final``, ``make t16-check-floorplan-bad`` and ``make t16-stall-bad``
-- ``make t16-saturation-probe``, ``make t16-revision-equivalence`` and ``make t16-revision-equivalence-bad``
+- ``make t16-saturation-probe``, ``make t16-revision-equivalence``, ``make t16-revision-equivalence-bad`` and ``make t16-merge-clones-bad``
 - ``make t16-supply-sources``, ``make t16-pin-table`` and ``make t16-picture``
 
-``make ci`` runs the model self-test and the lock, design, bench, coverage and mutant checks on the copy of release 4.0, its flow through placement with the floorplan check (with release 1.0's pin order and a copy with two pins swapped), the equivalence check of its placed netlist and its early sign-off. The function checks of the six patched copies run side by side.
+``make ci`` runs the model self-test and the lock, design, bench, coverage and mutant checks on the copy of release 4.0, its flow through placement with the floorplan check (with release 1.0's pin order and a copy with two pins swapped), the equivalence check of its placed netlist and its early sign-off. On its placed layout it also runs the floorplan check with wrong settings and with a scan chain inverted ahead of a flop, and the scan flush with a wrong chain length. The function checks of the two patched copies run side by side.
 
 Status
 ------
@@ -459,10 +469,25 @@ Closed in release 4.0 (runs 37 to 40):
 - the release sign-off of ``beq_t16`` with nothing open (run 40)
 - CI with the function checks beside the layout checks, 981 s on a clean clone of commit c01fadd with nothing else running (1,449 s before)
 
+Closed with the mend of the error unit (runs 41 to 43):
+
+- one read of each register a symbol in the error unit, slicer and register file, in the RTL and in the patches of the error unit's and register file's clock gates
+- the bench's ``live_writes`` test with its cases at 12 and 16 taps, failing before the mend in all three configurations
+- release 1.0's pins as a committed pin source, and release 3.0's frozen table on its own grid stage
+- the last repair stage on the kit's via resistance, with slew and capacitance mended on the sign-off's parasitics
+- clones of the clock gates of release 4.0 for registers in the capture channel and for gated groups wider than the stack
+- new layouts of releases 3.0 and 4.0 with their limits unchanged, each signed off and recorded with every own script, and ``make signoff`` of both from a clean checkout
+- CI on the RTL and on releases 3.0 and 4.0, with the placed-layout checks and their bad inputs on release 4.0's layout
+
 Known limits
 ------------
 
 Each limit is written down where it is measured.
+
+- Releases 1.0 to 2.2 carry the fault of section Register reads of the error unit: a write of ``MODE``, a radius or a phase while samples flow can split one symbol's decision between the old and new values. Their layouts were not redone.
+- ``live_writes`` writes ``MODE``, ``RADIUS0``, ``RADIUS2`` and ``PHASE0`` in traffic, not ``RADIUS1``, ``PHASE1`` or ``PHASE2``, and leaves QPSK out, whose four points are those of ring 0 of 32APSK. Its ``RADIUS2`` case passed on the RTL before the mend as well (run 41).
+- Release 3.0's LEF is not compared with release 2.1's views, whose layout is built at commit 2ae97c2 only. Its frozen table holds the ports, pins, pin order and outline.
+- The placer puts some registers of release 4.0's tap register and updater in the capture channel, which the plan keeps for the capture flops and their hold cells. The clock trunk gives them clones of their gates (run 41), and their data paths are as placed.
 
 - The fast-corner SRAM views are characterized at -55 C while the cells are at -40 C, so fast-corner hold at the macro pins and the fast models rest on a neighbouring corner.
 - The sign-off run does not check density. The kit's density deck, run once on the final GDS, finds 12 of its 37 rules missed, all of them minimums, because the block has no fill (run 08, *Integration of Neemuch-BEQ*, section Density).
@@ -480,6 +505,6 @@ Each limit is written down where it is measured.
 - In release 3.0, the mutant proof of ``u_smp.in_valid_q`` without its reset ran out of its budget twice, as in the earlier releases, so that survivor is listed and not proved. Four ``else`` arms behind the new gates are reached only on the edge that ends a reset, and branch coverage is 98.58%.
 - Release 3.0's power moves by up to 2.7 mW from one layout to the next with little change in the RTL, most of it in the buffers of setup repair and the clock tree (run 33), so the margin to the goal holds for the recorded layout and not for every rebuild with other settings. Its clock skew at the slow corner is close to the limit of 0.6 ns.
 - ``make signoff`` of all six releases takes 220 minutes on 8 threads (run 36), so it fits a working day but not CI.
-- ``make signoff`` of the seven releases took 187 minutes from a clean checkout (run 39), with the layouts built one after the other on 8 threads and the sign-offs in four chains of 4 threads each.
-- In release 4.0, 457 of 11,304 RTL compare points rest on random cycles, the error unit's ``e_i`` among them (run 38, 377 in run 37). The ``u_smp.in_valid_q`` survivor is judged equivalent from the reset's minimum length and not proved, and five branches behind gates or under ``test_mode`` are read as unreachable, not proved so.
-- Release 4.0's units are placed without regions. The filter stands west of the tap-bank stack and the tap register above it as planned, but the updater stands north of the tap register, not east. Regions that held the three units side by side above the stack were not kept by the placer and cost 0.08 ns of placed slack (run 37).
+- ``make signoff`` of the seven releases took 187 minutes from a clean checkout of commit c40f518 (run 39), with the layouts built one after the other on 8 threads and the sign-offs in four chains of 4 threads each. ``make signoff`` of releases 3.0 and 4.0 took 58 minutes from a clean checkout (run 42).
+- In release 4.0, 379 of 11,541 RTL compare points rest on random cycles, the error unit's ``e_i`` among them (run 42, 457 of 11,304 before the mend in run 38). The ``u_smp.in_valid_q`` survivor is judged equivalent from the reset's minimum length and not proved, and five branches behind gates or under ``test_mode`` are read as unreachable, not proved so.
+- Release 4.0's units are placed without regions, and on the mended RTL the placer arranges them otherwise than the plan: the tap register's flops stand at a median of (946, 223) um with 234 of 576 in the capture channel, the filter's north of them and the updater's west of the stack (run 42). Timing and the clock targets are met on this arrangement, with gate clones for the registers in the channel (run 41).
