@@ -402,3 +402,12 @@ One row for each run that decided something. Slack is at the slow corner with 5%
      - 0
      - 0
      - as run 42
+   * - `44 <44_mended_releases_confirm.rst>`_ ``make signoff`` of releases 3.0 and 4.0 from a clean checkout with the clone merge in the revision-field proof
+     - be9cbc9
+     - SIGNOFF PASS for both, both records matched, both layouts byte for byte, every own script passing
+     - 3.0: +0.127; 4.0: +0.206
+     - 0.00
+     - 3.0: +0.067; 4.0: +0.073 (fast)
+     - 0
+     - 0
+     - 32 minutes (layouts 5, sign-off chains 27)
