@@ -50,7 +50,7 @@ Register reads of the error unit
 
 In the RTL from which releases 3.0 and 4.0 are built, the symbol's mode travels with its ring to the slicer, the slicer forms the point angle from the phase and point count that chose the point index, and the register file presents the three radii and both thresholds on one edge (*Plan of Neemuch-BEQ*, section Adaptation delay). The bench's ``live_writes`` test writes ``MODE``, ``RADIUS0``, ``RADIUS2`` and ``PHASE0`` in traffic over every cycle of a symbol slot and compares each dwell with the model for every symbol from which the write may apply. It fails on the RTL of releases 1.0 to 2.2 and passes on that of releases 3.0 and 4.0 (run 41).
 
-Releases 1.0, 1.1, 2.0 and 2.1 were signed off and release 2.2 was released with their layouts of runs 12 to 30, which were not laid out again, so all five carry the fault. Their layouts, the ECO scripts of releases 1.1, 2.1 and 2.2 and their sign-off configurations stay in the tree, outside the build and CI, and run at commit 2ae97c2 (``make signoff THREADS=8`` there). The commits between c40f518 and 2ae97c2 change records and documents alone, and at c40f518 that target rebuilt all seven layouts byte for byte and matched every record (run 39). Releases 3.0 and 4.0 were laid out again with their limits unchanged and signed off (runs 41 to 43).
+Releases 1.0, 1.1, 2.0 and 2.1 were signed off and release 2.2 was released with their layouts of runs 12 to 30, which were not laid out again, so all five carry the fault. Their layouts, the ECO scripts of releases 1.1, 2.1 and 2.2 and their sign-off configurations stay in the tree, outside the build and CI, and run at commit 2ae97c2 (``make signoff THREADS=8`` there). The commits between c40f518 and 2ae97c2 change records and documents alone, and at c40f518 that target rebuilt all seven layouts byte for byte and matched every record (run 39). Releases 3.0 and 4.0 were laid out again with their limits unchanged and signed off (runs 41 to 44).
 
 Release 1.0
 -----------
@@ -300,7 +300,7 @@ The whole sign-off of ``beq_lp`` on the mended RTL was recorded in run 41 (commi
 - the proof of the revision field on 0x0030, with its wrong-tie copy refuted
 - the slack of each unit and the power by unit
 
-Its frozen table holds the ports, pins, pin order and outline to its own grid stage, whose pins the copy stage takes from release 1.0's. The LEF compare with release 2.1's views (``make lp-lef-compare``) needs release 2.1's layout, which is built at commit 2ae97c2 only, and was not run. From a clean checkout of commit 94e0c0a, ``make signoff`` rebuilt the layout byte for byte and matched the record (run 42), and the release sign-off, ``signoff run signoff/beq_lp.toml --release``, passed on it with nothing open and the record matched (run 43).
+Its frozen table holds the ports, pins, pin order and outline to its own grid stage, whose pins the copy stage takes from release 1.0's. The LEF compare with release 2.1's views (``make lp-lef-compare``) needs release 2.1's layout, which is built at commit 2ae97c2 only, and was not run. From a clean checkout of commit 94e0c0a, ``make signoff`` rebuilt the layout byte for byte and matched the record (run 42), and the release sign-off, ``signoff run signoff/beq_lp.toml --release``, passed on it with nothing open and the record matched (run 43). ``make signoff`` from a clean checkout of commit be9cbc9 matched it again with every own script passing (run 44).
 
 The targets of release 3.0 are:
 
@@ -330,7 +330,7 @@ Release 3.0's copy at 16 taps passed the bench, coverage and mutants with cases 
 
 The first pass left 11 ps of hold at the fast corner on the sample port ``smp_i[1]``. The last repair stage had picked the port budgets' reference register before its extraction, and that register stood 0.165 ns late at the fast corner once the parasitics were read, so the stage saw +0.18 ns where sign-off saw +0.011 ns. The stage now picks the reference after its extraction in release 4.0 (``max_rc_reference_extracted`` in ``t16/settings.tcl``), repairs 17 endpoints behind the port, and leaves the sample port at +0.14 ns with setup unchanged (run 38). Releases 2.0 and 3.0, which run the same stage without the setting, rebuild byte for byte.
 
-On the mended RTL, release 4.0 was laid out again with its limits and outline unchanged. ``make signoff`` from a clean checkout of commit 94e0c0a built both layouts and gave SIGNOFF PASS for ``beq_lp`` (its record matched) and for ``beq_t16``, recorded there (run 42, final DEF sha256 d5d70678). Every own script passed on both layouts but the revision-field proof of release 4.0, which ended undecided at its budget on the 18 gate clones of the clock tree. The netlist copy of that proof now merges each clone back into its gate, and the proof then passed with its wrong-tie copy refuted. The release sign-off, ``signoff run signoff/beq_t16.toml --release``, passed on that layout with nothing open and the record matched (run 43).
+On the mended RTL, release 4.0 was laid out again with its limits and outline unchanged. ``make signoff`` from a clean checkout of commit 94e0c0a built both layouts and gave SIGNOFF PASS for ``beq_lp`` (its record matched) and for ``beq_t16``, recorded there (run 42, final DEF sha256 d5d70678). Every own script passed on both layouts but the revision-field proof of release 4.0, which ended undecided at its budget on the 18 gate clones of the clock tree. The netlist copy of that proof now merges each clone back into its gate, and the proof then passed with its wrong-tie copy refuted. The release sign-off, ``signoff run signoff/beq_t16.toml --release``, passed on that layout with nothing open and the record matched (run 43). ``make signoff`` from a clean checkout of commit be9cbc9 then rebuilt both layouts byte for byte, matched both records and passed every own script on both (run 44).
 
 .. list-table:: Release 4.0, run 42
    :header-rows: 1
@@ -469,14 +469,14 @@ Closed in release 4.0 (runs 37 to 40):
 - the release sign-off of ``beq_t16`` with nothing open (run 40)
 - CI with the function checks beside the layout checks, 981 s on a clean clone of commit c01fadd with nothing else running (1,449 s before)
 
-Closed with the mend of the error unit (runs 41 to 43):
+Closed with the mend of the error unit (runs 41 to 44):
 
 - one read of each register a symbol in the error unit, slicer and register file, in the RTL and in the patches of the error unit's and register file's clock gates
 - the bench's ``live_writes`` test with its cases at 12 and 16 taps, failing before the mend in all three configurations
 - release 1.0's pins as a committed pin source, and release 3.0's frozen table on its own grid stage
 - the last repair stage on the kit's via resistance, with slew and capacitance mended on the sign-off's parasitics
 - clones of the clock gates of release 4.0 for registers in the capture channel and for gated groups wider than the stack
-- new layouts of releases 3.0 and 4.0 with their limits unchanged, each signed off and recorded with every own script, and ``make signoff`` of both from a clean checkout
+- new layouts of releases 3.0 and 4.0 with their limits unchanged, each signed off and recorded with every own script, and ``make signoff`` of both from a clean checkout (run 44)
 - CI on the RTL and on releases 3.0 and 4.0, with the placed-layout checks and their bad inputs on release 4.0's layout
 
 Known limits
@@ -505,6 +505,6 @@ Each limit is written down where it is measured.
 - In release 3.0, the mutant proof of ``u_smp.in_valid_q`` without its reset ran out of its budget twice, as in the earlier releases, so that survivor is listed and not proved. Four ``else`` arms behind the new gates are reached only on the edge that ends a reset, and branch coverage is 98.58%.
 - Release 3.0's power moves by up to 2.7 mW from one layout to the next with little change in the RTL, most of it in the buffers of setup repair and the clock tree (run 33), so the margin to the goal holds for the recorded layout and not for every rebuild with other settings. Its clock skew at the slow corner is close to the limit of 0.6 ns.
 - ``make signoff`` of all six releases takes 220 minutes on 8 threads (run 36), so it fits a working day but not CI.
-- ``make signoff`` of the seven releases took 187 minutes from a clean checkout of commit c40f518 (run 39), with the layouts built one after the other on 8 threads and the sign-offs in four chains of 4 threads each. ``make signoff`` of releases 3.0 and 4.0 took 58 minutes from a clean checkout (run 42).
+- ``make signoff`` of the seven releases took 187 minutes from a clean checkout of commit c40f518 (run 39), with the layouts built one after the other on 8 threads and the sign-offs in four chains of 4 threads each. ``make signoff`` of releases 3.0 and 4.0 took 58 minutes from a clean checkout beside two release runs (run 42), and 32 minutes with nothing else running (run 44).
 - In release 4.0, 379 of 11,541 RTL compare points rest on random cycles, the error unit's ``e_i`` among them (run 42, 457 of 11,304 before the mend in run 38). The ``u_smp.in_valid_q`` survivor is judged equivalent from the reset's minimum length and not proved, and five branches behind gates or under ``test_mode`` are read as unreachable, not proved so.
 - Release 4.0's units are placed without regions, and on the mended RTL the placer arranges them otherwise than the plan: the tap register's flops stand at a median of (946, 223) um with 234 of 576 in the capture channel, the filter's north of them and the updater's west of the stack (run 42). Timing and the clock targets are met on this arrangement, with gate clones for the registers in the channel (run 41).

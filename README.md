@@ -34,7 +34,7 @@ Power on the sustained workload at the typical corner is 26.92 mW in release 1.0
 
 Releases 3.0 and 4.0 are **signed off** on their new layouts, and releases 1.0 to 2.2 **carry the fault** above.
 
-- Release 3.0 (`beq_lp`) and release 4.0 (`beq_t16`) were laid out again from the mended RTL with their limits unchanged. The whole sign-off of release 3.0 gave SIGNOFF PASS and was recorded at commit 937dac9 (run 41). `make signoff` from a clean checkout of commit 94e0c0a rebuilt its layout byte for byte, matched its record, and gave SIGNOFF PASS for release 4.0, recorded there (run 42). The release sign-offs of both passed with nothing open and the records matched (run 43).
+- Release 3.0 (`beq_lp`) and release 4.0 (`beq_t16`) were laid out again from the mended RTL with their limits unchanged. The whole sign-off of release 3.0 gave SIGNOFF PASS and was recorded at commit 937dac9 (run 41). `make signoff` from a clean checkout of commit 94e0c0a rebuilt its layout byte for byte, matched its record, and gave SIGNOFF PASS for release 4.0, recorded there (run 42). The release sign-offs of both passed with nothing open and the records matched (run 43). `make signoff` from a clean checkout of commit be9cbc9 then rebuilt both layouts byte for byte, matched both records and passed every own script on both, in 32 minutes (run 44).
 - The bench test `live_writes` writes `MODE`, a radius and a phase during decision-directed traffic over every cycle of a symbol slot and compares the soft symbols with the model for every symbol from which the write may apply. It fails on the RTL before the mend in all three configurations and passes after it (run 41).
 - Releases 1.0 (`beq`), 1.1 (`beq_sat`), 2.0 (`beq_160`) and 2.1 (`beq_rev`) were signed off on their own layouts (runs 12, 16, 21 and 25), and release 2.2 (`beq_adapt`) was released not signed off, with two `tool:` goals open in `signoff/pending` (run 28). Their layouts were not redone, so **all five carry the fault**. A host that writes `MODE`, `CMA_LEN`, `CMA_R`, `STEP`, the radii and the phases only while no sample is offered and every symbol has left, as *Interface of Neemuch-BEQ* asks in section Where requests meet, never meets it.
 - The layouts of releases 1.0 to 2.2, the ECO scripts of releases 1.1, 2.1 and 2.2 and their sign-off configurations stay in the tree outside the build and CI. They run at commit 2ae97c2, where `make signoff THREADS=8` builds all seven layouts and signs them off. The commits between c40f518 and 2ae97c2 change records and documents alone, and at c40f518 that target rebuilt every layout byte for byte and matched every record (run 39).
