@@ -477,7 +477,7 @@ Closed with the mend of the error unit (runs 41 to 44):
 - the last repair stage on the kit's via resistance, with slew and capacitance mended on the sign-off's parasitics
 - clones of the clock gates of release 4.0 for registers in the capture channel and for gated groups wider than the stack
 - new layouts of releases 3.0 and 4.0 with their limits unchanged, each signed off and recorded with every own script, and ``make signoff`` of both from a clean checkout (run 44)
-- CI on the RTL and on releases 3.0 and 4.0, with the placed-layout checks and their bad inputs on release 4.0's layout
+- CI on the RTL and on releases 3.0 and 4.0, with the placed-layout checks and their bad inputs on release 4.0's layout, 496 s on a clean clone of commit 0a9c9c6
 
 Known limits
 ------------

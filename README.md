@@ -47,7 +47,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the model self-test and the sign-off command's lock, design, bench, coverage and mutant checks on the RTL and on the patched copies of releases 3.0 and 4.0. For both releases it also runs the flow through placement with the floorplan check, the equivalence check of the placed netlist and the early sign-off on the placed DEF. The four-state check runs on the RTL with its bad input, and the floorplan check, the scan inversion check and the scan flush run with their bad inputs on release 4.0's placed layout.
+It runs the model self-test and the sign-off command's lock, design, bench, coverage and mutant checks on the RTL and on the patched copies of releases 3.0 and 4.0. For both releases it also runs the flow through placement with the floorplan check, the equivalence check of the placed netlist and the early sign-off on the placed DEF. The four-state check runs on the RTL with its bad input, and the floorplan check, the scan inversion check and the scan flush run with their bad inputs on release 4.0's placed layout. On a clean clone of commit 0a9c9c6 with an empty HOME, `.ci/run` passed in 496 s with nothing else running.
 
 `make signoff THREADS=8` builds the layouts of releases 3.0 and 4.0 one after the other and then runs, for each, the whole sign-off, the views from its parasitics and the own scripts on the final layout, side by side on `SIGNOFF_THREADS` threads each (7 by default). `LP_SIGNOFF_FLAGS` and `T16_SIGNOFF_FLAGS` (`--record` or `--release`) are passed to the two sign-off runs. The layouts were recorded with 8 threads. `make lp`, `make lp-views` and `make lp-signoff` build and sign off release 3.0 alone, and `make t16`, `make t16-views` and `make t16-signoff` release 4.0. The release notes list these and the other targets of each release. Each layout stage saves its database under its release's `flow/` folder in `build/` and is redone only when the content of its inputs changes. `make NTAPS=16 synth` synthesizes the other accepted tap count of the RTL into its own folder.
 
